@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the design started, in
+readings of normal operation, of limits and mode changes, and of the budgets.
+A second reading of the plan added cases S1 to S4. Each fault below was shown
+with a failing case. The table gives the fix that the specification now
+contains and the test or run that covers it. The column "Status" says what has
+been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - 32-row tiles back to back at the full rate need 199.6 cycles a row
+       when the closing passes run as extra passes
+     - high
+     - Closing passes merge with the next tile's first row passes. The
+       smallest tile is 64 rows (specification, "Row budget").
+     - Bench runs ``capacity`` and ``workload``
+     - open
+   * - R2
+     - Elapsed cycles per row equal 192 at the full rate whatever the
+       real capacity
+     - medium
+     - The capacity run raises the pixel rate until a row is lost and prints
+       ``FIGURE row_cycles``
+     - Bench run ``capacity``
+     - open
+   * - R3
+     - A new configuration is applied to the previous tile's closing work
+     - high
+     - Four configuration banks, a bank tag with every pass, separate tags for
+       the closing part of a merged pass
+     - Bench run ``cfgchange``
+     - open
+   * - R4
+     - LL and HL of the last level are both written to the single-port HL
+       memory in one cycle
+     - high
+     - The last level's LL goes to a four-row ring in the LL buffer and is
+       copied into the HL memory in cycles without a lane write. The
+       single-port wrapper asserts one request a cycle.
+     - Bench runs ``l1_97`` and ``l5_97`` with the assertion
+     - open
+   * - R5
+     - A 56-row last tile has 7-row columns at level 4, and the core cannot
+       learn that the tile is short
+     - high
+     - A row is released with its last flag only when the next row starts or
+       the frame ends. The lane closes odd columns with two closing passes.
+     - Bench run ``frame_short``
+     - open
+   * - R6
+     - Lane straps on Metal5 run parallel to the Metal1 rails and join almost
+       none of them
+     - high
+     - The lane's supply pins are TopMetal1 straps at the top's pitch, with
+       Metal5 only over its SRAMs
+     - Power grid check of the lane flow
+     - open
+   * - R7
+     - Early SRAM clock taps and OCV give 0.62 to 0.77 ns of skew
+     - medium
+     - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
+     - Clock insertion and skew script
+     - not built
+   * - R8
+     - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
+       window
+     - medium
+     - ``pix_clk`` pad in the middle of the pixel group, 1.25 ns budget to the
+       capture flops
+     - Hold at both corners on the ``pix_*`` ports
+     - not built
+   * - R9
+     - A stopped core clock lets the pixel domain overwrite unread rows
+     - medium
+     - Per-slot release and free handshakes, whole rows dropped with the
+       input overrun flag, restart at the next tile
+     - Bench runs ``core_stop``, ``out_reset`` and ``first_cycle``
+     - open
+   * - S1
+     - One closing pass cannot finish a 9/7 column of odd length
+     - high
+     - Two closing passes for odd columns, the second merged with the next
+       tile's row 1, which uses other lane stages
+     - Bench run ``frame_short``, lane unit test
+     - open
+   * - S2
+     - Three tiles can be in progress with two configuration banks
+     - high
+     - Four banks with two-bit tags, and both tiles' tags on a merged pass
+     - Bench run ``cfgchange``
+     - open
+   * - S3
+     - The last-row flag of a short tile is known only after the row is
+       written
+     - high
+     - The last flag travels with the row release, not in the buffer words
+     - Bench run ``frame_short``
+     - open
+   * - S4
+     - After an input overrun the core holds a tile with no last row
+     - medium
+     - The row released before a dropped row is marked last, so the tile
+       closes as a short tile
+     - Bench run ``core_stop``
+     - open

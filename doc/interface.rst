@@ -1,0 +1,301 @@
+Runnel-DWT interface guide
+==========================
+
+Runnel-DWT takes pixel rows of 256-column tiles on the pixel bus, transforms
+each tile with a one- to five-level 9/7 or 5/3 wavelet, and sends the
+subbands as code-block stripes on the output bus. This guide describes
+everything that you see at the pins, with enough detail to verify the chip
+from outside. The transform itself is defined in the design specification
+(sections "Number formats" and "One-dimensional transform").
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - Pixel clock, 90 MHz at most, forwarded by the pixel source
+   * - ``pix_data``
+     - in
+     - 24
+     - pix_clk
+     - Pixel pair (bits 11:0 even column, 23:12 odd column) or a
+       configuration word
+   * - ``pix_fval``
+     - in
+     - 1
+     - pix_clk
+     - Frame valid
+   * - ``pix_lval``
+     - in
+     - 1
+     - pix_clk
+     - Line valid
+   * - ``pix_cfg``
+     - in
+     - 1
+     - pix_clk
+     - Marks ``pix_data`` as a configuration word
+   * - ``out_clk``
+     - in
+     - 1
+     -
+     - Output clock from the board, 100 MHz at most
+   * - ``out_clk_fwd``
+     - out
+     - 1
+     -
+     - ``out_clk`` forwarded with the output data
+   * - ``out_data``
+     - out
+     - 32
+     - out_clk_fwd
+     - Header or coefficient word
+   * - ``out_valid``
+     - out
+     - 1
+     - out_clk_fwd
+     - ``out_data`` holds a word
+   * - ``out_start``
+     - out
+     - 1
+     - out_clk_fwd
+     - The word is a header
+   * - ``out_hold``
+     - in
+     - 1
+     - asynchronous
+     - Asks the chip to pause the output
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 135 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of every domain, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - Scan shift enable in test mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Selects scan test
+   * - ``irq``
+     - out
+     - 1
+     - core_clk
+     - Set while any error flag is set
+
+The three clocks are asynchronous to each other. ``pix_data``, ``pix_fval``,
+``pix_lval`` and ``pix_cfg`` are valid from 3.0 ns before to 1.5 ns after the
+rising edge of ``pix_clk`` at the pads. ``out_data``, ``out_valid`` and
+``out_start`` change within 1.5 ns of the rising edge of ``out_clk_fwd``,
+which you should use to capture them. Each output drives up to 10 pF.
+
+Pixel bus
+---------
+
+A frame is the time while ``pix_fval`` is high. A frame is a sequence of rows,
+and each row is 256 pixels, so 128 words taken on rising edges of ``pix_clk``
+with ``pix_lval`` high and ``pix_cfg`` low. ``pix_lval`` may stay high across
+rows, which is how you send rows with no blanking; the chip counts 128 words a
+row. Words outside a frame are ignored.
+
+The rows of a frame are cut into tiles of ``H`` rows, where ``H`` is set by
+configuration. The first row of a frame starts a tile. If the frame ends in
+the middle of a tile, that tile ends with the last row of the frame and is
+transformed as a shorter tile. Send the rows of each 256-column strip of your
+image as one frame.
+
+A row that ``pix_lval`` ends before its 128th word is dropped. The tile still
+counts it as one of its rows, and the input overrun flag is set.
+
+Configuration words
+-------------------
+
+A word with ``pix_cfg`` high is a configuration word. It is accepted at any
+time, also between frames and in the middle of a row, and it is not counted
+as pixel data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 23:20
+     - Kind
+     - ``0xC`` sets the tile configuration, ``0xE`` clears flags
+   * - 19
+     - Filter (kind ``0xC``)
+     - 0 for 9/7, 1 for 5/3
+   * - 18:16
+     - Levels (kind ``0xC``)
+     - 1 to 5
+   * - 15:12
+     - Tile height / 32 (kind ``0xC``)
+     - 2 to 8, for 64 to 256 rows
+   * - 2:0
+     - Flags to clear (kind ``0xE``)
+     - Bit 0 input overrun, bit 1 output overrun, bit 2 bad configuration
+
+Other bits are ignored. A word of another kind, or of kind ``0xC`` with a
+field out of range, is ignored and sets the bad configuration flag. A
+configuration takes effect at the next tile that starts after it, and every
+tile keeps the configuration it started with until its last stripe is sent.
+After reset the configuration is 9/7, five levels and 128 rows.
+
+Output stream
+-------------
+
+Each level of each tile produces the subbands HL, LH and HH, and the last level
+also LL. The chip cuts each subband into stripes of four rows, the last stripe
+of a tile having one to four rows. Each stripe is sent in chunks of one
+code-block width, 32 columns or the whole subband width if that is narrower
+(16 at level 4 and 8 at level 5). A chunk is one header word followed by two
+words for each column, left to right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:0
+   * - first of a column
+     - row 1 of the stripe
+     - row 0
+   * - second of a column
+     - row 3
+     - row 2
+
+Rows that a short stripe does not have are sent as zero. A subband with no
+rows in a tile, which happens to LH and HH at a level whose input is a single
+row, sends no stripe. Coefficients are
+16-bit two's complement numbers. 9/7 coefficients have one fractional bit, and
+5/3 coefficients are integers.
+
+The header word is marked by ``out_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - ``0xA``
+   * - 27:20
+     - Tile number, counting every tile that starts after reset, modulo 256
+   * - 19
+     - Filter (0 for 9/7, 1 for 5/3)
+   * - 18:16
+     - Level, 1 to 5
+   * - 15:14
+     - Subband (0 LL, 1 HL, 2 LH, 3 HH)
+   * - 13:8
+     - Stripe index in the tile
+   * - 7:6
+     - Chunk index in the stripe
+   * - 5:4
+     - Rows in the stripe minus one
+   * - 3
+     - Last stripe of this subband in the tile
+   * - 2:0
+     - Error flags at the time of the header (bit 0 input overrun, bit 1
+       output overrun, bit 2 bad configuration)
+
+A stripe of a level is sent once that level has produced all of its rows. The
+subbands of a stripe follow each other in the order HL, LH, HH, LL, and chunks
+in column order. Stripes of one level are sent in tile and stripe order.
+Between levels the order is free: the chip sends the lowest level first among
+the stripes that are ready, so you should sort chunks by their headers.
+
+Output hold
+-----------
+
+While ``out_hold`` is high the chip pauses. ``out_valid`` falls no later than
+the fifth rising edge of ``out_clk`` after ``out_hold`` rises, and you must
+take every word shown with ``out_valid`` high until then. No word is lost or
+repeated. When ``out_hold`` falls the stream continues where it stopped.
+
+The chip keeps two stripe buffers for each level. If you hold the output so
+long that a level finishes a stripe while both of its buffers still wait to be
+sent, that new stripe is dropped (its chunks are never sent), the stripes
+already waiting are kept, and the output overrun flag is set.
+
+Error flags and interrupt
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+   * - Input overrun
+     - A pixel row that finds no free row buffer, a short row, or a tile that
+       finds no free configuration bank
+   * - Output overrun
+     - A stripe dropped because its level's buffers were full
+   * - Bad configuration
+     - A configuration word of unknown kind or with a field out of range
+
+Each flag is sticky. ``irq`` is high while any flag is set. A configuration
+word of kind ``0xE`` clears the flags whose bits are set, and reset clears
+them all. The flags also travel in every header word.
+
+When the core cannot take a row because it has fallen behind, the chip drops
+that row and every later row of the tile, ends the tile at the last row it
+kept (which is then transformed as a short tile), and starts again at the next
+tile.
+
+Reset
+-----
+
+``rst_n`` resets all three clock domains at once. Each domain leaves reset on
+the second rising edge of its own clock after ``rst_n`` rises, so a domain
+whose clock is stopped at that time stays in reset until its clock runs
+again. No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain left in reset
+     - What you see
+   * - Pixel (``pix_clk`` stopped)
+     - Nothing is taken from the pixel bus. Once the domain leaves reset it
+       waits for the start of the next frame.
+   * - Core (``core_clk`` stopped)
+     - No row is consumed. The pixel domain drops rows as described above and
+       sets the input overrun flag. The output bus stays idle.
+   * - Output (``out_clk`` stopped)
+     - ``out_valid`` stays low, and the core treats the link as held. Once the
+       domain leaves reset, the output starts with the next header of a
+       stripe that has not been sent.
+
+The same outcomes follow when a clock stops without a reset: a stopped core
+clock makes the pixel domain drop rows, and a stopped output clock holds the
+link. The first word after the pixel domain leaves reset is taken if it starts
+a frame, and the first output word after the output domain leaves reset is a
+header.
+
+Test mode
+---------
+
+With ``test_mode`` high, every clock domain runs from ``core_clk`` and the
+flip-flops form eight scan chains. ``pix_data[7:0]`` carry the scan inputs and
+``out_data[7:0]`` the scan outputs. ``scan_en`` high shifts the chains at up to
+25 MHz. Hold ``test_mode`` low in normal operation.

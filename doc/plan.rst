@@ -1,0 +1,718 @@
+Runnel-DWT design specification
+===============================
+
+Runnel-DWT is the wavelet front end of a JPEG 2000 encoder. It takes 12-bit
+pixels two per word at 90 MHz, applies a two-dimensional lifting transform of
+one to five levels (irreversible 9/7 or reversible 5/3) to tiles 256 columns
+wide, and sends the subbands as four-row code-block stripes on a 32-bit bus at
+100 MHz to tier-1 coders in the customer's FPGA. The core runs at 135 MHz. The
+chip is built in IHP SG13G2 with a pad ring of 92 pads, twelve SRAM macros and
+a vertical lifting lane that is hardened once and placed twice.
+
+What you see at the pins is specified in the interface guide. This document
+gives the number formats, the transform, the schedule, the units and their
+interfaces, the memories, and the budgets that size the chip.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``pix_in``
+     - pix_clk
+     - Pad capture, row and tile framing, configuration words, writes pixel
+       pairs to the input row buffer, row release to the core
+   * - ``row_sched``
+     - core_clk
+     - Four configuration banks, level scheduler, DC level shift, reads the
+       input row buffer and the LL buffer, feeds the horizontal unit
+   * - ``hlift``
+     - core_clk
+     - Horizontal lifting, one even and odd pair per cycle
+   * - ``vlane`` (two copies)
+     - core_clk
+     - Vertical lifting of one column parity, one column per cycle, state in
+       two memories
+   * - ``ll_buf``
+     - core_clk
+     - LL rows of levels 1 to L-1 and the LL stripe of the last level
+   * - ``cb_asm``
+     - core_clk
+     - Stripe buffers, ping-pong control, LL copy, stripe completion
+   * - ``out_link``
+     - core_clk, out_clk
+     - Stripe reader, header words, asynchronous FIFO, output registers,
+       hold and forwarded clock
+   * - ``runnel_core``, ``runnel_chip``
+     - all
+     - Flags and ``irq``, reset synchronizers, clock and scan multiplexers,
+       pads
+
+Data flows from west to east. The input row buffer and the scheduler sit at
+the west pads, the horizontal unit in the middle, one lane on each side, and
+the stripe buffers and output link toward the east pads.
+
+Number formats
+--------------
+
+Every sample and coefficient inside the core is a 16-bit two's complement
+number. A pixel ``p`` (0 to 4095) enters the transform as ``x = (p - 2048) * 2``
+for the 9/7 filter, which gives 9/7 coefficients one fractional bit, and as
+``x = p - 2048`` for the 5/3 filter. A narrower pixel must be aligned to the
+most significant bit of the 12-bit field by the source.
+
+The 9/7 lifting constants are those of the reference thesis (Zhao, 2011,
+section 5.2 and its appendix), rounded to 14 fractional bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Stored (Q14)
+   * - alpha
+     - -1.586134342
+     - -25987
+   * - beta
+     - -0.052980118
+     - -868
+   * - gamma
+     - 0.882911075
+     - 14466
+   * - delta
+     - 0.443506852
+     - 7266
+   * - K
+     - 1.230174105
+     - 20155
+   * - 1/K
+     - 0.812893066
+     - 13318
+
+The product of a constant ``c`` and a sample ``v`` is rounded as
+``R(c, v) = (c * v + 8192) >>> 14``, where ``>>>`` is an arithmetic shift.
+``sat`` clips a value to -32768 to 32767.
+
+One-dimensional transform
+-------------------------
+
+Both units apply the same one-dimensional transform, the horizontal unit along
+rows and the lanes along columns. A sequence ``x[0..n-1]`` is split into even
+samples ``s0[i] = x[2i]`` and odd samples ``d0[i] = x[2i+1]``.
+
+9/7 filter
+~~~~~~~~~~
+
+A lifting step adds the products of two neighbours to a sample, the earlier
+neighbour first, with a saturation after each addition::
+
+    step(c, p, u, v) = sat(sat(p + R(c, u)) + R(c, v))
+
+    d1[i] = step(alpha, d0[i], s0[i], s0[i+1])
+    s1[i] = step(beta,  s0[i], d1[i-1], d1[i])
+    d2[i] = step(gamma, d1[i], s1[i], s1[i+1])
+    s2[i] = step(delta, s1[i], d2[i-1], d2[i])
+    L[i]  = sat(R(1/K, s2[i]))
+    H[i]  = sat(R(K, d2[i]))
+
+Symmetric extension replaces a missing neighbour by its mirror: at the start
+``d1[-1] = d1[0]`` and ``d2[-1] = d2[0]``, and at the end the missing
+``s0``, ``s1``, ``d1`` or ``d2`` is the last existing one of that sequence. A
+sequence of length one gives ``L[0] = x[0]`` and no H.
+
+5/3 filter
+~~~~~~~~~~
+
+::
+
+    d[i] = sat(d0[i] - floor((s0[i] + s0[i+1]) / 2))
+    s[i] = sat(s0[i] + floor((d[i-1] + d[i] + 2) / 4))
+    L[i] = s[i],  H[i] = d[i]
+
+with the same mirrors. A sequence of length one gives ``L[0] = x[0]``.
+
+A sequence of length ``n`` gives ``ceil(n/2)`` low and ``floor(n/2)`` high
+coefficients. Rows are always of even length (256 / 2^(k-1) samples at level
+``k``). Columns can be of odd length in a short tile.
+
+Tiles, levels and passes
+------------------------
+
+A tile is 256 columns wide and ``H`` rows high, where ``H`` is 64 to 256 in
+steps of 32. The last tile of a frame can be shorter. At level ``k`` the tile
+is ``w_k = 256 / 2^(k-1)`` samples wide and ``n_k`` rows high, with
+``n_1 = H`` and ``n_k = ceil(n_(k-1) / 2)``. Level ``k`` reads the LL rows of
+level ``k-1``, and level 1 reads the pixel rows.
+
+Each lane column at level ``k`` (there are ``w_k / 2`` of them, addressed by
+``column`` 0 to ``w_k/2 - 1``) is transformed by a sequence of passes. A
+*row pass* brings row ``r`` of the level, one new sample for every column. A
+*closing pass* brings no sample and delivers the coefficients that wait for a
+mirrored neighbour after the last row. The number of closing passes follows
+from the filter and from ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - ``n`` = 1
+     - ``n`` even
+     - ``n`` odd, at least 3
+   * - 9/7
+     - none
+     - one (``close1``)
+     - two (``close1``, ``close2``)
+   * - 5/3
+     - none
+     - none
+     - one (``close1``)
+
+A closing pass of a tile is merged with the first or second row pass of the
+next tile at the same level, so that it costs no cycles of its own: ``close1``
+runs with row 0 of the next tile and ``close2`` with its row 1. The two parts
+use different stages of the lane and write different state fields, so they
+never conflict. When the next tile's row pass is not ready in time, or is itself
+the last row of its level, the closing pass runs alone (see "Scheduling
+rules").
+
+Vertical lane
+-------------
+
+A lane keeps four 16-bit state fields ``F0`` to ``F3`` for each column of each
+level. ``F0`` and ``F1`` live in ``u_state_lo`` (bits 15:0 and 31:16) and
+``F2`` and ``F3`` in ``u_state_hi``. Level ``k`` uses addresses
+``base_k + column``, with ``base`` = 0, 128, 192, 224 and 240 for levels 1 to 5.
+
+9/7 passes
+~~~~~~~~~~
+
+The lane has four lifting stages in sequence, A (alpha), B (beta), G (gamma)
+and D (delta). Each computes ``step(c, P, U, V)`` from the three operands that
+the table gives as ``P, U, V``, where a zero operand adds nothing. A scaling
+stage follows. ``x`` is the new sample and ``A``, ``B``, ``G`` are the results
+of the stages above. For an odd row ``r = 2m + 1`` and for an even row
+``r = 2m + 2``, so that both rows of one pair have the same ``m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - A
+     - B
+     - G
+     - D
+     - Writes
+     - Emits
+   * - row 0
+     - unused
+     - unused
+     - unused
+     - unused
+     - F0 = x
+     - L[0] = x if n = 1
+   * - odd row, not last
+     - x, F0, 0
+     - F0, F1, 0 (m >= 1); F0, 0, 0 (m = 0)
+     - F1, F2, 0 (m >= 1); unused (m = 0)
+     - F2, F3, 0 (m >= 2); F2, 0, 0 (m = 1); unused (m = 0)
+     - F0..F3 = A, B, G, D
+     - nothing
+   * - odd row, last
+     - x, F0, F0
+     - F0, F1, A (m >= 1); F0, A, A (m = 0)
+     - F1, F2, B (m >= 1); unused (m = 0)
+     - F2, F3, G (m >= 2); F2, G, G (m = 1); unused (m = 0)
+     - F1..F3 = A, B, G
+     - L[m-1], H[m-1] if m >= 1
+   * - even row
+     - F0, x, 0
+     - F1, A, 0 (m >= 1); F1, A, A (m = 0)
+     - F2, B, 0 (m >= 1); unused (m = 0)
+     - F3, G, 0 (m >= 2); F3, G, G (m = 1); unused (m = 0)
+     - F0..F3 = x, A, B, G
+     - L[m-1], H[m-1] if m >= 1
+   * - close1, n even, m = (n-2)/2
+     - unused
+     - unused
+     - F1, F2, F2
+     - F2, F3, G (m >= 1); F2, G, G (m = 0)
+     - nothing
+     - L[m], H[m]
+   * - close1, n odd, m = (n-3)/2
+     - unused
+     - F0, F1, F1
+     - F1, F2, B
+     - F2, F3, G (m >= 1); F2, G, G (m = 0)
+     - F2, F3 = B, G
+     - L[m], H[m]
+   * - close2, n odd
+     - unused
+     - unused
+     - unused
+     - F2, F3, F3
+     - nothing
+     - L[(n-1)/2]
+
+The emitted coefficients are ``L = sat(R(1/K, D))`` and ``H = sat(R(K, G))``,
+except that a lone ``L[0]`` of a column of length one is the sample itself.
+An unused stage may compute anything, and its result is not written. A merged
+pass shares the stages as follows: ``close1`` uses G and D while row 0 uses
+none, and ``close2`` uses D while row 1 (with ``m = 0``) uses A and B. Every
+pass reads its state before it writes, so the merged write-back is
+``F0 = x`` plus the closing pass's own fields.
+
+5/3 passes
+~~~~~~~~~~
+
+The 5/3 filter keeps two 32-bit partial sums in the same words:
+``P = F1:F0`` and ``Q = F3:F2`` hold sign-extended values at odd rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Computes
+     - Writes
+     - Emits
+   * - row 0
+     - nothing
+     - F0 = x
+     - L[0] = x if n = 1
+   * - odd row, not last
+     - ``P = 2x - F0 + 1``, ``Q = 4 F0 + 2 + (F1 if m >= 1)``
+     - P, Q
+     - nothing
+   * - odd row, last
+     - ``d = sat(x - F0)``, ``s = (4 F0 + 2 + (F1 if m >= 1 else d) + d) >>> 2``
+     - nothing
+     - L[m] = s, H[m] = d
+   * - even row r >= 2
+     - ``d = sat((P - x) >>> 1)``, ``s = (Q + d + (d if m = 0)) >>> 2``
+       with ``m = r/2 - 1``
+     - F0 = x, F1 = d
+     - L[m] = s, H[m] = d
+   * - close1, n odd
+     - ``s = F0 + ((2 F1 + 2) >>> 2)``
+     - nothing
+     - L[(n-1)/2] = s
+
+``d`` is saturated before ``s`` uses it, and ``s`` is saturated to 16 bits. These forms give exactly the 5/3 formulas
+above, because ``floor((a + b) / 2) = -floor((1 - a - b) / 2)`` and
+``floor((4p + u + 2 + v) / 4) = p + floor((u + v + 2) / 4)``.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane reads the state of a column when the sample enters and writes it
+back at the end of its pipeline, at most 15 cycles later. The scheduler starts
+two passes of one level at least 16 cycles apart, which only the 8 columns of
+level 5 ever make it wait for. A column is therefore written back before it is
+read again, and the macro never sees a read and a write of one address in the
+same cycle. The lane asserts both in simulation.
+
+Last-row flags
+~~~~~~~~~~~~~~
+
+Each emitted coefficient carries ``coef_last_low`` when it is the last L of
+its column in the tile and ``coef_last_high`` when it is the last H. The LL
+buffer passes the first flag on as the last-row flag of the next level.
+
+Interfaces between units
+------------------------
+
+Pair interface (``row_sched`` to ``hlift``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pair a cycle at most, in column order, with the pass tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pair_valid``
+     - 1
+     - A pair (or a column slot of a closing pass) this cycle
+   * - ``pair_even``, ``pair_odd``
+     - 16 each
+     - ``x[2i]`` and ``x[2i+1]`` after the level shift
+   * - ``pair_index``
+     - 7
+     - ``i``, 0 to ``w_k/2 - 1``
+   * - ``pair_final``
+     - 1
+     - Last pair of the pass
+   * - ``pair_tag``
+     - 30
+     - The pass tag below
+
+The pass tag is packed as follows (bit 29 first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``level``
+     - 3
+     - 1 to 5
+   * - ``row_valid``
+     - 1
+     - The pass brings a row
+   * - ``row``
+     - 8
+     - Row index ``r``
+   * - ``last``
+     - 1
+     - ``r`` is the last row of the level in this tile
+   * - ``filter``
+     - 1
+     - 0 for 9/7, 1 for 5/3, of the row's tile
+   * - ``bank``
+     - 2
+     - Configuration bank of the row's tile
+   * - ``close``
+     - 2
+     - 0 none, 1 ``close1``, 2 ``close2``
+   * - ``close_row``
+     - 8
+     - Last row index ``n - 1`` of the tile being closed
+   * - ``close_filter``
+     - 1
+     - Filter of the tile being closed
+   * - ``close_bank``
+     - 2
+     - Bank of the tile being closed
+
+A closing pass alone has ``row_valid`` = 0 and carries zero data.
+
+Sample interface (``hlift`` to ``vlane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The horizontal unit sends ``L[i]`` to lane 0 and ``H[i]`` to lane 1 in the
+same cycle, as ``sample_valid``, ``sample_data[15:0]``, ``sample_column[6:0]``
+(= ``i``) and ``sample_tag[29:0]``. Column order is kept, and passes follow
+each other without a gap.
+
+Coefficient interface (``vlane`` out)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``coef_valid``
+     - 1
+     - ``coef_low`` holds an L coefficient
+   * - ``coef_high_valid``
+     - 1
+     - ``coef_high`` holds an H coefficient
+   * - ``coef_low``, ``coef_high``
+     - 16 each
+     - Coefficients
+   * - ``coef_level``
+     - 3
+     - 1 to 5
+   * - ``coef_column``
+     - 7
+     - Lane column
+   * - ``coef_row``
+     - 8
+     - Output row ``j`` of the subband
+   * - ``coef_bank``
+     - 2
+     - Bank of the tile the coefficient belongs to
+   * - ``coef_last_low``, ``coef_last_high``
+     - 1 each
+     - Last L or H row of the tile at this level
+
+``coef_high_valid`` is never set without ``coef_valid``. Lane 0 gives LL
+(``coef_low``) and LH (``coef_high``), and lane 1 gives HL and HH. The
+coefficient at lane column ``c`` is at subband column ``c``.
+
+LL buffer
+~~~~~~~~~
+
+``u_llbuf`` holds two LL rows of each level below the last, at
+``llbase_k + (j mod 2) * w_k/4 + c/2``, with column ``c`` in bits 15:0 when
+even and 31:16 when odd, written through the bit mask. ``llbase`` is 0, 128,
+192 and 224 for levels 1 to 4 (a level-k LL row is ``w_k/2`` samples). In general
+``llbase_k = 256 - 512/2^k``. For the last level ``L`` the words from
+``llbase_L`` to 255 hold four rows of its LL as a ring, at
+``llbase_L + (j mod 4) * w_L/4 + c/2``. Port A takes lane 0's writes and port
+B serves ``row_sched`` first and the LL copy of ``cb_asm`` in the other
+cycles. A row slot is written only after the level above has read the row
+that used it, so port A and port B never meet on one address in a cycle.
+
+``ll_buf`` reports each finished LL row to ``row_sched`` with its level, slot,
+bank and last flag.
+
+Stripe buffers
+~~~~~~~~~~~~~~
+
+Each of the six single-port macros holds one orientation of one stripe of
+every level: HL, LH and HH, ping and pong. Stripe ``s`` of level ``k`` (rows
+``4s`` to ``4s+3`` of the subband) goes to ping when ``s`` is even. A word is
+one column of the stripe, row ``t`` in bits ``16t+15:16t``, written through the
+bit mask. Level ``k`` starts at word ``sbase_k = 256 - 256/2^(k-1)`` (0, 128,
+192, 224, 240). The HL memories also hold the last level's LL stripe at
+``sbase_L + w_L/2``.
+
+Lane writes always win a stripe macro. The LL copy uses cycles in which a
+macro takes no lane write, and the stripe reader uses the cycles left. The
+wrapper of each single-port macro asserts one request a cycle in simulation.
+
+Row budget
+----------
+
+A row of 256 pixels arrives every 192 core cycles at the full pixel rate, and
+the chip may not count on line blanking or on gaps between tiles. Level ``k``
+of a tile costs ``n_k`` row passes of ``w_k/2`` cycles. Five levels cost
+``128 + 32 + 8 + 2 + 0.5 = 170.5`` cycles a row on average, in 1.94 passes a
+row. Each pass costs at most ``o`` cycles of overhead, the cycles between the
+last pair of one pass and the first pair of the next.
+
+The closing passes of a tile cost 248 cycles at five levels (one pass of every
+level, ``n_k`` even). Merged with the next tile's first passes they cost
+nothing. Run alone they cost ``248 / H`` cycles a row, 3.9 at the smallest
+tile height of 64 rows. The budget at 64 rows with every closing pass alone is
+therefore ``170.5 + 3.9 + 1.94 o``, which stays within 192 cycles for ``o`` up
+to 9 cycles. The scheduler aims at ``o`` of 2 cycles, which leaves 5% of the
+row time as margin. The capacity run of the bench measures the real figure.
+
+Scheduling rules
+~~~~~~~~~~~~~~~~
+
+``row_sched`` keeps, for each level, the tile it is working on, the next row
+index and the closing passes still due. A pass is *ready* when its input row
+is in the input row buffer (level 1) or complete in the LL buffer (levels 2 to
+5), when the LL row it may emit has a free slot, and when the previous pass of
+the same level started at least 16 cycles before.
+
+- A due closing pass merges with the next tile's row pass at the same level
+  (``close1`` with row 0, ``close2`` with row 1) when that row pass is ready
+  first.
+- A due closing pass runs alone when no other pass is ready, and always before
+  a row pass that it cannot merge with (a row that is itself the last of its
+  level).
+- Among ready passes, a level-1 row that has waited 32 cycles or more goes
+  first, and otherwise the highest level goes first.
+- A new pass can start in the cycle after the last pair of the previous one.
+
+Level 1 gets its place because its row slot must be read before the pixel
+domain needs it again, one row time after the release. A lone closing pass of
+level 1 (128 cycles) can delay a released row by at most 130 cycles, well
+within that time. The higher levels give way only for a while, because a
+level-1 pass that would fill an LL slot waits for level 2 to read it.
+
+Configuration banks
+~~~~~~~~~~~~~~~~~~~
+
+A merged closing pass ties the end of tile T at level ``k`` to the first LL
+row of tile T+1 at level ``k-1``. For five levels of 9/7 that row comes from
+input row 60 of tile T+1, so tile T is finished before tile T+2 starts when
+``H`` is at least 64. A short last tile keeps its predecessor open until the
+frame's closing passes run, so up to three tiles can be in flight. Four banks
+cover every case. A tile takes a free bank when its first row arrives and
+frees it when its last pass has left the lanes. A tile that finds no free bank
+is dropped whole and sets the input overrun flag.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Contents
+   * - ``u_ibuf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A write on pix_clk, B read on core_clk
+     - Two rows of 128 pixel pairs, slot ``s`` at ``128 s``
+   * - ``u_vlane0/u_state_lo``, ``u_state_hi``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A write, B read, core_clk
+     - L columns, fields F0 to F3
+   * - ``u_vlane1/u_state_lo``, ``u_state_hi``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A write, B read, core_clk
+     - H columns
+   * - ``u_llbuf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A write, B read, core_clk
+     - LL rows and the last level's LL stripe
+   * - ``u_sb_hl_ping`` and the five others
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - single port, core_clk
+     - One orientation of a stripe of every level
+
+Each macro sits behind ``mem_2p_256x32`` or ``mem_1p_256x64``. The wrapper
+ties A_DLY and B_DLY to 1, the BIST inputs and BIST_EN to 0, and unused bit
+masks to all ones. Read data is registered in the first flop after the macro,
+behind only the ping and pong select multiplexer.
+
+Output bandwidth
+----------------
+
+The transform is critically sampled, so every input row of 256 pixels yields
+256 coefficients, which are 128 output words. Headers add one word for each
+chunk. A level-1 stripe covers eight input rows and has four chunks in each of
+its three subbands, which is 1.5 headers a row. Levels 2 to 5 add 0.375,
+0.094, 0.047 and 0.031, for 2.05 header words a row in all. A row arrives
+every 1.422 us, in which the output bus carries 142.2 words at 100 MHz, so the
+stream uses 130.05 / 142.2 = 91.5% of the bus. Short stripes, which send their
+missing rows as zero, add a little at the bottom of each tile.
+
+The stripe reader serves the lowest level first, because level 1 fills a
+stripe every eight rows and has the least slack. Each level has a ping and a
+pong buffer, so a level-1 stripe waits at most one stripe time (eight rows,
+11.4 us) before its buffer is needed again. This is the slack that a hold on
+the output can use before a stripe is dropped.
+
+SRAM read path
+--------------
+
+The read of a 256-word macro is the longest path of the core. At the slow
+corner the two-port macro gives its data 5.26 to 5.39 ns after its clock and
+the single-port macro 5.15 to 5.29 ns. With the 5% late derate that is up to
+5.66 ns. The period less the setup uncertainty leaves 7.19 ns, so 1.5 ns
+remain for the ping and pong multiplexer, the wire to the first flop and its
+setup. Read data is therefore registered at once, and those registers are
+placed along the pin edge of the macro. An early SRAM clock helps this path
+and is limited by the skew budget below. Every other path is pipelined to at
+most 5.5 ns of logic at the slow corner before placement.
+
+Hold into the SRAMs
+-------------------
+
+The macros want their address, data and enables held up to 0.85 ns after the
+clock at the slow corner and up to 0.4 ns at the fast corner, while a flop
+next to the macro changes its output after about 0.15 ns at the fast corner.
+About 500 nets into the ten core-clock macros need two delay cells each, about
+16,000 um2 or 2% of the cell area, against the limit of 8% for hold buffers.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad beside the south-west corner
+     - 7.407 ns
+     - Scheduler, lifting, lanes, assembler, FIFO write side
+   * - ``pix_clk``
+     - pad, forwarded by the pixel source
+     - 11.111 ns
+     - Pad capture, input buffer port A
+   * - ``out_clk``
+     - pad, from the board
+     - 10.0 ns
+     - FIFO read side, output registers
+   * - ``out_clk_fwd``
+     - generated on its output pad from ``out_clk``
+     - 10.0 ns
+     - Forwarded with the output data
+
+The three clocks are asynchronous. Signals cross between them only through
+two-flop synchronizers, per-slot toggle handshakes with held data, and the
+Gray-coded pointers of the output FIFO. Each domain has its own reset
+synchronizer, which asserts asynchronously and releases on the domain's own
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - As above
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - Every domain on the ``core_clk`` pad at 40 ns through the clock
+       multiplexers
+
+Clock tree budget
+-----------------
+
+The core clock enters at the south-west corner, and the stripe buffers, the
+output crossing and half of the state macros lie toward the east edge. The
+tree is a trunk from the pad to the die centre, a balanced spine east and
+west, and leaves with a fanout of at most 8. At the slow corner the budget is
+0.2 ns for the pad, 0.15 ns for the test-mode multiplexer, 1.6 ns for trunk
+and spine and 0.6 ns for the leaves, which is 2.55 ns against the limit of
+3.5 ns. The lanes add their own latency of about 0.7 ns, which the tree takes
+from their timing views.
+
+The skew limit is 0.6 ns. SRAM clock pins are tapped at most 0.1 ns ahead of
+the mean flop arrival and the flops lie within 0.15 ns of it, so the design
+target is 0.4 ns including 5% OCV on the separate west and east branches.
+
+``pix_clk`` has a local tree at the west pads. The capture flops meet the
+1.5 ns hold window only if ``pix_clk`` reaches them within 1.25 ns of its pad
+at every corner, test-mode multiplexer included, so its pad is in the middle
+of the pixel group and the capture flops lie within about 1 mm of it.
+``out_clk`` has a local tree at the east pads, and the output registers sit
+next to their pads.
+
+Floorplan
+---------
+
+The die is square. Its side is the larger of the pad-limited ring and the
+side of a core at 53% utilization. The ring has 23 pad sites of 80 um between
+corners of 180 um on each side, which is 2,200 um plus the seal ring.
+Utilization is the standard-cell area of both levels without fill, decap and
+taps, plus the twelve SRAMs (1.137 mm2), over the core area. With about
+0.75 mm2 of cells the core is about 1.9 mm and the die about 2.45 mm, so the
+core sets the size. The first synthesis gives the measured cell area, and the
+die is fixed at RTL freeze.
+
+The input row buffer sits at the north-west with its pins facing south, and
+the LL buffer at the south-west. The scheduler and the horizontal unit lie
+between them in the west half, with lane 0 west of the centre. The stripe
+buffers are stacked in two groups of three at the north-east (ping) and
+south-east (pong), with their pins facing the assembler and the output link in
+the middle of the east half, and lane 1 lies east of the centre. Macros are
+placed by a script that finds them by name, flush with the core edge or in
+pairs facing each other across a shared pin channel, with halos of 40 um for
+the read registers and hold buffers. The lanes are fixed blocks with their
+sample edge toward the horizontal unit.
+
+Power grid and layers
+---------------------
+
+The core ring is on TopMetal2 and is fed from the twelve core supply pads on
+TopMetal2. The grid has Metal1 follow-pins, Metal5 horizontal straps, which
+also cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps.
+Metal5 runs parallel to the Metal1 rails, so only TopMetal1 ties the rails
+together. Each lane therefore has Metal1 rails, Metal5 straps over its two
+SRAMs and TopMetal1 straps at the top's pitch and offset as its supply pins.
+The lane is placed on the top's TopMetal1 pitch so that the top's straps run
+straight onto its pins, and the top's Metal5 stops at the lane's edge. Signals
+use Metal1 to TopMetal1 at the top and Metal1 to Metal5 in the lanes. The
+static IR drop limit of 3% is shared as 2% for the top and 1% inside each
+lane, because their drops add.
+
+Scan
+----
+
+Eight balanced scan chains run on the core clock in shift mode, with their
+inputs on ``pix_data[7:0]`` and their outputs on ``out_data[7:0]``. Each lane
+contributes two segments through its ``scan_in[1:0]`` and ``scan_out[1:0]``.
+No chain ends on the first stage of a synchronizer.

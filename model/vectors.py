@@ -1,0 +1,208 @@
+"""Testbench vectors of Runnel-DWT.
+
+Use: ``python3 model/vectors.py`` writes every case under tests/cases, ``--check`` compares instead.
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+
+from model.runnel_model import (  # noqa: E402
+    FILTER_53,
+    FILTER_97,
+    TILE_WIDTH,
+    Stimulus,
+    check_chunks,
+    clear_word,
+    config_word,
+    flatten,
+    run,
+)
+
+CASES_DIRECTORY = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def make_rows(count, seed):
+    """Return ``count`` rows of 256 pixels: a smooth ramp, full-scale noise and a checkerboard."""
+    generator = random.Random(seed)
+    ramp_end = 96 + generator.randrange(64)
+    checker_start = 208 + generator.randrange(32)
+    offset = generator.randrange(6592)
+    rows = []
+    for r in range(count):
+        pixels = []
+        for c in range(TILE_WIDTH):
+            if c < ramp_end:
+
+                # Follow a triangle wave with a little noise
+                phase = (c * 11 + r * 5 + offset) % 6592
+                value = 400 + (phase if phase < 3296 else 6592 - phase) + generator.randint(-8, 8)
+            elif c < checker_start:
+                value = generator.randrange(4096)
+            else:
+
+                # Alternate full scale, which drives the 9/7 HH steps into saturation
+                value = 4095 if (r + c) % 2 else 0
+            pixels.append(min(max(value, 0), 4095))
+        rows.append(pixels)
+    return rows
+
+
+def case_workload(stimulus):
+    # Rely on the reset configuration of 9/7, five levels and 128 rows
+    stimulus.frame(make_rows(256, seed=1))
+
+
+def case_capacity(stimulus):
+    stimulus.config(config_word(FILTER_97, 5, 64))
+    stimulus.frame(make_rows(192, seed=2))
+
+
+def case_lossless53(stimulus):
+    stimulus.config(config_word(FILTER_53, 5, 128))
+    stimulus.frame(make_rows(256, seed=3))
+
+
+def case_l1_97(stimulus):
+    stimulus.config(config_word(FILTER_97, 1, 64))
+    stimulus.frame(make_rows(128, seed=4))
+
+
+def case_l5_97(stimulus):
+    stimulus.config(config_word(FILTER_97, 5, 64))
+    stimulus.frame(make_rows(64, seed=5))
+
+
+def case_cfgchange(stimulus):
+    # Send each tile's configuration during the tile before it, once in the middle of a row
+    tiles = [
+        (config_word(FILTER_97, 5, 64), 64),
+        (config_word(FILTER_53, 2, 96), 96),
+        (config_word(FILTER_97, 1, 64), 64),
+        (config_word(FILTER_53, 4, 128), 128),
+    ]
+    rows = make_rows(sum(height for _, height in tiles), seed=6)
+    stimulus.config(tiles[0][0])
+    stimulus.start_frame()
+    position = 0
+    for index, (_, height) in enumerate(tiles):
+        for r in range(height):
+            pixels = rows[position + r]
+            if index + 1 < len(tiles) and r == 10:
+                half = TILE_WIDTH // 2
+                stimulus.row_part(pixels[:half])
+                stimulus.config(tiles[index + 1][0])
+                stimulus.row_part(pixels[half:])
+            elif index + 1 < len(tiles) and r == height - 1:
+                stimulus.row(pixels)
+                stimulus.config(tiles[index + 1][0])
+            else:
+                stimulus.row(pixels)
+        position += height
+    stimulus.end_frame()
+
+
+def case_frame1080_short(stimulus, filter=FILTER_97):
+    # End the first frame with a 56-row tile, and start the second frame at once
+    stimulus.config(config_word(filter, 5, 128))
+    stimulus.frame(make_rows(184, seed=7))
+    stimulus.frame(make_rows(64, seed=8))
+
+
+def case_frame1080_short53(stimulus):
+    case_frame1080_short(stimulus, FILTER_53)
+
+
+def case_frame1080(stimulus):
+    stimulus.config(config_word(FILTER_97, 5, 128))
+    stimulus.frame(make_rows(1080, seed=9))
+
+
+def case_short_frames(stimulus):
+    # Make columns of one, two and odd lengths at every level
+    for height, filter, seed in ((1, FILTER_97, 10), (2, FILTER_53, 11), (3, FILTER_97, 12),
+                                 (7, FILTER_53, 13), (17, FILTER_97, 14)):
+        stimulus.config(config_word(filter, 5, 64))
+        stimulus.frame(make_rows(height, seed))
+
+
+def case_badconfig(stimulus):
+    # Send words that must be ignored after a valid configuration
+    stimulus.config(config_word(FILTER_53, 3, 64))
+    stimulus.config(0x3A5000)
+    stimulus.config(config_word(FILTER_97, 0, 64))
+    stimulus.config(config_word(FILTER_97, 6, 64))
+    stimulus.config(config_word(FILTER_97, 5, 32))
+    stimulus.config(config_word(FILTER_97, 5, 288))
+    stimulus.config(clear_word(0x3))
+    stimulus.frame(make_rows(64, seed=15))
+    stimulus.frame(make_rows(20, seed=16))
+    stimulus.config(clear_word(0x7))
+
+
+CASES = {
+    "workload": case_workload,
+    "capacity": case_capacity,
+    "lossless53": case_lossless53,
+    "l1_97": case_l1_97,
+    "l5_97": case_l5_97,
+    "cfgchange": case_cfgchange,
+    "frame1080_short": case_frame1080_short,
+    "frame1080_short53": case_frame1080_short53,
+    "short_frames": case_short_frames,
+    "badconfig": case_badconfig,
+    "frame1080": case_frame1080,
+}
+
+
+def build(name):
+    stimulus = Stimulus()
+    CASES[name](stimulus)
+    chunks = run(stimulus.entries, progress=lambda line: print(f"  {name} {line}"))
+    errors = check_chunks(chunks)
+    if errors:
+        raise RuntimeError(f"{name}: model output fails its own check: {errors[:3]}")
+    stimulus_text = f"{len(stimulus.entries):08x}\n" + "".join(
+        f"{(kind << 24) | data:07x}\n" for kind, data in stimulus.entries)
+    words = flatten(chunks)
+    expected_text = f"{len(words):08x}\n" + "".join(f"{word:08x}\n" for word in words)
+    return stimulus_text, expected_text, len(stimulus.entries), len(chunks), len(words)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the testbench vectors.")
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES_DIRECTORY)
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
+    arguments = parser.parse_args()
+
+    failures = 0
+    for name in arguments.names or list(CASES):
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        stimulus_text, expected_text, entries, chunks, words = build(name)
+        directory = arguments.out / name
+        files = {"stimulus.hex": stimulus_text, "expected.hex": expected_text}
+        if arguments.check:
+            for file_name, text in files.items():
+                path = directory / file_name
+                if not path.exists() or path.read_text() != text:
+                    print(f"{name}: {file_name} differs from the model")
+                    failures += 1
+        else:
+            directory.mkdir(parents=True, exist_ok=True)
+            for file_name, text in files.items():
+                (directory / file_name).write_text(text)
+        print(f"{name}: {entries} entries, {chunks} chunks, {words} words")
+
+    if failures:
+        print(f"{failures} files differ")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
