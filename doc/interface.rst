@@ -122,8 +122,15 @@ the middle of a tile, that tile ends with the last row of the frame and is
 transformed as a shorter tile. Send the rows of each 256-column strip of your
 image as one frame.
 
-A row that ``pix_lval`` ends before its 128th word is dropped. The tile still
-counts it as one of its rows, and the input overrun flag is set.
+A row that ``pix_lval`` ends before its 128th word is replaced by a blank row,
+in which every pixel is 2048 (mid-scale), so the tile keeps its height. The
+input overrun flag is set.
+
+After a frame whose last tile is a single row, keep ``pix_fval`` low for at
+least 64 pixel clock cycles before the next frame starts. Without that gap the
+chip may drop the second row of the next frame, because the closing work of
+the previous tile and the first rows of the new frame then need more than the
+two row buffers.
 
 Configuration words
 -------------------
@@ -221,8 +228,10 @@ The header word is marked by ``out_start``.
 A stripe of a level is sent once that level has produced all of its rows. The
 subbands of a stripe follow each other in the order HL, LH, HH, LL, and chunks
 in column order. Stripes of one level are sent in tile and stripe order.
-Between levels the order is free: the chip sends the lowest level first among
-the stripes that are ready, so you should sort chunks by their headers.
+Between levels the order is free. The chip mostly sends the lowest level first
+among the stripes that are ready, but it can pause a stripe between two chunks
+to send a stripe of another level, so you should sort chunks by their
+headers.
 
 Output hold
 -----------
@@ -236,6 +245,12 @@ The chip keeps two stripe buffers for each level. If you hold the output so
 long that a level finishes a stripe while both of its buffers still wait to be
 sent, that new stripe is dropped (its chunks are never sent), the stripes
 already waiting are kept, and the output overrun flag is set.
+
+At the full pixel rate the stream fills 91.5% of the output bus. When a tile
+with fewer levels follows one with more, the older tile's last stripes and the
+new tile's first stripes can together outrun the bus for a while, and a stripe
+can then be dropped even with ``out_hold`` low. Leave line blanking in the
+rows around such a change if you cannot accept that.
 
 Error flags and interrupt
 -------------------------
@@ -277,7 +292,9 @@ again. No port takes a transfer while the logic behind it is in reset.
      - What you see
    * - Pixel (``pix_clk`` stopped)
      - Nothing is taken from the pixel bus. Once the domain leaves reset it
-       waits for the start of the next frame.
+       ignores the word on the edge that ends the reset, and waits for the
+       start of a frame. A frame already in progress is ignored until
+       ``pix_fval`` falls.
    * - Core (``core_clk`` stopped)
      - No row is consumed. The pixel domain drops rows as described above and
        sets the input overrun flag. The output bus stays idle.

@@ -459,15 +459,20 @@ Stripe buffers
 ~~~~~~~~~~~~~~
 
 Each of the six single-port macros holds one orientation of one stripe of
-every level: HL, LH and HH, ping and pong. Stripe ``s`` of level ``k`` (rows
-``4s`` to ``4s+3`` of the subband) goes to ping when ``s`` is even. A word is
+every level: HL, LH and HH, ping and pong. The stripes of one level alternate
+between ping and pong, also across tile boundaries, so that a short tile's
+single stripe never lands in the buffer that its predecessor's last stripe
+still occupies. A word is
 one column of the stripe, row ``t`` in bits ``16t+15:16t``, written through the
 bit mask. Level ``k`` starts at word ``sbase_k = 256 - 256/2^(k-1)`` (0, 128,
 192, 224, 240). The HL memories also hold the last level's LL stripe at
 ``sbase_L + w_L/2``.
 
 Lane writes always win a stripe macro. The LL copy uses cycles in which a
-macro takes no lane write, and the stripe reader uses the cycles left. The
+macro takes no lane write, and the stripe reader uses the cycles left. When a
+tile has fewer levels than the one before, its LL region can overlap a stripe
+of a higher level of the older tile that is still waiting to be sent. The copy
+then waits for that stripe, and the reader sends it first. The
 wrapper of each single-port macro asserts one request a cycle in simulation.
 
 Row budget

@@ -1,0 +1,100 @@
+// Asynchronous FIFO with Gray-coded pointers
+
+module async_fifo #(
+  parameter int WIDTH = 33,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  write_clock,
+  input  logic                  write_reset_n,
+  input  logic                  write_enable,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic [DEPTH_LOG2:0]   write_free,
+
+  input  logic                  read_clock,
+  input  logic                  read_reset_n,
+  input  logic                  read_enable,
+  output logic [WIDTH-1:0]      read_data,
+  output logic                  read_empty
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [DEPTH_LOG2:0] gray_to_binary(input logic [DEPTH_LOG2:0] gray);
+    gray_to_binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) begin
+      gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+    end
+  endfunction
+
+  logic [WIDTH-1:0]    storage [DEPTH];
+  logic [DEPTH_LOG2:0] write_pointer;
+  logic [DEPTH_LOG2:0] write_pointer_next;
+  logic [DEPTH_LOG2:0] write_gray;
+  logic [DEPTH_LOG2:0] read_gray_synced;
+  logic [DEPTH_LOG2:0] read_pointer_seen;
+  logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2:0] read_pointer_next;
+  logic [DEPTH_LOG2:0] read_gray;
+  logic [DEPTH_LOG2:0] write_gray_synced;
+
+  // Write side
+
+  assign write_pointer_next = write_pointer + {{DEPTH_LOG2{1'b0}}, write_enable};
+  assign read_pointer_seen = gray_to_binary(read_gray_synced);
+
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      write_free <= (DEPTH_LOG2 + 1)'(DEPTH);
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_free <= (DEPTH_LOG2 + 1)'(DEPTH) - (write_pointer_next - read_pointer_seen);
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (write_enable) begin
+      storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    end
+  end
+
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_read_pointer_sync (
+    .clock    (write_clock),
+    .reset_n  (write_reset_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_synced)
+  );
+
+  // Read side
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_write_pointer_sync (
+    .clock    (read_clock),
+    .reset_n  (read_reset_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_synced)
+  );
+
+  assign read_empty = read_gray == write_gray_synced;
+  assign read_data = storage[read_pointer[DEPTH_LOG2-1:0]];
+  assign read_pointer_next = read_pointer + {{DEPTH_LOG2{1'b0}}, read_enable && !read_empty};
+
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  // Check that the writer never overfills the FIFO
+  always_ff @(posedge write_clock) begin
+    if (write_reset_n) begin
+      assert (!(write_enable && (write_free == '0)))
+        else $error("async_fifo: write into a full FIFO");
+    end
+  end
+
+endmodule

@@ -1,0 +1,676 @@
+// Code-block assembler
+
+module cb_asm (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        lane0_coef_valid,
+  input  logic        lane0_coef_high_valid,
+  input  logic [15:0] lane0_coef_high,
+  input  logic [2:0]  lane0_coef_level,
+  input  logic [6:0]  lane0_coef_column,
+  input  logic [7:0]  lane0_coef_row,
+  input  logic [1:0]  lane0_coef_bank,
+  input  logic        lane0_coef_last_low,
+
+  input  logic        lane1_coef_valid,
+  input  logic        lane1_coef_high_valid,
+  input  logic [15:0] lane1_coef_low,
+  input  logic [15:0] lane1_coef_high,
+  input  logic [2:0]  lane1_coef_level,
+  input  logic [6:0]  lane1_coef_column,
+  input  logic [7:0]  lane1_coef_row,
+  input  logic [1:0]  lane1_coef_bank,
+  input  logic        lane1_coef_last_low,
+  input  logic        lane1_coef_last_high,
+
+  input  logic [11:0] bank_levels,
+  input  logic [3:0]  bank_filter,
+  input  logic [31:0] bank_tile,
+
+  output logic        copy_read_request,
+  output logic [7:0]  copy_read_address,
+  input  logic        copy_read_grant,
+  input  logic [31:0] copy_read_data,
+
+  output logic        sb_hl_ping_write_enable,
+  output logic [7:0]  sb_hl_ping_write_address,
+  output logic [63:0] sb_hl_ping_write_data,
+  output logic [63:0] sb_hl_ping_write_mask,
+  output logic        sb_hl_ping_read_enable,
+  output logic [7:0]  sb_hl_ping_read_address,
+
+  output logic        sb_hl_pong_write_enable,
+  output logic [7:0]  sb_hl_pong_write_address,
+  output logic [63:0] sb_hl_pong_write_data,
+  output logic [63:0] sb_hl_pong_write_mask,
+  output logic        sb_hl_pong_read_enable,
+  output logic [7:0]  sb_hl_pong_read_address,
+
+  output logic        sb_lh_ping_write_enable,
+  output logic [7:0]  sb_lh_ping_write_address,
+  output logic [63:0] sb_lh_ping_write_data,
+  output logic [63:0] sb_lh_ping_write_mask,
+  output logic        sb_lh_ping_read_enable,
+  output logic [7:0]  sb_lh_ping_read_address,
+
+  output logic        sb_lh_pong_write_enable,
+  output logic [7:0]  sb_lh_pong_write_address,
+  output logic [63:0] sb_lh_pong_write_data,
+  output logic [63:0] sb_lh_pong_write_mask,
+  output logic        sb_lh_pong_read_enable,
+  output logic [7:0]  sb_lh_pong_read_address,
+
+  output logic        sb_hh_ping_write_enable,
+  output logic [7:0]  sb_hh_ping_write_address,
+  output logic [63:0] sb_hh_ping_write_data,
+  output logic [63:0] sb_hh_ping_write_mask,
+  output logic        sb_hh_ping_read_enable,
+  output logic [7:0]  sb_hh_ping_read_address,
+
+  output logic        sb_hh_pong_write_enable,
+  output logic [7:0]  sb_hh_pong_write_address,
+  output logic [63:0] sb_hh_pong_write_data,
+  output logic [63:0] sb_hh_pong_write_mask,
+  output logic        sb_hh_pong_read_enable,
+  output logic [7:0]  sb_hh_pong_read_address,
+
+  output logic        stripe_ready,
+  output logic [2:0]  stripe_level,
+  output logic        stripe_buffer,
+  output logic [7:0]  stripe_tile,
+  output logic        stripe_filter,
+  output logic [5:0]  stripe_index,
+  output logic [1:0]  stripe_low_rows,
+  output logic        stripe_low_last,
+  output logic [2:0]  stripe_high_rows,
+  output logic        stripe_high_last,
+  output logic        stripe_has_ll,
+  output logic        stripe_urgent,
+  output logic        region_wait,
+  output logic [2:0]  region_level,
+  output logic        region_buffer,
+  input  logic        stripe_start,
+  input  logic        stripe_done,
+  input  logic [2:0]  stripe_done_level,
+  input  logic        stripe_done_buffer,
+
+  input  logic        read_request,
+  input  logic [1:0]  read_memory,
+  input  logic        read_buffer,
+  input  logic [7:0]  read_address,
+  output logic        read_grant,
+
+  output logic        output_overrun_event
+);
+
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_FILL = 2'd1;
+  localparam logic [1:0] SLOT_COMPLETE = 2'd2;
+  localparam logic [1:0] SLOT_SEND = 2'd3;
+
+  localparam logic [1:0] MEMORY_HL = 2'd0;
+  localparam logic [1:0] MEMORY_LH = 2'd1;
+
+  // Subband columns of one row, less one
+  function automatic logic [6:0] last_column(input logic [2:0] level);
+    case (level)
+      3'd1: last_column = 7'd127;
+      3'd2: last_column = 7'd63;
+      3'd3: last_column = 7'd31;
+      3'd4: last_column = 7'd15;
+      default: last_column = 7'd7;
+    endcase
+  endfunction
+
+  // Stripe word: sbase + column
+  function automatic logic [7:0] stripe_address(input logic [2:0] level, input logic [6:0] column);
+    case (level)
+      3'd1: stripe_address = {1'b0, column};
+      3'd2: stripe_address = {2'b10, column[5:0]};
+      3'd3: stripe_address = {3'b110, column[4:0]};
+      3'd4: stripe_address = {4'b1110, column[3:0]};
+      default: stripe_address = {5'b11110, column[2:0]};
+    endcase
+  endfunction
+
+  // Register the lane outputs
+  logic        lane0_valid;
+  logic        lane0_high_valid;
+  logic [15:0] lane0_high;
+  logic [2:0]  lane0_level;
+  logic [6:0]  lane0_column;
+  logic [7:0]  lane0_row;
+  logic [1:0]  lane0_bank;
+  logic        lane0_last_low;
+  logic        lane1_valid;
+  logic        lane1_high_valid;
+  logic [15:0] lane1_low;
+  logic [15:0] lane1_high;
+  logic [2:0]  lane1_level;
+  logic [6:0]  lane1_column;
+  logic [7:0]  lane1_row;
+  logic [1:0]  lane1_bank;
+  logic        lane1_last_low;
+  logic        lane1_last_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane0_valid <= 1'b0;
+      lane0_high_valid <= 1'b0;
+      lane1_valid <= 1'b0;
+      lane1_high_valid <= 1'b0;
+    end else begin
+      lane0_valid <= lane0_coef_valid;
+      lane0_high_valid <= lane0_coef_high_valid;
+      lane1_valid <= lane1_coef_valid;
+      lane1_high_valid <= lane1_coef_high_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane0_high <= lane0_coef_high;
+    lane0_level <= lane0_coef_level;
+    lane0_column <= lane0_coef_column;
+    lane0_row <= lane0_coef_row;
+    lane0_bank <= lane0_coef_bank;
+    lane0_last_low <= lane0_coef_last_low;
+    lane1_low <= lane1_coef_low;
+    lane1_high <= lane1_coef_high;
+    lane1_level <= lane1_coef_level;
+    lane1_column <= lane1_coef_column;
+    lane1_row <= lane1_coef_row;
+    lane1_bank <= lane1_coef_bank;
+    lane1_last_low <= lane1_coef_last_low;
+    lane1_last_high <= lane1_coef_last_high;
+  end
+
+  // Stripe slots, one for each level and buffer at index 2 * (level - 1) + buffer
+  logic [1:0] slot_state [10];
+  logic [9:0] slot_dropping;
+  logic [9:0] slot_low_done;
+  logic [9:0] slot_high_done;
+  logic [9:0] slot_copy_done;
+  logic [9:0] slot_high_seen;
+  logic [9:0] slot_has_ll;
+  logic [7:0] slot_tile [10];
+  logic [9:0] slot_filter;
+  logic [5:0] slot_index [10];
+  logic [1:0] slot_low_rows [10];
+  logic [9:0] slot_low_last;
+  logic [2:0] slot_high_rows [10];
+  logic [9:0] slot_high_last;
+  logic [4:0] level_older;
+  logic [4:0] level_buffer;
+  logic [3:0] done_slot;
+
+  logic [9:0] slot_occupied;
+  logic [9:0] slot_busy;
+  logic [9:0] slot_open;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      slot_occupied[i] = slot_state[i] != SLOT_FREE;
+      slot_open[i] = (slot_state[i] == SLOT_FILL) && !slot_dropping[i];
+    end
+  end
+
+  // Treat a slot freed in this cycle as free
+  assign done_slot = {stripe_done_level - 3'd1, stripe_done_buffer};
+
+  always_comb begin
+    slot_busy = slot_occupied;
+    if (stripe_done) begin
+      slot_busy[done_slot] = 1'b0;
+    end
+  end
+
+  // Decode lane 1 (HL, HH), which also tracks stripe progress.
+  // The stripes of a level alternate between ping and pong across tile boundaries too, so that the first
+  // stripe of a short tile does not land on the unsent last stripe of the tile before it.
+  logic       lane1_known;
+  logic       lane1_buffer;
+  logic [1:0] lane1_place;
+  logic [3:0] lane1_slot;
+  logic       lane1_last_level;
+  logic       lane1_row_end;
+  logic       lane1_start;
+  logic       lane1_conflict;
+  logic       start_accept;
+  logic       start_refuse;
+  logic       lane1_update;
+  logic       lane1_allowed;
+
+  assign lane1_known = (lane1_level != 3'd0) && (lane1_level <= 3'd5);
+  assign lane1_buffer = level_buffer[lane1_level - 3'd1] ^ lane1_start;
+  assign lane1_place = lane1_row[1:0];
+  assign lane1_slot = {lane1_level - 3'd1, lane1_buffer};
+  assign lane1_last_level = bank_levels[3 * lane1_bank +: 3] == lane1_level;
+  assign lane1_row_end = lane1_column == last_column(lane1_level);
+  assign lane1_start = lane1_valid && lane1_known && (lane1_column == 7'd0) && (lane1_place == 2'd0);
+
+  // Refuse a stripe whose buffer region still holds an unsent stripe, also the LL of a lower last level
+  always_comb begin
+    lane1_conflict = slot_busy[lane1_slot];
+    for (int i = 0; i < 10; i++) begin
+      if (((i % 2) == 32'(lane1_buffer)) && ((i / 2) + 1 < 32'(lane1_level)) && slot_has_ll[i] && slot_busy[i]) begin
+        lane1_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign start_accept = lane1_start && !lane1_conflict;
+  assign start_refuse = lane1_start && lane1_conflict;
+  assign lane1_update = lane1_valid && lane1_known && !lane1_start && slot_open[lane1_slot];
+  assign lane1_allowed = lane1_start ? !lane1_conflict : slot_open[lane1_slot];
+
+  // Decode lane 0 (LH and the LL rows of the last level)
+  logic       lane0_known;
+  logic       lane0_buffer;
+  logic [3:0] lane0_slot;
+  logic       lane0_last_level;
+  logic       lane0_allowed;
+
+  assign lane0_known = (lane0_level != 3'd0) && (lane0_level <= 3'd5);
+  assign lane0_buffer = level_buffer[lane0_level - 3'd1] ^ (lane0_valid && (lane0_column == 7'd0) && (lane0_row[1:0] == 2'd0));
+  assign lane0_slot = {lane0_level - 3'd1, lane0_buffer};
+  assign lane0_last_level = bank_levels[3 * lane0_bank +: 3] == lane0_level;
+  assign lane0_allowed = (lane1_start && (lane0_slot == lane1_slot)) ? !lane1_conflict : slot_open[lane0_slot];
+
+  // LL copy
+  logic        copy_write_valid;
+  logic        copy_write_buffer;
+  logic [7:0]  copy_write_address;
+  logic [15:0] copy_write_data;
+  logic [1:0]  copy_write_row;
+  logic        copy_write_grant;
+  logic        copy_row_done;
+  logic [2:0]  copy_row_done_level;
+  logic        copy_row_done_buffer;
+  logic        copy_row_done_final;
+  logic        copy_abort;
+  logic [2:0]  copy_abort_level;
+  logic        copy_abort_buffer;
+  logic [3:0]  copy_row_done_slot;
+  logic [3:0]  copy_abort_slot;
+  logic        copy_region_wait;
+  logic [2:0]  copy_region_level;
+  logic        copy_region_buffer;
+
+  ll_copy u_ll_copy (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .row_start         (lane0_valid && lane0_known && lane0_last_level && (lane0_column == 7'd0)),
+    .row_end           (lane0_valid && lane0_known && lane0_last_level && (lane0_column == last_column(lane0_level)) && slot_open[lane0_slot]),
+    .row_level         (lane0_level),
+    .row_slot          (lane0_row[1:0]),
+    .row_buffer        (lane0_buffer),
+    .row_last          (lane0_last_low),
+    .slot_occupied     (slot_occupied),
+    .copy_read_request (copy_read_request),
+    .copy_read_address (copy_read_address),
+    .copy_read_grant   (copy_read_grant),
+    .copy_read_data    (copy_read_data),
+    .write_valid       (copy_write_valid),
+    .write_buffer      (copy_write_buffer),
+    .write_address     (copy_write_address),
+    .write_data        (copy_write_data),
+    .write_row         (copy_write_row),
+    .write_grant       (copy_write_grant),
+    .row_done          (copy_row_done),
+    .row_done_level    (copy_row_done_level),
+    .row_done_buffer   (copy_row_done_buffer),
+    .row_done_final    (copy_row_done_final),
+    .abort             (copy_abort),
+    .abort_level       (copy_abort_level),
+    .abort_buffer      (copy_abort_buffer),
+    .region_wait       (copy_region_wait),
+    .region_level      (copy_region_level),
+    .region_buffer     (copy_region_buffer)
+  );
+
+  assign region_wait = copy_region_wait;
+  assign region_level = copy_region_level;
+  assign region_buffer = copy_region_buffer;
+
+  assign copy_row_done_slot = {copy_row_done_level - 3'd1, copy_row_done_buffer};
+  assign copy_abort_slot = {copy_abort_level - 3'd1, copy_abort_buffer};
+
+  // Slot bookkeeping
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 10; i++) begin
+        slot_state[i] <= SLOT_FREE;
+      end
+      slot_dropping <= '0;
+      slot_low_done <= '0;
+      slot_high_done <= '0;
+      slot_copy_done <= '0;
+      slot_high_seen <= '0;
+      slot_has_ll <= '0;
+      level_older <= '0;
+      level_buffer <= '1;
+    end else begin
+      for (int i = 0; i < 10; i++) begin
+        // Open a stripe in a free slot
+        if (start_accept && (lane1_slot == 4'(i))) begin
+          slot_state[i] <= SLOT_FILL;
+          slot_dropping[i] <= 1'b0;
+          slot_low_done[i] <= 1'b0;
+          slot_high_done[i] <= 1'b0;
+          slot_copy_done[i] <= !lane1_last_level;
+          slot_high_seen[i] <= lane1_high_valid;
+          slot_has_ll[i] <= lane1_last_level;
+        end
+
+        // Drop the rest of a refused stripe
+        if (start_refuse && (lane1_slot == 4'(i))) begin
+          slot_dropping[i] <= 1'b1;
+        end
+
+        // Close the low and high rows
+        if (lane1_update && (lane1_slot == 4'(i))) begin
+          if (lane1_high_valid) begin
+            slot_high_seen[i] <= 1'b1;
+          end
+          if (lane1_row_end && ((lane1_place == 2'd3) || lane1_last_low)) begin
+            slot_low_done[i] <= 1'b1;
+            if (lane1_last_low && !slot_high_seen[i] && !lane1_high_valid) begin
+              slot_high_done[i] <= 1'b1;
+            end
+          end
+          if (lane1_row_end && lane1_high_valid && ((lane1_place == 2'd3) || lane1_last_high)) begin
+            slot_high_done[i] <= 1'b1;
+          end
+        end
+
+        // Close the LL rows
+        if (copy_row_done && copy_row_done_final && (copy_row_done_slot == 4'(i)) && (slot_state[i] == SLOT_FILL)) begin
+          slot_copy_done[i] <= 1'b1;
+        end
+
+        // Complete a stripe
+        if ((slot_state[i] == SLOT_FILL) && slot_low_done[i] && slot_high_done[i] && slot_copy_done[i]) begin
+          slot_state[i] <= SLOT_COMPLETE;
+        end
+
+        // Send and free
+        if (stripe_start && ({stripe_level - 3'd1, stripe_buffer} == 4'(i))) begin
+          slot_state[i] <= SLOT_SEND;
+        end
+        if (stripe_done && (done_slot == 4'(i))) begin
+          slot_state[i] <= SLOT_FREE;
+        end
+
+        // Give up a stripe whose LL rows could not be copied in time
+        if (copy_abort && (copy_abort_slot == 4'(i))) begin
+          slot_dropping[i] <= 1'b1;
+          if (slot_state[i] == SLOT_FILL) begin
+            slot_state[i] <= SLOT_FREE;
+          end
+        end
+      end
+
+      // Keep the buffer now filling and the older stripe of each level
+      if (lane1_start) begin
+        level_buffer[lane1_level - 3'd1] <= lane1_buffer;
+      end
+      if (start_accept) begin
+        level_older[lane1_level - 3'd1] <= slot_busy[lane1_slot ^ 4'd1] ? !lane1_buffer : lane1_buffer;
+      end
+
+    end
+  end
+
+  // Header fields of each stripe
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      if (start_accept && (lane1_slot == 4'(i))) begin
+        slot_tile[i] <= bank_tile[8 * lane1_bank +: 8];
+        slot_filter[i] <= bank_filter[lane1_bank];
+        slot_index[i] <= lane1_row[7:2];
+      end
+      if (lane1_update && (lane1_slot == 4'(i))) begin
+        if (lane1_row_end && ((lane1_place == 2'd3) || lane1_last_low)) begin
+          slot_low_rows[i] <= lane1_place;
+          slot_low_last[i] <= lane1_last_low;
+          if (lane1_last_low && !slot_high_seen[i] && !lane1_high_valid) begin
+            slot_high_rows[i] <= 3'd0;
+            slot_high_last[i] <= 1'b0;
+          end
+        end
+        if (lane1_row_end && lane1_high_valid && ((lane1_place == 2'd3) || lane1_last_high)) begin
+          slot_high_rows[i] <= {1'b0, lane1_place} + 3'd1;
+          slot_high_last[i] <= lane1_last_high;
+        end
+      end
+    end
+  end
+
+  // Offer the older complete stripe of the lowest level. Stripes that hold up the LL copy go first,
+  // because the copy must finish before the LL buffer ring wraps.
+  logic       select_found;
+  logic [3:0] select_slot;
+  logic       urgent_found;
+  logic [3:0] urgent_slot;
+
+  always_comb begin
+    logic [3:0] older_slot;
+    logic [3:0] pick_slot;
+    select_found = 1'b0;
+    select_slot = 4'd0;
+    urgent_found = 1'b0;
+    urgent_slot = 4'd0;
+    for (int level = 4; level >= 0; level--) begin
+      older_slot = {3'(level), level_older[level]};
+      pick_slot = slot_occupied[older_slot] ? older_slot : (older_slot ^ 4'd1);
+      if (slot_state[pick_slot] == SLOT_COMPLETE) begin
+        select_found = 1'b1;
+        select_slot = pick_slot;
+        if (copy_region_wait && (pick_slot[0] == copy_region_buffer) && (3'(level) >= copy_region_level)) begin
+          urgent_found = 1'b1;
+          urgent_slot = pick_slot;
+        end
+      end
+    end
+    if (urgent_found) begin
+      select_slot = urgent_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_ready <= 1'b0;
+      stripe_urgent <= 1'b0;
+      stripe_level <= 3'd1;
+      stripe_buffer <= 1'b0;
+    end else begin
+      stripe_ready <= select_found && !stripe_start;
+      stripe_urgent <= urgent_found && !stripe_start;
+      stripe_level <= select_slot[3:1] + 3'd1;
+      stripe_buffer <= select_slot[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_tile <= slot_tile[select_slot];
+    stripe_filter <= slot_filter[select_slot];
+    stripe_index <= slot_index[select_slot];
+    stripe_low_rows <= slot_low_rows[select_slot];
+    stripe_low_last <= slot_low_last[select_slot];
+    stripe_high_rows <= slot_high_rows[select_slot];
+    stripe_high_last <= slot_high_last[select_slot];
+    stripe_has_ll <= slot_has_ll[select_slot];
+  end
+
+  // Lane demand on each macro, whether or not the stripe is dropped
+  logic [1:0] lane_hl_busy;
+  logic [1:0] lane_lh_busy;
+  logic [1:0] lane_hh_busy;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lane_hl_busy[b] = lane1_valid && lane1_known && (lane1_buffer == 1'(b));
+      lane_lh_busy[b] = lane0_high_valid && lane0_known && (lane0_buffer == 1'(b));
+      lane_hh_busy[b] = lane1_high_valid && lane1_known && (lane1_buffer == 1'(b));
+    end
+  end
+
+  // Lanes first, then the LL copy, then the stripe reader
+  logic read_blocked;
+
+  assign copy_write_grant = copy_write_valid && !lane_hl_busy[copy_write_buffer];
+
+  always_comb begin
+    case (read_memory)
+      MEMORY_HL: read_blocked = lane_hl_busy[read_buffer] || (copy_write_grant && (copy_write_buffer == read_buffer));
+      MEMORY_LH: read_blocked = lane_lh_busy[read_buffer];
+      default: read_blocked = lane_hh_busy[read_buffer];
+    endcase
+  end
+
+  assign read_grant = read_request && !read_blocked;
+
+  // Macro requests, index 2 * memory + buffer for HL, LH, HH
+  logic [5:0]  memory_write;
+  logic [5:0]  memory_read;
+  logic [7:0]  memory_address [6];
+  logic [15:0] memory_data [6];
+  logic [3:0]  memory_row [6];
+  logic [7:0]  lane0_address;
+  logic [7:0]  lane1_address;
+  logic [3:0]  lane0_row_select;
+  logic [3:0]  lane1_row_select;
+  logic [3:0]  copy_row_select;
+
+  assign lane0_address = stripe_address(lane0_level, lane0_column);
+  assign lane1_address = stripe_address(lane1_level, lane1_column);
+  assign lane0_row_select = 4'b0001 << lane0_row[1:0];
+  assign lane1_row_select = 4'b0001 << lane1_place;
+  assign copy_row_select = 4'b0001 << copy_write_row;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      // HL: lane 1 low or the LL copy
+      memory_write[b] = (lane_hl_busy[b] && lane1_allowed) || (copy_write_grant && (copy_write_buffer == 1'(b)));
+      memory_address[b] = lane_hl_busy[b] ? lane1_address : (copy_write_grant && (copy_write_buffer == 1'(b))) ? copy_write_address : read_address;
+      memory_data[b] = lane_hl_busy[b] ? lane1_low : copy_write_data;
+      memory_row[b] = lane_hl_busy[b] ? lane1_row_select : copy_row_select;
+
+      // LH: lane 0 high
+      memory_write[2 + b] = lane_lh_busy[b] && lane0_allowed;
+      memory_address[2 + b] = lane_lh_busy[b] ? lane0_address : read_address;
+      memory_data[2 + b] = lane0_high;
+      memory_row[2 + b] = lane0_row_select;
+
+      // HH: lane 1 high
+      memory_write[4 + b] = lane_hh_busy[b] && lane1_allowed;
+      memory_address[4 + b] = lane_hh_busy[b] ? lane1_address : read_address;
+      memory_data[4 + b] = lane1_high;
+      memory_row[4 + b] = lane1_row_select;
+    end
+    for (int m = 0; m < 6; m++) begin
+      memory_read[m] = read_grant && (read_memory == 2'(m / 2)) && (read_buffer == 1'(m % 2));
+    end
+  end
+
+  // Drive every macro from registers
+  logic [5:0]  macro_write;
+  logic [5:0]  macro_read;
+  logic [7:0]  macro_address [6];
+  logic [15:0] macro_data [6];
+  logic [3:0]  macro_row [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_write <= '0;
+      macro_read <= '0;
+    end else begin
+      macro_write <= memory_write;
+      macro_read <= memory_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 6; m++) begin
+      if (memory_write[m] || memory_read[m]) begin
+        macro_address[m] <= memory_address[m];
+      end
+      if (memory_write[m]) begin
+        macro_data[m] <= memory_data[m];
+        macro_row[m] <= memory_row[m];
+      end
+    end
+  end
+
+  logic [63:0] macro_mask [6];
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      macro_mask[m] = {{16{macro_row[m][3]}}, {16{macro_row[m][2]}}, {16{macro_row[m][1]}}, {16{macro_row[m][0]}}};
+    end
+  end
+
+  assign sb_hl_ping_write_enable = macro_write[0];
+  assign sb_hl_ping_write_address = macro_address[0];
+  assign sb_hl_ping_write_data = {4{macro_data[0]}};
+  assign sb_hl_ping_write_mask = macro_mask[0];
+  assign sb_hl_ping_read_enable = macro_read[0];
+  assign sb_hl_ping_read_address = macro_address[0];
+
+  assign sb_hl_pong_write_enable = macro_write[1];
+  assign sb_hl_pong_write_address = macro_address[1];
+  assign sb_hl_pong_write_data = {4{macro_data[1]}};
+  assign sb_hl_pong_write_mask = macro_mask[1];
+  assign sb_hl_pong_read_enable = macro_read[1];
+  assign sb_hl_pong_read_address = macro_address[1];
+
+  assign sb_lh_ping_write_enable = macro_write[2];
+  assign sb_lh_ping_write_address = macro_address[2];
+  assign sb_lh_ping_write_data = {4{macro_data[2]}};
+  assign sb_lh_ping_write_mask = macro_mask[2];
+  assign sb_lh_ping_read_enable = macro_read[2];
+  assign sb_lh_ping_read_address = macro_address[2];
+
+  assign sb_lh_pong_write_enable = macro_write[3];
+  assign sb_lh_pong_write_address = macro_address[3];
+  assign sb_lh_pong_write_data = {4{macro_data[3]}};
+  assign sb_lh_pong_write_mask = macro_mask[3];
+  assign sb_lh_pong_read_enable = macro_read[3];
+  assign sb_lh_pong_read_address = macro_address[3];
+
+  assign sb_hh_ping_write_enable = macro_write[4];
+  assign sb_hh_ping_write_address = macro_address[4];
+  assign sb_hh_ping_write_data = {4{macro_data[4]}};
+  assign sb_hh_ping_write_mask = macro_mask[4];
+  assign sb_hh_ping_read_enable = macro_read[4];
+  assign sb_hh_ping_read_address = macro_address[4];
+
+  assign sb_hh_pong_write_enable = macro_write[5];
+  assign sb_hh_pong_write_address = macro_address[5];
+  assign sb_hh_pong_write_data = {4{macro_data[5]}};
+  assign sb_hh_pong_write_mask = macro_mask[5];
+  assign sb_hh_pong_read_enable = macro_read[5];
+  assign sb_hh_pong_read_address = macro_address[5];
+
+  // Report dropped stripes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_overrun_event <= 1'b0;
+    end else begin
+      output_overrun_event <= start_refuse || copy_abort;
+    end
+  end
+
+  // Check that the lanes run in step, because lane 1 alone tracks the stripes that lane 0 also writes
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((lane0_valid == lane1_valid) && (lane0_high_valid == lane1_high_valid))
+        else $error("cb_asm: lane 0 and lane 1 coefficients out of step");
+      assert (!lane1_valid || ((lane0_level == lane1_level) && (lane0_column == lane1_column) && (lane0_row == lane1_row) && (lane0_bank == lane1_bank)))
+        else $error("cb_asm: lane 0 at level %0d row %0d column %0d, lane 1 at level %0d row %0d column %0d",
+                    lane0_level, lane0_row, lane0_column, lane1_level, lane1_row, lane1_column);
+    end
+  end
+
+endmodule

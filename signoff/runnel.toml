@@ -1,0 +1,71 @@
+# Runnel-DWT chip top
+include = "signoff/runnel.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/runnel/1_synth.v"
+odb = "build/runnel/final.odb"
+gds = "build/runnel/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/runnel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/runnel_shift.sdc"]
+
+# Corners, with the pad cells' own Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Vertical lane partition, hardened by signoff/vlane.toml
+[[macro]]
+name = "vlane"
+lef = "build/vlane/vlane.lef"
+gds = "build/vlane/final.gds"
+lib = { slow = "build/vlane/vlane_slow.lib", typical = "build/vlane/vlane_typ.lib", fast = "build/vlane/vlane_fast.lib" }
+
+# Interrupt, a core register that reaches its pad within the core clock period
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# Board loads
+[[timing.macro_pin]]
+name = ["u_pad_out_clk_fwd/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_start/pad", "u_pad_irq/pad"]
+reason = "the 10 pF board load is above the pad's Liberty limit of 2.6 pF and inside its delay tables"
+
+# Pad inputs that the specification calls asynchronous or static
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the reset pad, released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["out_hold"]
+reason = "an outside pin, asynchronous to out_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held constant in each mode"

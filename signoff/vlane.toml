@@ -1,0 +1,47 @@
+# Vertical lifting lane partition
+include = "signoff/vlane.limits.toml"
+design = "designs/vlane.json"
+
+[files]
+synth = "build/vlane/1_synth.v"
+odb = "build/vlane/final.odb"
+gds = "build/vlane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vlane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlane_shift.sdc"]
+
+# Corners, with the pad cells' Liberty for the chip's testbench
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# State memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Stripe memories, for the chip's testbench only
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets
+# Every lane port is a register on both sides, and the chip side of each port keeps 4.0 ns of the period.
+[[timing.port]]
+name = ["*"]
+input_ns = [-0.1, 4.0]
+output_ns = [-0.25, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 50

@@ -1,0 +1,1145 @@
+// Runnel-DWT chip testbench
+
+`timescale 1ns/1ps
+
+module runnel_tb;
+
+  // Sizes
+  localparam int StimulusLimit = 1 << 16;
+  localparam int ExpectedLimit = 1 << 16;
+  localparam int ChunkLimit = 1 << 13;
+  localparam int RowWords = 128;
+  localparam int PrintLimit = 25;
+  localparam logic [31:0] Missing = 32'hFFFF_FFFF;
+
+  // Configuration words
+  localparam logic [23:0] BadKindWord = 24'h5A_0000;
+  localparam logic [23:0] ClearInputOverrun = 24'hE0_0001;
+  localparam logic [23:0] ClearOutputOverrun = 24'hE0_0002;
+  localparam logic [23:0] ClearBadConfig = 24'hE0_0004;
+
+  // Pins
+  logic core_clk = 1'b0;
+  logic pix_clk = 1'b0;
+  logic out_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [23:0] pix_data = 24'h0;
+  logic pix_fval = 1'b0;
+  logic pix_lval = 1'b0;
+  logic pix_cfg = 1'b0;
+  logic out_hold = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  wire out_clk_fwd;
+  wire [31:0] out_data;
+  wire out_valid;
+  wire out_start;
+  wire irq;
+
+  runnel_chip dut (
+    .pix_clk     (pix_clk),
+    .pix_data    (pix_data),
+    .pix_fval    (pix_fval),
+    .pix_lval    (pix_lval),
+    .pix_cfg     (pix_cfg),
+    .out_clk     (out_clk),
+    .out_clk_fwd (out_clk_fwd),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_start   (out_start),
+    .out_hold    (out_hold),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .irq         (irq)
+  );
+
+  // Run state
+  string test_name = "";
+  int errors = 0;
+  int printed = 0;
+  string fault_label = "ERROR";
+  bit verbose = 1'b0;
+  realtime watchdog_ns = 3000000.0;
+
+  // Clocks
+  realtime core_period = 7.407;
+  realtime pix_period = 11.111;
+  realtime out_period = 10.0;
+  bit core_running = 1'b0;
+  bit pix_running = 1'b0;
+  bit out_running = 1'b0;
+  int core_edges = 0;
+  int pix_edges = 0;
+  int out_edges = 0;
+  int core_mark = 0;
+  int pix_mark = 0;
+  int out_mark = 0;
+
+  // Expected output
+  logic [31:0] stimulus_mem [StimulusLimit];
+  logic [31:0] expected_mem [ExpectedLimit];
+  string case_name = "";
+  int stimulus_count = 0;
+  int expected_count = 0;
+  int chunk_count = 0;
+  int chunk_start [ChunkLimit];
+  int chunk_seen [ChunkLimit];
+  int chunk_of [bit [28:0]];
+  bit [255:0] unchecked_tiles = '0;
+  bit [255:0] optional_tiles = '0;
+  int required_total = 0;
+  int required_seen = 0;
+
+  // Header flag policy
+  logic [2:0] flags_allowed = 3'b000;
+  logic [2:0] flags_required = 3'b000;
+  int flagged_headers [3];
+
+  // Receiver
+  bit receive_enable = 1'b0;
+  bit in_chunk = 1'b0;
+  bit header_expected = 1'b1;
+  logic [31:0] chunk_header = 32'h0;
+  logic [31:0] chunk_words [64];
+  int chunk_length = 0;
+  int chunk_fill = 0;
+  int received_words = 0;
+  int received_chunks = 0;
+  int unchecked_chunks = 0;
+  int cut_chunks = 0;
+  int last_order [6];
+  realtime last_word_time = 0.0;
+
+  // Hold monitor
+  int hold_edges = 0;
+  realtime hold_limit_time = 0.0;
+  int hold_stops = 0;
+  bit hold_counted = 1'b0;
+
+  // Pixel driver
+  int blank_cycles = 0;
+  int frame_lead = 2;
+  int frame_gap = 8;
+  bit frame_open = 1'b0;
+  int rows_driven = 0;
+  int word_in_row = 0;
+  int config_words_driven = 0;
+  int abort_row = 1 << 30;
+  bit inject_pending = 1'b0;
+  int inject_row = 0;
+  int inject_word = 0;
+  logic [23:0] inject_data = 24'h0;
+  bit stimulus_busy = 1'b0;
+  realtime stimulus_end_time = 0.0;
+  logic [31:0] noise = 32'h1357_9BDF;
+
+  // Return a clock's high time, rounded to the picosecond
+  function automatic realtime high_time(realtime period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Return a picosecond-rounded period
+  function automatic realtime round_period(realtime period);
+    return $floor(period * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Clock generators; each stops low when disabled
+  always begin : core_clock
+    if (!core_running) wait (core_running);
+    core_clk = 1'b1;
+    core_edges++;
+    #(high_time(core_period));
+    core_clk = 1'b0;
+    #(core_period - high_time(core_period));
+  end
+
+  always begin : pix_clock
+    if (!pix_running) wait (pix_running);
+    pix_clk = 1'b1;
+    pix_edges++;
+    #(high_time(pix_period));
+    pix_clk = 1'b0;
+    #(pix_period - high_time(pix_period));
+  end
+
+  always begin : out_clock
+    if (!out_running) wait (out_running);
+    out_clk = 1'b1;
+    out_edges++;
+    #(high_time(out_period));
+    out_clk = 1'b0;
+    #(out_period - high_time(out_period));
+  end
+
+  // Report a fault
+  task automatic fail(string message);
+    errors++;
+    printed++;
+    if (printed <= PrintLimit) begin
+      $display("%t %s %s", $realtime, fault_label, message);
+    end else if (printed == PrintLimit + 1) begin
+      $display("%t further faults are counted but not printed", $realtime);
+    end
+  endtask
+
+  // Report a header flag fault, printing only the first few
+  int flag_faults = 0;
+
+  task automatic fail_flags(string message);
+    flag_faults++;
+    if (flag_faults <= 3) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endtask
+
+  // End the run at once
+  task automatic abort_run(string message);
+    $display("%t ERROR %s", $realtime, message);
+    $display("BENCH FAIL");
+    $finish;
+    #1.0;
+  endtask
+
+  // Pseudo-random numbers of the bench's own
+  function automatic int next_random(int range);
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    return int'(noise[15:0]) % range;
+  endfunction
+
+  function automatic logic [23:0] noise_word();
+    noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+    return noise[23:0] ^ noise[31:8];
+  endfunction
+
+  // Header fields
+  function automatic int payload_length(logic [2:0] level);
+    if (level == 3'd4) return 32;
+    if (level == 3'd5) return 16;
+    return 64;
+  endfunction
+
+  function automatic string describe(logic [31:0] header);
+    string names [4];
+    names[0] = "LL";
+    names[1] = "HL";
+    names[2] = "LH";
+    names[3] = "HH";
+    return $sformatf("tile %0d level %0d %s stripe %0d chunk %0d rows %0d%s (header %08h)",
+                     header[27:20], header[18:16], names[header[15:14]], header[13:8], header[7:6],
+                     header[5:4] + 1, header[3] ? " last" : "", header);
+  endfunction
+
+  // Return the position of a chunk among the chunks of its level
+  function automatic int order_of(logic [31:0] header);
+    logic [1:0] rank;
+    rank = (header[15:14] == 2'd0) ? 2'd3 : header[15:14] - 2'd1;
+    return int'({header[27:20], header[13:8], rank, header[7:6]});
+  endfunction
+
+  // Read a case's stimulus and expected chunks
+  task automatic load_case(string name);
+    string stimulus_path;
+    string expected_path;
+    int position;
+    int index;
+    logic [31:0] header;
+    bit [28:0] key;
+
+    case_name = name;
+    stimulus_path = {"tests/cases/", name, "/stimulus.hex"};
+    expected_path = {"tests/cases/", name, "/expected.hex"};
+    stimulus_mem[0] = Missing;
+    expected_mem[0] = Missing;
+    $readmemh(stimulus_path, stimulus_mem);
+    $readmemh(expected_path, expected_mem);
+    if (stimulus_mem[0] == Missing || expected_mem[0] == Missing) begin
+      abort_run($sformatf("case %s: %s or %s cannot be read", name, stimulus_path, expected_path));
+    end
+    stimulus_count = int'(stimulus_mem[0]);
+    expected_count = int'(expected_mem[0]);
+    if (stimulus_count >= StimulusLimit || expected_count >= ExpectedLimit) begin
+      abort_run($sformatf("case %s: %0d entries and %0d words exceed the bench's arrays", name,
+                          stimulus_count, expected_count));
+    end
+
+    // Index the expected chunks by header without flags
+    chunk_of.delete();
+    chunk_count = 0;
+    position = 1;
+    while (position <= expected_count) begin
+      header = expected_mem[position];
+      if (header[31:28] != 4'hA || header[18:16] < 3'd1 || header[18:16] > 3'd5 || chunk_count == ChunkLimit) begin
+        abort_run($sformatf("case %s: expected word %0d (%08h) is not a header", name, position, header));
+      end
+      key = header[31:3];
+      if (chunk_of.exists(key)) begin
+        abort_run($sformatf("case %s: %s is expected twice", name, describe(header)));
+      end
+      chunk_of[key] = chunk_count;
+      chunk_start[chunk_count] = position;
+      chunk_count++;
+      position += 1 + payload_length(header[18:16]);
+    end
+    if (position != expected_count + 1) begin
+      abort_run($sformatf("case %s: the expected words end inside a chunk", name));
+    end
+    unchecked_tiles = '0;
+    optional_tiles = '0;
+    for (index = 0; index < chunk_count; index++) begin
+      chunk_seen[index] = 0;
+    end
+    $display("%t case %s: %0d stimulus entries, %0d expected chunks in %0d words", $realtime, name,
+             stimulus_count, chunk_count, expected_count);
+    clear_scoreboard();
+  endtask
+
+  // Count the chunks that must arrive, and those that have
+  task automatic count_required();
+    logic [31:0] header;
+    required_total = 0;
+    required_seen = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      header = expected_mem[chunk_start[index]];
+      if (!unchecked_tiles[header[27:20]] && !optional_tiles[header[27:20]]) begin
+        required_total++;
+        if (chunk_seen[index] != 0) required_seen++;
+      end
+    end
+  endtask
+
+  // Forget every chunk received so far
+  task automatic clear_scoreboard();
+    for (int index = 0; index < chunk_count; index++) begin
+      chunk_seen[index] = 0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      last_order[level] = -1;
+    end
+    count_required();
+  endtask
+
+  // Mark a tile whose chunks are compared but need not all arrive
+  task automatic set_optional_tile(int tile);
+    optional_tiles[tile] = 1'b1;
+    count_required();
+  endtask
+
+  // Mark a tile whose content the run changes on purpose
+  task automatic set_unchecked_tile(int tile);
+    unchecked_tiles[tile] = 1'b1;
+    count_required();
+  endtask
+
+  // Compare a complete chunk with the expected chunk of the same header
+  task automatic finish_chunk();
+    bit [28:0] key;
+    int index;
+    int base;
+    int word;
+    int differences;
+    int first_difference;
+    int level;
+    int order;
+    logic [31:0] header;
+
+    header = chunk_header;
+    received_chunks++;
+    level = int'(header[18:16]);
+    if (verbose) $display("%t received %s", $realtime, describe(header));
+
+    // Check the flags
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      if (header[bit_index]) flagged_headers[bit_index]++;
+    end
+    if ((header[2:0] & ~flags_allowed) != 3'b000) begin
+      fail_flags($sformatf("flags %03b not expected in %s", header[2:0], describe(header)));
+    end
+    if ((header[2:0] & flags_required) != flags_required) begin
+      fail_flags($sformatf("flags %03b lack %03b in %s", header[2:0], flags_required, describe(header)));
+    end
+
+    // Check the order within the level
+    order = order_of(header);
+    if (order <= last_order[level]) begin
+      fail($sformatf("%s arrives after a later chunk of its level", describe(header)));
+    end
+    last_order[level] = order;
+
+    // Find the expected chunk
+    key = header[31:3];
+    if (unchecked_tiles[header[27:20]]) begin
+      unchecked_chunks++;
+      return;
+    end
+    if (!chunk_of.exists(key)) begin
+      fail($sformatf("unexpected chunk %s", describe(header)));
+      return;
+    end
+    index = chunk_of[key];
+    chunk_seen[index]++;
+    if (chunk_seen[index] > 1) begin
+      fail($sformatf("chunk %s arrives %0d times", describe(header), chunk_seen[index]));
+      return;
+    end
+    if (!optional_tiles[header[27:20]]) required_seen++;
+
+    // Compare the payload
+    base = chunk_start[index] + 1;
+    differences = 0;
+    first_difference = 0;
+    for (word = 0; word < chunk_length; word++) begin
+      if (chunk_words[word] !== expected_mem[base + word]) begin
+        if (differences == 0) first_difference = word;
+        differences++;
+      end
+    end
+    if (differences != 0) begin
+      fail($sformatf("chunk %s: %0d of %0d words differ, first word %0d is %08h, expected %08h",
+                     describe(header), differences, chunk_length, first_difference,
+                     chunk_words[first_difference], expected_mem[base + first_difference]));
+    end
+  endtask
+
+  // Take one output word
+  task automatic take_word(logic start, logic [31:0] data);
+    received_words++;
+    last_word_time = $realtime;
+    if (start) begin
+      if (in_chunk) begin
+        cut_chunks++;
+        fail($sformatf("chunk %s is cut after %0d of %0d words", describe(chunk_header), chunk_fill,
+                       chunk_length));
+      end
+      in_chunk = 1'b0;
+      header_expected = 1'b0;
+      if (data[31:28] != 4'hA || data[18:16] < 3'd1 || data[18:16] > 3'd5) begin
+        fail($sformatf("word %08h with out_start is not a header", data));
+        return;
+      end
+      chunk_header = data;
+      chunk_length = payload_length(data[18:16]);
+      chunk_fill = 0;
+      in_chunk = 1'b1;
+    end else if (header_expected) begin
+      fail($sformatf("first word %08h after reset is not a header", data));
+      header_expected = 1'b0;
+    end else if (!in_chunk) begin
+      fail($sformatf("word %08h arrives outside a chunk", data));
+    end else begin
+      chunk_words[chunk_fill] = data;
+      chunk_fill++;
+      if (chunk_fill == chunk_length) begin
+        in_chunk = 1'b0;
+        finish_chunk();
+      end
+    end
+  endtask
+
+  // Drop a chunk that a reset cut short
+  task automatic reset_receiver();
+    if (in_chunk) begin
+      $display("%t reset cuts chunk %s after %0d words", $realtime, describe(chunk_header), chunk_fill);
+    end
+    in_chunk = 1'b0;
+    header_expected = 1'b1;
+    for (int level = 0; level < 6; level++) begin
+      last_order[level] = -1;
+    end
+  endtask
+
+  // Sample the output bus just before each forwarded clock edge
+  clocking output_sample @(posedge out_clk_fwd);
+    default input #1step;
+    input out_valid;
+    input out_start;
+    input out_data;
+  endclocking
+
+  always @(output_sample) begin
+    if (receive_enable) begin
+
+      // Check that the output stops within five out_clk edges of out_hold
+      if (out_hold && hold_edges >= 5 && $realtime > hold_limit_time) begin
+        hold_stop: assert (output_sample.out_valid == 1'b0)
+        else fail($sformatf("out_valid is high %0d out_clk edges after out_hold rose", hold_edges));
+      end
+
+      if (output_sample.out_valid) begin
+        take_word(output_sample.out_start, output_sample.out_data);
+      end
+    end
+  end
+
+  // Count out_clk edges while out_hold is high
+  always @(posedge out_clk) begin
+    if (out_hold) begin
+      hold_edges++;
+    end else begin
+      hold_edges = 0;
+      hold_counted = 1'b0;
+    end
+    if (hold_edges == 5) begin
+      hold_limit_time = $realtime;
+      if (!hold_counted) hold_stops++;
+      hold_counted = 1'b1;
+    end
+  end
+
+  // Drive one pixel bus cycle, changing the pins at the falling edge
+  task automatic pix_cycle(logic fval, logic lval, logic cfg, logic [23:0] data);
+    @(negedge pix_clk);
+    pix_fval = fval;
+    pix_lval = lval;
+    pix_cfg = cfg;
+    pix_data = data;
+  endtask
+
+  task automatic pix_idle(int cycles);
+    repeat (cycles) pix_cycle(frame_open, 1'b0, 1'b0, noise_word());
+  endtask
+
+  // Send one configuration word outside the stimulus
+  task automatic send_config(logic [23:0] word);
+    pix_cycle(frame_open, 1'b0, 1'b1, word);
+    pix_idle(2);
+    $display("%t configuration word %06h sent", $realtime, word);
+  endtask
+
+  // Drive the case's stimulus; a row at or after abort_row ends the frame early
+  task automatic drive_stimulus(int last_row);
+    int entry;
+    logic [31:0] word;
+
+    stimulus_busy = 1'b1;
+    rows_driven = 0;
+    word_in_row = 0;
+    config_words_driven = 0;
+    abort_row = last_row;
+    for (entry = 1; entry <= stimulus_count; entry++) begin
+      word = stimulus_mem[entry];
+      case (word[25:24])
+
+        // Pixel word
+        2'd0: begin
+          if (word_in_row == 0 && rows_driven >= abort_row) begin
+            while (entry < stimulus_count && stimulus_mem[entry + 1][25:24] != 2'd3) entry++;
+            $display("%t frame ends early after %0d rows", $realtime, rows_driven);
+            continue;
+          end
+          if (inject_pending && rows_driven == inject_row && word_in_row == inject_word) begin
+            pix_cycle(1'b1, 1'b1, 1'b1, inject_data);
+            inject_pending = 1'b0;
+            $display("%t configuration word %06h sent inside row %0d", $realtime, inject_data, rows_driven);
+          end
+          pix_cycle(1'b1, 1'b1, 1'b0, word[23:0]);
+          word_in_row++;
+          if (word_in_row == RowWords) begin
+            word_in_row = 0;
+            rows_driven++;
+            if (rows_driven % 32 == 0) begin
+              $display("%t %0d rows driven, %0d chunks received", $realtime, rows_driven, received_chunks);
+            end
+            pix_idle(blank_cycles);
+          end
+        end
+
+        // Configuration word, inside a row when one is open
+        2'd1: begin
+          pix_cycle(frame_open, word_in_row != 0, 1'b1, word[23:0]);
+          config_words_driven++;
+        end
+
+        // Frame start
+        2'd2: begin
+          frame_open = 1'b1;
+          pix_idle(frame_lead);
+        end
+
+        // Frame end
+        2'd3: begin
+          frame_open = 1'b0;
+          pix_idle(frame_gap);
+        end
+      endcase
+    end
+    frame_open = 1'b0;
+    pix_idle(1);
+    stimulus_end_time = $realtime;
+    stimulus_busy = 1'b0;
+    $display("%t stimulus of case %s done: %0d rows", $realtime, case_name, rows_driven);
+  endtask
+
+  // Assert rst_n for a while, then release it
+  task automatic pulse_reset(realtime width);
+    rst_n = 1'b0;
+    reset_receiver();
+    $display("%t rst_n asserted", $realtime);
+    #(width);
+    rst_n = 1'b1;
+    core_mark = core_edges;
+    pix_mark = pix_edges;
+    out_mark = out_edges;
+    $display("%t rst_n released", $realtime);
+  endtask
+
+  // Wait until each running domain has left reset
+  task automatic wait_domains();
+    if (core_running) wait (core_edges - core_mark >= 3);
+    if (pix_running) wait (pix_edges - pix_mark >= 3);
+    if (out_running) wait (out_edges - out_mark >= 3);
+  endtask
+
+  // Start the clocks at unrelated phases and apply the first reset
+  task automatic power_on();
+    rst_n = 1'b0;
+    #0.9;
+    out_running = 1'b1;
+    #0.4;
+    core_running = 1'b1;
+    #1.4;
+    pix_running = 1'b1;
+    #60.3;
+    receive_enable = 1'b1;
+    pulse_reset(20.0);
+    wait_domains();
+  endtask
+
+  // Reset between two parts of a run, with every clock running
+  task automatic reset_between();
+    #137.1;
+    pulse_reset(50.0);
+    wait_domains();
+    flags_allowed = 3'b000;
+    flags_required = 3'b000;
+  endtask
+
+  // Wait for every required chunk, or until the output has been quiet for a while
+  task automatic wait_output(realtime quiet);
+    forever begin
+      #1000.0;
+      if (!stimulus_busy && optional_tiles == '0 && required_seen == required_total && !in_chunk) break;
+      if (!stimulus_busy && $realtime - last_word_time > quiet && $realtime - stimulus_end_time > quiet) break;
+    end
+
+    // Catch chunks that arrive twice or late
+    #3000.0;
+    $display("%t output of case %s: %0d of %0d required chunks, %0d chunks and %0d words received",
+             $realtime, case_name, required_seen, required_total, received_chunks, received_words);
+  endtask
+
+  // Check that every required chunk has arrived
+  task automatic check_complete();
+    int missing;
+    logic [31:0] header;
+    missing = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      header = expected_mem[chunk_start[index]];
+      if (chunk_seen[index] == 0 && !unchecked_tiles[header[27:20]] && !optional_tiles[header[27:20]]) begin
+        missing++;
+        if (missing <= 8) $display("%t chunk %s never arrives", $realtime, describe(header));
+      end
+    end
+    if (missing > 0) fail($sformatf("%0d chunks of case %s never arrive", missing, case_name));
+    if (flag_faults > 0) fail($sformatf("%0d headers carry wrong flags", flag_faults));
+    flag_faults = 0;
+    if (in_chunk) fail($sformatf("chunk %s stops after %0d words", describe(chunk_header), chunk_fill));
+  endtask
+
+  // Count the expected chunks of one tile that never arrived
+  function automatic int missing_in_tile(int tile);
+    int missing;
+    logic [31:0] header;
+    missing = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      header = expected_mem[chunk_start[index]];
+      if (chunk_seen[index] == 0 && int'(header[27:20]) == tile) missing++;
+    end
+    return missing;
+  endfunction
+
+  task automatic expect_irq(logic level, string when);
+    if (irq !== level) begin
+      fail($sformatf("irq is %b %s, expected %b", irq, when, level));
+    end else begin
+      $display("%t irq is %b %s", $realtime, irq, when);
+    end
+  endtask
+
+  // Drive a case from reset and check every chunk
+  task automatic run_plain(string name, int blank);
+    load_case(name);
+    blank_cycles = blank;
+    $display("%t case %s with %0d blank cycles a row", $realtime, name, blank);
+    drive_stimulus(1 << 30);
+    wait_output(40000.0);
+    check_complete();
+    expect_irq(1'b0, "after the case");
+  endtask
+
+  // Workload: back-to-back tiles at the full pixel rate with no blanking
+  task automatic run_workload();
+    power_on();
+    run_plain("workload", 0);
+  endtask
+
+  // Capacity: raise the pixel rate step by step over 64-row tiles
+  task automatic run_capacity();
+    int targets [5];
+    realtime row_cycles;
+    realtime best;
+    int errors_before;
+    targets[0] = 208;
+    targets[1] = 192;
+    targets[2] = 184;
+    targets[3] = 176;
+    targets[4] = 170;
+    best = 0.0;
+    power_on();
+    load_case("capacity");
+    for (int step = 0; step < 5; step++) begin
+      pix_period = round_period(targets[step] * core_period / 128.0);
+      row_cycles = 128.0 * pix_period / core_period;
+      errors_before = errors;
+      printed = 0;
+      fault_label = (targets[step] < 192) ? "capacity step fault:" : "ERROR";
+      $display("%t capacity step %0d: pixel clock %0.3f ns, a row every %0.1f core cycles", $realtime,
+               step, pix_period, row_cycles);
+      if (step > 0) reset_between();
+      clear_scoreboard();
+      drive_stimulus(1 << 30);
+      wait_output(30000.0);
+      check_complete();
+      expect_irq(1'b0, "after the step");
+      if (errors != errors_before) begin
+        $display("%t capacity step %0d: a row every %0.1f core cycles is not sustained", $realtime, step,
+                 row_cycles);
+        if (targets[step] < 192) errors = errors_before;
+        break;
+      end
+      $display("%t capacity step %0d: a row every %0.1f core cycles is sustained", $realtime, step, row_cycles);
+      best = row_cycles;
+    end
+    fault_label = "ERROR";
+    pix_period = 11.111;
+    if (best > 0.0) begin
+      $display("FIGURE row_cycles %0.1f", best);
+    end else begin
+      fail("no step of the capacity run is sustained");
+    end
+  endtask
+
+  // Flags: bad configuration words set their flag and irq, clear words clear them
+  task automatic run_flags_then_case();
+    power_on();
+
+    // Send the bad words of the badconfig case, then its frames
+    load_case("badconfig");
+    flags_allowed = 3'b100;
+    flags_required = 3'b100;
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (config_words_driven >= 2);
+        #2000.0;
+        expect_irq(1'b1, "after a word of unknown kind");
+        wait (config_words_driven >= 7);
+        #2000.0;
+        expect_irq(1'b1, "after a clear word that leaves bad configuration set");
+        wait (config_words_driven >= 8);
+        flags_required = 3'b000;
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    expect_irq(1'b0, "after the clear word of every flag");
+    if (flagged_headers[2] == 0) fail("no header carries the bad configuration flag");
+
+    // Run the one-level case with a bad word inside a row
+    reset_between();
+    expect_irq(1'b0, "after reset");
+    load_case("l1_97");
+    inject_pending = 1'b1;
+    inject_row = 70;
+    inject_word = 33;
+    inject_data = BadKindWord;
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == inject_row);
+        flags_allowed = 3'b100;
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    expect_irq(1'b1, "after a bad word inside a row");
+    send_config(ClearInputOverrun);
+    #2000.0;
+    expect_irq(1'b1, "after clearing only the input overrun flag");
+    send_config(ClearBadConfig);
+    #2000.0;
+    expect_irq(1'b0, "after clearing the bad configuration flag");
+  endtask
+
+  // Frame with a short last tile, a second frame at once, then frames of odd heights
+  task automatic run_frame_short();
+    power_on();
+    frame_gap = 1;
+    frame_lead = 0;
+    run_plain("frame1080_short", 0);
+    reset_between();
+    frame_gap = 8;
+    frame_lead = 2;
+    run_plain("short_frames", 0);
+  endtask
+
+  // Raise out_hold in short bursts at times unrelated to out_clk
+  bit bursts_on = 1'b0;
+
+  task automatic hold_bursts();
+    while (bursts_on) begin
+      repeat (200 + next_random(300)) @(negedge out_clk);
+      if (!bursts_on) break;
+      #(0.5 + next_random(4000) / 1000.0);
+      out_hold = 1'b1;
+      repeat (2 + next_random(24)) @(negedge out_clk);
+      #(0.5 + next_random(4000) / 1000.0);
+      out_hold = 1'b0;
+    end
+  endtask
+
+  // Hold: bursts that lose no word, then a hold longer than the ping-pong slack
+  task automatic run_hold();
+    int missing;
+    power_on();
+    load_case("workload");
+    blank_cycles = 8;
+    set_optional_tile(1);
+    bursts_on = 1'b1;
+    fork
+      drive_stimulus(1 << 30);
+      hold_bursts();
+      begin
+        wait (rows_driven == 216);
+        bursts_on = 1'b0;
+        #300.0;
+        wait (out_hold == 1'b0);
+        @(negedge out_clk);
+        #2.3;
+        flags_allowed = 3'b010;
+        out_hold = 1'b1;
+        $display("%t out_hold raised for 50 us after %0d short holds", $realtime, hold_stops);
+        #50000.0;
+        expect_irq(1'b1, "at the end of the long hold");
+        out_hold = 1'b0;
+        $display("%t out_hold released", $realtime);
+        #1000.0;
+        flags_required = 3'b010;
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    missing = missing_in_tile(1);
+    $display("%t %0d chunks of tile 1 were dropped during the long hold", $realtime, missing);
+    if (missing == 0) fail("the long hold dropped no stripe");
+    if (flagged_headers[1] == 0) fail("no header carries the output overrun flag");
+    if (hold_stops < 20) fail($sformatf("only %0d holds lasted five out_clk edges", hold_stops));
+    expect_irq(1'b1, "after the run");
+    flags_required = 3'b000;
+    send_config(ClearOutputOverrun);
+    #2000.0;
+    expect_irq(1'b0, "after the clear word");
+  endtask
+
+  // Core stop: core_clk stops for ten row times in the middle of tile 0
+  task automatic run_core_stop();
+    power_on();
+    load_case("workload");
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == 40 && word_in_row == 50);
+        flags_allowed = 3'b001;
+        set_unchecked_tile(0);
+        core_running = 1'b0;
+        $display("%t core_clk stopped", $realtime);
+        #(10.0 * RowWords * pix_period);
+        core_running = 1'b1;
+        $display("%t core_clk started", $realtime);
+        #3000.0;
+        expect_irq(1'b1, "after the core clock stop");
+        flags_required = 3'b001;
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    if (unchecked_chunks == 0) fail("tile 0 sends nothing after the core clock stop");
+    flags_required = 3'b000;
+    send_config(ClearInputOverrun);
+    #2000.0;
+    expect_irq(1'b0, "after the clear word");
+  endtask
+
+  // Check that out_valid stays low while the bus must be idle
+  bit idle_watch = 1'b0;
+
+  task automatic watch_idle_output(string when);
+    while (idle_watch) begin
+      #5.0;
+      if (idle_watch && out_valid !== 1'b0) begin
+        fail($sformatf("out_valid is %b %s", out_valid, when));
+        break;
+      end
+    end
+  endtask
+
+  // Output reset: out_clk stopped through a reset release in mid-traffic
+  task automatic run_out_reset();
+    power_on();
+    load_case("l5_97");
+    drive_stimulus_with_out_reset();
+    $display("%t replaying case %s with the output domain in reset", $realtime, case_name);
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == 12);
+        idle_watch = 1'b0;
+        #2.1;
+        out_running = 1'b1;
+        $display("%t out_clk started with out_hold high", $realtime);
+
+        // Release out_hold for the first out_clk edge after the domain leaves reset
+        wait (out_edges - out_mark == 2);
+        @(negedge out_clk);
+        out_hold = 1'b0;
+        $display("%t out_hold released for the first out_clk edge after reset", $realtime);
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    expect_irq(1'b0, "after the run");
+  endtask
+
+  task automatic drive_stimulus_with_out_reset();
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven >= 30 && in_chunk && chunk_fill >= 8);
+        @(negedge out_clk);
+        out_running = 1'b0;
+        $display("%t out_clk stopped inside chunk %s", $realtime, describe(chunk_header));
+        #23.7;
+        idle_watch = 1'b1;
+        fork
+          begin
+            #1.0;
+            watch_idle_output("while the output domain is in reset");
+          end
+        join_none
+        pulse_reset(50.0);
+        clear_scoreboard();
+        out_hold = 1'b1;
+      end
+    join
+  endtask
+
+  // First cycle: transfers at the first edge after each domain leaves reset
+  task automatic run_first_cycle();
+    load_case("workload");
+
+    // Offer a bad word that the pixel domain must not take while in reset
+    pix_cfg = 1'b1;
+    pix_data = BadKindWord;
+    rst_n = 1'b0;
+    #0.9;
+    out_running = 1'b1;
+    #0.4;
+    core_running = 1'b1;
+    #1.4;
+    pix_running = 1'b1;
+    #60.0;
+    receive_enable = 1'b1;
+    @(negedge pix_clk);
+    #0.37;
+    pulse_reset(0.0);
+
+    // Start the frame at the third pix_clk edge and raise out_hold for the third out_clk edge
+    frame_lead = 0;
+    fork
+      begin
+        wait (pix_edges - pix_mark == 2);
+        drive_stimulus(128);
+      end
+      begin
+        wait (out_edges - out_mark == 2);
+        @(negedge out_clk);
+        out_hold = 1'b1;
+        $display("%t out_hold raised for the first out_clk edge after reset", $realtime);
+        #20000.0;
+        out_hold = 1'b0;
+      end
+      begin
+        wait (pix_edges - pix_mark == 3);
+        $display("%t first pix_clk edge after reset takes the frame start", $realtime);
+        wait (rows_driven == 24 && word_in_row == 60);
+        expect_irq(1'b0, "after the bad word offered during reset");
+        pix_running = 1'b0;
+        $display("%t pix_clk stopped inside row 24", $realtime);
+        #100.3;
+        pulse_reset(50.0);
+        clear_scoreboard();
+        fork
+          begin
+            wait (out_edges - out_mark == 2);
+            @(negedge out_clk);
+            out_hold = 1'b1;
+            #1000.0;
+            out_hold = 1'b0;
+          end
+        join_none
+        #1500.0;
+        abort_row = rows_driven + 1;
+        pix_running = 1'b1;
+        $display("%t pix_clk started inside the old frame", $realtime);
+      end
+    join
+    frame_lead = 2;
+
+    // Replay the first tile as a new frame
+    set_optional_tile(1);
+    $display("%t replaying the first tile of case %s", $realtime, case_name);
+    drive_stimulus(128);
+    wait_output(40000.0);
+    check_complete();
+    expect_irq(1'b0, "after the run");
+  endtask
+
+  // Core reset: core_clk stopped through a reset release in mid-traffic
+  task automatic run_core_reset();
+    power_on();
+    load_case("workload");
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == 40 && word_in_row == 50);
+        core_running = 1'b0;
+        $display("%t core_clk stopped", $realtime);
+        #50.0;
+        idle_watch = 1'b1;
+        fork
+          begin
+            #1.0;
+            watch_idle_output("while the core is in reset");
+          end
+        join_none
+        pulse_reset(50.0);
+        clear_scoreboard();
+        abort_row = rows_driven + 1;
+      end
+    join
+
+    // Replay the case while the core stays in reset for ten rows
+    set_unchecked_tile(0);
+    flags_allowed = 3'b001;
+    $display("%t replaying case %s with the core in reset", $realtime, case_name);
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == 10);
+        idle_watch = 1'b0;
+        #1.3;
+        core_running = 1'b1;
+        $display("%t core_clk started", $realtime);
+        #3000.0;
+        expect_irq(1'b1, "after rows were dropped in core reset");
+        flags_required = 3'b001;
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    flags_required = 3'b000;
+    send_config(ClearInputOverrun);
+    #2000.0;
+    expect_irq(1'b0, "after the clear word");
+  endtask
+
+  // Any case with the timing given by plusargs, for debugging
+  task automatic run_any_case();
+    string name;
+    int blank;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    if (!$value$plusargs("blank=%d", blank)) blank = 0;
+    void'($value$plusargs("lead=%d", frame_lead));
+    void'($value$plusargs("gap=%d", frame_gap));
+    power_on();
+    run_plain(name, blank);
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    #1.0;
+    #(watchdog_ns);
+    abort_run($sformatf("watchdog: run %s is still busy after %0.0f us", test_name, watchdog_ns / 1000.0));
+  end
+
+  // Run selection
+  initial begin : main
+    realtime period;
+    $timeformat(-9, 1, " ns", 13);
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      flagged_headers[bit_index] = 0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      last_order[level] = -1;
+    end
+    if ($value$plusargs("period_ns=%f", period)) core_period = round_period(period);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    case (test_name)
+      "capacity": watchdog_ns = 3000000.0;
+      default: watchdog_ns = 1500000.0;
+    endcase
+    $display("%t run %s: core %0.3f ns, pixel %0.3f ns, output %0.3f ns", $realtime, test_name, core_period,
+             pix_period, out_period);
+
+    case (test_name)
+      "workload": run_workload();
+      "capacity": run_capacity();
+      "lossless53": begin
+        power_on();
+        run_plain("lossless53", 16);
+      end
+      "l1_97": run_flags_then_case();
+      "l5_97": begin
+        power_on();
+        run_plain("l5_97", 40);
+      end
+      "cfgchange": begin
+        power_on();
+        run_plain("cfgchange", 0);
+      end
+      "frame_short": run_frame_short();
+      "hold": run_hold();
+      "core_stop": run_core_stop();
+      "out_reset": run_out_reset();
+      "first_cycle": run_first_cycle();
+      "core_reset": run_core_reset();
+      "case": run_any_case();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("%t run %s done: %0d faults, %0d chunks and %0d words received, %0d holds of five edges", $realtime,
+             test_name, errors, received_chunks, received_words, hold_stops);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
