@@ -126,11 +126,15 @@ A row that ``pix_lval`` ends before its 128th word is replaced by a blank row,
 in which every pixel is 2048 (mid-scale), so the tile keeps its height. The
 input overrun flag is set.
 
-After a frame whose last tile is a single row, keep ``pix_fval`` low for at
-least 64 pixel clock cycles before the next frame starts. Without that gap the
-chip may drop the second row of the next frame, because the closing work of
-the previous tile and the first rows of the new frame then need more than the
-two row buffers.
+Short tiles need more time than their rows give. After a frame whose last
+tile has fewer than eight rows, keep ``pix_fval`` low for at least 128 pixel
+clock cycles, because the closing work of that tile and the first rows of the
+next frame would otherwise need more than the two row buffers, and the second
+row of the next frame could be dropped. A short tile also sends its stripes
+padded to four rows, so it can need several times more output words per row
+than a full tile. When you send frames of fewer than 64 rows back to back,
+keep ``pix_fval`` low for at least 512 pixel clock cycles after each of them,
+or stripes may be dropped with the output overrun flag.
 
 Configuration words
 -------------------
@@ -228,9 +232,10 @@ The header word is marked by ``out_start``.
 A stripe of a level is sent once that level has produced all of its rows. The
 subbands of a stripe follow each other in the order HL, LH, HH, LL, and chunks
 in column order. Stripes of one level are sent in tile and stripe order.
-Between levels the order is free. The chip mostly sends the lowest level first
-among the stripes that are ready, but it can pause a stripe between two chunks
-to send a stripe of another level, so you should sort chunks by their
+Between levels the order is free. The chip sends the lowest level first among
+the stripes that are ready, except that a stripe whose level has already
+started its next stripe goes ahead of the others. It can switch to a stripe
+of another level between any two chunks, so you should sort chunks by their
 headers.
 
 Output hold

@@ -462,18 +462,72 @@ Each of the six single-port macros holds one orientation of one stripe of
 every level: HL, LH and HH, ping and pong. The stripes of one level alternate
 between ping and pong, also across tile boundaries, so that a short tile's
 single stripe never lands in the buffer that its predecessor's last stripe
-still occupies. A word is
-one column of the stripe, row ``t`` in bits ``16t+15:16t``, written through the
-bit mask. Level ``k`` starts at word ``sbase_k = 256 - 256/2^(k-1)`` (0, 128,
-192, 224, 240). The HL memories also hold the last level's LL stripe at
-``sbase_L + w_L/2``.
+still occupies. Level ``k`` starts at word ``sbase_k = 256 - 256/2^(k-1)``
+(0, 128, 192, 224, 240) and takes ``w_k/2`` words. The HL memories also hold
+the last level's LL stripe in the ``w_L/2`` words that follow its own.
 
-Lane writes always win a stripe macro. The LL copy uses cycles in which a
-macro takes no lane write, and the stripe reader uses the cycles left. When a
-tile has fewer levels than the one before, its LL region can overlap a stripe
-of a higher level of the older tile that is still waiting to be sent. The copy
-then waits for that stripe, and the reader sends it first. The
-wrapper of each single-port macro asserts one request a cycle in simulation.
+A word holds four columns of one row of the stripe. Row ``t`` (0 to 3) of
+subband column ``c`` is in word ``sbase_k + t * w_k/8 + c/4``, or
+``sbase_L + w_L/2 + t * w_L/8 + c/4`` for LL, at bits
+``16(c mod 4)+15:16(c mod 4)``. The lanes give the columns of a pass in order,
+so the assembler holds three coefficients of each subband and writes the
+whole word with the fourth. A macro therefore takes a lane write at most one
+cycle in four. The LL copy joins two LL buffer words into one HL word. Every
+write covers a whole word, and the bit mask is all ones.
+
+Lane writes always win a stripe macro. The LL copy uses cycles in which
+neither HL memory takes a lane write, because both HL memories share one
+write data register. The stripe reader uses the cycles left. The wrapper of
+each single-port macro asserts one request a cycle in simulation.
+
+A stripe is ready to be sent once the lanes have written all of its rows. Its
+LL chunks also wait until the copy has written its last LL row, which happens
+while the other subbands go out. A stripe whose LL copy has not begun waits
+for the whole copy. The reader sends one chunk at a time. For each group of
+four columns it reads the four row words, then sends for each column the
+word of rows 1 and 0 and the word of rows 3 and 2. Rows that a short stripe
+does not have are not read and are sent as zero.
+
+The reader picks the next chunk once it has issued every read of the current
+one, so a chunk is never split. Each level offers the next chunk of its older
+ready stripe, which keeps the stripes of a level in tile and stripe order.
+The reader takes the first offered chunk in this order, and within each group
+the lowest level first:
+
+#. A stripe that holds up the LL copy (see below).
+#. A stripe whose level has started filling its other buffer, because that
+   level needs this buffer back when it starts the stripe after next.
+#. Any other stripe.
+
+This order meets the deadline of every level at the full pixel rate. A
+level-1 stripe is ready two input rows before its level starts the next
+stripe, and its buffer is needed again eight rows after that. Once its level
+has started the next stripe, it waits at most for the chunk in progress
+(65 words, 0.46 row times) and then goes before every stripe except one that
+holds up the LL copy, which happens only when the level count drops. Its
+780 words take 5.5 row times, so it is sent within 8 of the 10 row times it
+has. With one level the stripe also carries LL (1,040 words, 7.3 row times),
+and no other level competes with it. A 5/3 tile after a 9/7 tile starts its
+first stripe two rows earlier, which leaves 8 row times, still enough in both
+cases. A stripe of level ``k`` gets its buffer back ``8 * 2^(k-1)`` rows after
+it becomes urgent. These periods divide each other, so serving the lower
+level first among the urgent stripes keeps every level in time while the
+stream stays below the bus rate.
+
+When a tile has fewer levels than the one before, its LL region can overlap a
+stripe of a higher level of the older tile that is still waiting to be sent.
+The copy then waits for that stripe, and the reader sends it first. A copy row
+that waits holds back only the later rows of its own stripe, because rows of
+the older tile may be the ones that free the region. A stripe of the older
+tile that starts after the newer tile's LL stripe is still taken while no LL
+row of that stripe has been copied. Otherwise, and for a stripe of a newer
+tile, the overlapping stripe is dropped, so that no copied LL word is
+overwritten.
+
+A stripe whose buffer is still occupied when it starts is dropped, and the
+output overrun flag is set. An LL stripe is also dropped when the copy falls
+four rows behind. If some of its chunks have already been sent, the stripe
+ends after the chunk in progress.
 
 Row budget
 ----------

@@ -75,22 +75,12 @@ module cb_asm (
   output logic        sb_hh_pong_read_enable,
   output logic [7:0]  sb_hh_pong_read_address,
 
-  output logic        stripe_ready,
-  output logic [2:0]  stripe_level,
-  output logic        stripe_buffer,
-  output logic [7:0]  stripe_tile,
-  output logic        stripe_filter,
-  output logic [5:0]  stripe_index,
-  output logic [1:0]  stripe_low_rows,
-  output logic        stripe_low_last,
-  output logic [2:0]  stripe_high_rows,
-  output logic        stripe_high_last,
-  output logic        stripe_has_ll,
-  output logic        stripe_urgent,
-  output logic        region_wait,
-  output logic [2:0]  region_level,
-  output logic        region_buffer,
-  input  logic        stripe_start,
+  output logic        chunk_ready,
+  output logic [28:0] chunk_header,
+  output logic        chunk_buffer,
+  output logic        chunk_final,
+  output logic        chunk_skip,
+  input  logic        chunk_take,
   input  logic        stripe_done,
   input  logic [2:0]  stripe_done_level,
   input  logic        stripe_done_buffer,
@@ -109,6 +99,11 @@ module cb_asm (
   localparam logic [1:0] SLOT_COMPLETE = 2'd2;
   localparam logic [1:0] SLOT_SEND = 2'd3;
 
+  localparam logic [1:0] SUBBAND_LL = 2'd0;
+  localparam logic [1:0] SUBBAND_HL = 2'd1;
+  localparam logic [1:0] SUBBAND_LH = 2'd2;
+  localparam logic [1:0] SUBBAND_HH = 2'd3;
+
   localparam logic [1:0] MEMORY_HL = 2'd0;
   localparam logic [1:0] MEMORY_LH = 2'd1;
 
@@ -123,14 +118,24 @@ module cb_asm (
     endcase
   endfunction
 
-  // Stripe word: sbase + column
-  function automatic logic [7:0] stripe_address(input logic [2:0] level, input logic [6:0] column);
+  // Chunks of one subband stripe, less one
+  function automatic logic [1:0] last_chunk(input logic [2:0] level);
     case (level)
-      3'd1: stripe_address = {1'b0, column};
-      3'd2: stripe_address = {2'b10, column[5:0]};
-      3'd3: stripe_address = {3'b110, column[4:0]};
-      3'd4: stripe_address = {4'b1110, column[3:0]};
-      default: stripe_address = {5'b11110, column[2:0]};
+      3'd1: last_chunk = 2'd3;
+      3'd2: last_chunk = 2'd1;
+      default: last_chunk = 2'd0;
+    endcase
+  endfunction
+
+  // Stripe word: sbase + (LL ? w/2 : 0) + row * w/8 + column/4
+  function automatic logic [7:0] stripe_word(input logic [2:0] level, input logic ll, input logic [1:0] row,
+                                             input logic [4:0] group);
+    case (level)
+      3'd1: stripe_word = {ll, row, group};
+      3'd2: stripe_word = {1'b1, ll, row, group[3:0]};
+      3'd3: stripe_word = {2'b11, ll, row, group[2:0]};
+      3'd4: stripe_word = {3'b111, ll, row, group[1:0]};
+      default: stripe_word = {4'b1111, ll, row, group[0]};
     endcase
   endfunction
 
@@ -193,6 +198,8 @@ module cb_asm (
   logic [9:0] slot_copy_done;
   logic [9:0] slot_high_seen;
   logic [9:0] slot_has_ll;
+  logic [9:0] slot_copy_begun;
+  logic [9:0] slot_skip;
   logic [7:0] slot_tile [10];
   logic [9:0] slot_filter;
   logic [5:0] slot_index [10];
@@ -200,6 +207,8 @@ module cb_asm (
   logic [9:0] slot_low_last;
   logic [2:0] slot_high_rows [10];
   logic [9:0] slot_high_last;
+  logic [1:0] slot_subband [10];
+  logic [1:0] slot_chunk [10];
   logic [4:0] level_older;
   logic [4:0] level_buffer;
   logic [3:0] done_slot;
@@ -239,7 +248,6 @@ module cb_asm (
   logic       start_accept;
   logic       start_refuse;
   logic       lane1_update;
-  logic       lane1_allowed;
 
   assign lane1_known = (lane1_level != 3'd0) && (lane1_level <= 3'd5);
   assign lane1_buffer = level_buffer[lane1_level - 3'd1] ^ lane1_start;
@@ -249,11 +257,22 @@ module cb_asm (
   assign lane1_row_end = lane1_column == last_column(lane1_level);
   assign lane1_start = lane1_valid && lane1_known && (lane1_column == 7'd0) && (lane1_place == 2'd0);
 
-  // Refuse a stripe whose buffer region still holds an unsent stripe, also the LL of a lower last level
+  // Refuse a stripe whose buffer region still holds an unsent stripe. The LL stripe of a lower last level
+  // overlaps the region too. A stripe of an older tile still goes in ahead of that LL stripe while its copy has
+  // not begun, because the copy then waits for it and the older stripe is short. Otherwise the new stripe is
+  // refused, so that no copied LL word is overwritten. Three bits of the tile number order the tiles, because
+  // at most four are in flight.
+  logic [2:0] lane1_tile;
+
+  assign lane1_tile = bank_tile[8 * lane1_bank +: 3];
+
   always_comb begin
+    logic [2:0] tile_distance;
     lane1_conflict = slot_busy[lane1_slot];
     for (int i = 0; i < 10; i++) begin
-      if (((i % 2) == 32'(lane1_buffer)) && ((i / 2) + 1 < 32'(lane1_level)) && slot_has_ll[i] && slot_busy[i]) begin
+      tile_distance = slot_tile[i][2:0] - lane1_tile;
+      if (((i % 2) == 32'(lane1_buffer)) && ((i / 2) + 1 < 32'(lane1_level)) && slot_has_ll[i] && slot_busy[i]
+          && (slot_copy_begun[i] || (tile_distance == 3'd0) || tile_distance[2])) begin
         lane1_conflict = 1'b1;
       end
     end
@@ -262,27 +281,23 @@ module cb_asm (
   assign start_accept = lane1_start && !lane1_conflict;
   assign start_refuse = lane1_start && lane1_conflict;
   assign lane1_update = lane1_valid && lane1_known && !lane1_start && slot_open[lane1_slot];
-  assign lane1_allowed = lane1_start ? !lane1_conflict : slot_open[lane1_slot];
 
   // Decode lane 0 (LH and the LL rows of the last level)
   logic       lane0_known;
   logic       lane0_buffer;
   logic [3:0] lane0_slot;
   logic       lane0_last_level;
-  logic       lane0_allowed;
 
   assign lane0_known = (lane0_level != 3'd0) && (lane0_level <= 3'd5);
   assign lane0_buffer = level_buffer[lane0_level - 3'd1] ^ (lane0_valid && (lane0_column == 7'd0) && (lane0_row[1:0] == 2'd0));
   assign lane0_slot = {lane0_level - 3'd1, lane0_buffer};
   assign lane0_last_level = bank_levels[3 * lane0_bank +: 3] == lane0_level;
-  assign lane0_allowed = (lane1_start && (lane0_slot == lane1_slot)) ? !lane1_conflict : slot_open[lane0_slot];
 
   // LL copy
   logic        copy_write_valid;
   logic        copy_write_buffer;
   logic [7:0]  copy_write_address;
-  logic [15:0] copy_write_data;
-  logic [1:0]  copy_write_row;
+  logic [63:0] copy_write_data;
   logic        copy_write_grant;
   logic        copy_row_done;
   logic [2:0]  copy_row_done_level;
@@ -296,17 +311,23 @@ module cb_asm (
   logic        copy_region_wait;
   logic [2:0]  copy_region_level;
   logic        copy_region_buffer;
+  logic        copy_busy;
+  logic [2:0]  copy_level;
+  logic        copy_buffer;
+  logic [3:0]  copy_busy_slot;
 
   ll_copy u_ll_copy (
     .clk               (clk),
     .rst_n             (rst_n),
-    .row_start         (lane0_valid && lane0_known && lane0_last_level && (lane0_column == 7'd0)),
+    .row_start         (lane0_valid && lane0_known && (lane0_column == 7'd0)),
+    .row_ring          (lane0_last_level),
     .row_end           (lane0_valid && lane0_known && lane0_last_level && (lane0_column == last_column(lane0_level)) && slot_open[lane0_slot]),
     .row_level         (lane0_level),
     .row_slot          (lane0_row[1:0]),
     .row_buffer        (lane0_buffer),
     .row_last          (lane0_last_low),
     .slot_occupied     (slot_occupied),
+    .stripe_opening    (lane1_start),
     .copy_read_request (copy_read_request),
     .copy_read_address (copy_read_address),
     .copy_read_grant   (copy_read_grant),
@@ -315,7 +336,6 @@ module cb_asm (
     .write_buffer      (copy_write_buffer),
     .write_address     (copy_write_address),
     .write_data        (copy_write_data),
-    .write_row         (copy_write_row),
     .write_grant       (copy_write_grant),
     .row_done          (copy_row_done),
     .row_done_level    (copy_row_done_level),
@@ -326,21 +346,32 @@ module cb_asm (
     .abort_buffer      (copy_abort_buffer),
     .region_wait       (copy_region_wait),
     .region_level      (copy_region_level),
-    .region_buffer     (copy_region_buffer)
+    .region_buffer     (copy_region_buffer),
+    .copy_busy         (copy_busy),
+    .copy_level        (copy_level),
+    .copy_buffer       (copy_buffer)
   );
-
-  assign region_wait = copy_region_wait;
-  assign region_level = copy_region_level;
-  assign region_buffer = copy_region_buffer;
 
   assign copy_row_done_slot = {copy_row_done_level - 3'd1, copy_row_done_buffer};
   assign copy_abort_slot = {copy_abort_level - 3'd1, copy_abort_buffer};
+  assign copy_busy_slot = {copy_level - 3'd1, copy_buffer};
+
+  // Chunk offered to the stripe reader
+  logic       offer_valid;
+  logic [3:0] offer_slot;
+  logic [1:0] offer_next_subband;
+  logic [1:0] offer_next_chunk;
+  logic       offer_taken;
+
+  assign offer_taken = chunk_take && offer_valid;
 
   // Slot bookkeeping
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 10; i++) begin
         slot_state[i] <= SLOT_FREE;
+        slot_subband[i] <= SUBBAND_HL;
+        slot_chunk[i] <= 2'd0;
       end
       slot_dropping <= '0;
       slot_low_done <= '0;
@@ -348,6 +379,8 @@ module cb_asm (
       slot_copy_done <= '0;
       slot_high_seen <= '0;
       slot_has_ll <= '0;
+      slot_copy_begun <= '0;
+      slot_skip <= '0;
       level_older <= '0;
       level_buffer <= '1;
     end else begin
@@ -361,6 +394,10 @@ module cb_asm (
           slot_copy_done[i] <= !lane1_last_level;
           slot_high_seen[i] <= lane1_high_valid;
           slot_has_ll[i] <= lane1_last_level;
+          slot_copy_begun[i] <= 1'b0;
+          slot_skip[i] <= 1'b0;
+          slot_subband[i] <= SUBBAND_HL;
+          slot_chunk[i] <= 2'd0;
         end
 
         // Drop the rest of a refused stripe
@@ -385,28 +422,46 @@ module cb_asm (
         end
 
         // Close the LL rows
-        if (copy_row_done && copy_row_done_final && (copy_row_done_slot == 4'(i)) && (slot_state[i] == SLOT_FILL)) begin
+        if (copy_busy && (copy_busy_slot == 4'(i)) && (slot_state[i] == SLOT_FILL)) begin
+          slot_copy_begun[i] <= 1'b1;
+        end
+        if (copy_row_done && copy_row_done_final && (copy_row_done_slot == 4'(i))
+            && ((slot_state[i] == SLOT_FILL) || (slot_state[i] == SLOT_COMPLETE))) begin
           slot_copy_done[i] <= 1'b1;
         end
 
-        // Complete a stripe
-        if ((slot_state[i] == SLOT_FILL) && slot_low_done[i] && slot_high_done[i] && slot_copy_done[i]) begin
+        // Complete a stripe once its lane rows are written. The last LL row may still be on its way, because
+        // the LL chunks go last and wait for it. A stripe whose copy has not begun still waits for the copy,
+        // which may be held up by an overlapping region.
+        if ((slot_state[i] == SLOT_FILL) && slot_low_done[i] && slot_high_done[i]
+            && (slot_copy_done[i] || slot_copy_begun[i])) begin
           slot_state[i] <= SLOT_COMPLETE;
         end
 
-        // Send and free
-        if (stripe_start && ({stripe_level - 3'd1, stripe_buffer} == 4'(i))) begin
-          slot_state[i] <= SLOT_SEND;
+        // Step to the next chunk, and hand the stripe over with its last chunk
+        if (offer_taken && (offer_slot == 4'(i))) begin
+          if (chunk_final) begin
+            slot_state[i] <= SLOT_SEND;
+          end
+          slot_subband[i] <= offer_next_subband;
+          slot_chunk[i] <= offer_next_chunk;
         end
+
+        // Free the slot once its last read is done
         if (stripe_done && (done_slot == 4'(i))) begin
           slot_state[i] <= SLOT_FREE;
         end
 
-        // Give up a stripe whose LL rows could not be copied in time
+        // Give up a stripe whose LL rows could not be copied in time. One that has begun to go out is cut
+        // at its next chunk.
         if (copy_abort && (copy_abort_slot == 4'(i))) begin
           slot_dropping[i] <= 1'b1;
-          if (slot_state[i] == SLOT_FILL) begin
+          if ((slot_state[i] == SLOT_FILL)
+              || ((slot_state[i] == SLOT_COMPLETE) && (slot_subband[i] == SUBBAND_HL) && (slot_chunk[i] == 2'd0)
+                  && !(offer_taken && (offer_slot == 4'(i))))) begin
             slot_state[i] <= SLOT_FREE;
+          end else if ((slot_state[i] == SLOT_COMPLETE) && !slot_copy_done[i]) begin
+            slot_skip[i] <= 1'b1;
           end
         end
       end
@@ -447,127 +502,196 @@ module cb_asm (
     end
   end
 
-  // Offer the older complete stripe of the lowest level. Stripes that hold up the LL copy go first,
-  // because the copy must finish before the LL buffer ring wraps.
-  logic       select_found;
-  logic [3:0] select_slot;
+  // Pick the stripe whose next chunk is sent. Each level offers its older complete stripe. A stripe that holds
+  // up the LL copy goes first, because the copy must finish before the LL buffer ring wraps. Then comes a
+  // stripe whose level has started filling its other buffer, because that level needs this buffer back
+  // within one stripe time, and then any other stripe, the lowest level first within each group.
+  logic       any_found;
+  logic [3:0] any_slot;
   logic       urgent_found;
   logic [3:0] urgent_slot;
+  logic       region_found;
+  logic [3:0] region_slot;
+  logic [3:0] select_slot;
 
   always_comb begin
     logic [3:0] older_slot;
     logic [3:0] pick_slot;
-    select_found = 1'b0;
-    select_slot = 4'd0;
+    any_found = 1'b0;
+    any_slot = 4'd0;
     urgent_found = 1'b0;
     urgent_slot = 4'd0;
+    region_found = 1'b0;
+    region_slot = 4'd0;
     for (int level = 4; level >= 0; level--) begin
       older_slot = {3'(level), level_older[level]};
       pick_slot = slot_occupied[older_slot] ? older_slot : (older_slot ^ 4'd1);
-      if (slot_state[pick_slot] == SLOT_COMPLETE) begin
-        select_found = 1'b1;
-        select_slot = pick_slot;
-        if (copy_region_wait && (pick_slot[0] == copy_region_buffer) && (3'(level) >= copy_region_level)) begin
+      if ((slot_state[pick_slot] == SLOT_COMPLETE)
+          && ((slot_subband[pick_slot] != SUBBAND_LL) || slot_copy_done[pick_slot] || slot_skip[pick_slot])) begin
+        any_found = 1'b1;
+        any_slot = pick_slot;
+        if (slot_occupied[pick_slot ^ 4'd1]) begin
           urgent_found = 1'b1;
           urgent_slot = pick_slot;
         end
+        if (copy_region_wait && (pick_slot[0] == copy_region_buffer) && (3'(level) >= copy_region_level)) begin
+          region_found = 1'b1;
+          region_slot = pick_slot;
+        end
       end
     end
-    if (urgent_found) begin
+    if (region_found) begin
+      select_slot = region_slot;
+    end else if (urgent_found) begin
       select_slot = urgent_slot;
+    end else begin
+      select_slot = any_slot;
     end
   end
 
+  // Form the chunk header and the step after the chunk
+  logic [2:0] select_level;
+  logic [1:0] select_subband;
+  logic [1:0] select_chunk;
+  logic       select_low;
+  logic [1:0] select_rows;
+  logic       select_last;
+  logic       select_chunk_end;
+  logic [1:0] select_next_subband;
+  logic       select_next_exists;
+
+  assign select_level = select_slot[3:1] + 3'd1;
+  assign select_subband = slot_subband[select_slot];
+  assign select_chunk = slot_chunk[select_slot];
+  assign select_low = (select_subband == SUBBAND_HL) || (select_subband == SUBBAND_LL);
+  assign select_rows = select_low ? slot_low_rows[select_slot] : 2'(slot_high_rows[select_slot] - 3'd1);
+  assign select_last = select_low ? slot_low_last[select_slot] : slot_high_last[select_slot];
+  assign select_chunk_end = select_chunk == last_chunk(select_level);
+
+  // Follow HL with LH and HH when the stripe has high rows, and end with LL at the last level
+  always_comb begin
+    select_next_subband = SUBBAND_LL;
+    select_next_exists = 1'b0;
+    case (select_subband)
+      SUBBAND_HL: begin
+        if (slot_high_rows[select_slot] != 3'd0) begin
+          select_next_subband = SUBBAND_LH;
+          select_next_exists = 1'b1;
+        end else begin
+          select_next_exists = slot_has_ll[select_slot];
+        end
+      end
+      SUBBAND_LH: begin
+        select_next_subband = SUBBAND_HH;
+        select_next_exists = 1'b1;
+      end
+      SUBBAND_HH: begin
+        select_next_exists = slot_has_ll[select_slot];
+      end
+      default: begin
+        select_next_exists = 1'b0;
+      end
+    endcase
+  end
+
+  // Register the offer, and withdraw it for a cycle after a take while the slot steps on
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stripe_ready <= 1'b0;
-      stripe_urgent <= 1'b0;
-      stripe_level <= 3'd1;
-      stripe_buffer <= 1'b0;
+      offer_valid <= 1'b0;
     end else begin
-      stripe_ready <= select_found && !stripe_start;
-      stripe_urgent <= urgent_found && !stripe_start;
-      stripe_level <= select_slot[3:1] + 3'd1;
-      stripe_buffer <= select_slot[0];
+      offer_valid <= any_found && !offer_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    stripe_tile <= slot_tile[select_slot];
-    stripe_filter <= slot_filter[select_slot];
-    stripe_index <= slot_index[select_slot];
-    stripe_low_rows <= slot_low_rows[select_slot];
-    stripe_low_last <= slot_low_last[select_slot];
-    stripe_high_rows <= slot_high_rows[select_slot];
-    stripe_high_last <= slot_high_last[select_slot];
-    stripe_has_ll <= slot_has_ll[select_slot];
+    offer_slot <= select_slot;
+    chunk_buffer <= select_slot[0];
+    chunk_header <= {4'hA, slot_tile[select_slot], slot_filter[select_slot], select_level, select_subband,
+                     slot_index[select_slot], select_chunk, select_rows, select_last};
+    chunk_final <= (select_chunk_end && !select_next_exists) || slot_skip[select_slot];
+    chunk_skip <= slot_skip[select_slot];
+    offer_next_subband <= select_chunk_end ? select_next_subband : select_subband;
+    offer_next_chunk <= select_chunk_end ? 2'd0 : select_chunk + 2'd1;
   end
 
-  // Lane demand on each macro, whether or not the stripe is dropped
-  logic [1:0] lane_hl_busy;
-  logic [1:0] lane_lh_busy;
-  logic [1:0] lane_hh_busy;
+  assign chunk_ready = offer_valid;
+
+  // Write a full stripe word at the fourth column of each group, from the three columns held before it
+  logic       lane1_group_end;
+  logic       lane0_group_end;
+  logic [1:0] lane_hl_write;
+  logic [1:0] lane_lh_write;
+  logic [1:0] lane_hh_write;
+  logic       lane_hl_any;
+
+  assign lane1_group_end = lane1_column[1:0] == 2'd3;
+  assign lane0_group_end = lane0_column[1:0] == 2'd3;
+
+  // Count only the writes that happen, so that a dropped stripe takes no cycle from the reader. No stripe
+  // starts at the fourth column of a group, so the level's filling buffer and its slot decide the write, and
+  // both come straight from registers, which keeps the slot state off the read grant path.
+  logic [4:0] level_open;
+  logic       write_buffer;
+  logic       write_open;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      lane_hl_busy[b] = lane1_valid && lane1_known && (lane1_buffer == 1'(b));
-      lane_lh_busy[b] = lane0_high_valid && lane0_known && (lane0_buffer == 1'(b));
-      lane_hh_busy[b] = lane1_high_valid && lane1_known && (lane1_buffer == 1'(b));
+    for (int k = 0; k < 5; k++) begin
+      level_open[k] = slot_open[{3'(k), level_buffer[k]}];
     end
   end
 
-  // Lanes first, then the LL copy, then the stripe reader
+  assign write_buffer = level_buffer[lane1_level - 3'd1];
+  assign write_open = level_open[lane1_level - 3'd1];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lane_hl_write[b] = lane1_valid && lane1_known && lane1_group_end && (write_buffer == 1'(b)) && write_open;
+      lane_lh_write[b] = lane0_high_valid && lane0_known && lane0_group_end && (write_buffer == 1'(b)) && write_open;
+      lane_hh_write[b] = lane1_high_valid && lane1_known && lane1_group_end && (write_buffer == 1'(b)) && write_open;
+    end
+  end
+
+  assign lane_hl_any = lane_hl_write[0] || lane_hl_write[1];
+
+  // Lanes first, then the LL copy, then the stripe reader. The copy waits for any lane write of HL,
+  // because both HL memories share one data register.
   logic read_blocked;
 
-  assign copy_write_grant = copy_write_valid && !lane_hl_busy[copy_write_buffer];
+  assign copy_write_grant = copy_write_valid && !lane_hl_any;
 
   always_comb begin
     case (read_memory)
-      MEMORY_HL: read_blocked = lane_hl_busy[read_buffer] || (copy_write_grant && (copy_write_buffer == read_buffer));
-      MEMORY_LH: read_blocked = lane_lh_busy[read_buffer];
-      default: read_blocked = lane_hh_busy[read_buffer];
+      MEMORY_HL: read_blocked = lane_hl_write[read_buffer] || (copy_write_grant && (copy_write_buffer == read_buffer));
+      MEMORY_LH: read_blocked = lane_lh_write[read_buffer];
+      default: read_blocked = lane_hh_write[read_buffer];
     endcase
   end
 
   assign read_grant = read_request && !read_blocked;
 
   // Macro requests, index 2 * memory + buffer for HL, LH, HH
-  logic [5:0]  memory_write;
-  logic [5:0]  memory_read;
-  logic [7:0]  memory_address [6];
-  logic [15:0] memory_data [6];
-  logic [3:0]  memory_row [6];
-  logic [7:0]  lane0_address;
-  logic [7:0]  lane1_address;
-  logic [3:0]  lane0_row_select;
-  logic [3:0]  lane1_row_select;
-  logic [3:0]  copy_row_select;
+  logic [5:0] memory_write;
+  logic [5:0] memory_read;
+  logic [7:0] memory_address [6];
+  logic [7:0] lane0_address;
+  logic [7:0] lane1_address;
 
-  assign lane0_address = stripe_address(lane0_level, lane0_column);
-  assign lane1_address = stripe_address(lane1_level, lane1_column);
-  assign lane0_row_select = 4'b0001 << lane0_row[1:0];
-  assign lane1_row_select = 4'b0001 << lane1_place;
-  assign copy_row_select = 4'b0001 << copy_write_row;
+  assign lane0_address = stripe_word(lane0_level, 1'b0, lane0_row[1:0], lane0_column[6:2]);
+  assign lane1_address = stripe_word(lane1_level, 1'b0, lane1_place, lane1_column[6:2]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       // HL: lane 1 low or the LL copy
-      memory_write[b] = (lane_hl_busy[b] && lane1_allowed) || (copy_write_grant && (copy_write_buffer == 1'(b)));
-      memory_address[b] = lane_hl_busy[b] ? lane1_address : (copy_write_grant && (copy_write_buffer == 1'(b))) ? copy_write_address : read_address;
-      memory_data[b] = lane_hl_busy[b] ? lane1_low : copy_write_data;
-      memory_row[b] = lane_hl_busy[b] ? lane1_row_select : copy_row_select;
+      memory_write[b] = lane_hl_write[b] || (copy_write_grant && (copy_write_buffer == 1'(b)));
+      memory_address[b] = lane_hl_write[b] ? lane1_address : (copy_write_grant && (copy_write_buffer == 1'(b))) ? copy_write_address : read_address;
 
       // LH: lane 0 high
-      memory_write[2 + b] = lane_lh_busy[b] && lane0_allowed;
-      memory_address[2 + b] = lane_lh_busy[b] ? lane0_address : read_address;
-      memory_data[2 + b] = lane0_high;
-      memory_row[2 + b] = lane0_row_select;
+      memory_write[2 + b] = lane_lh_write[b];
+      memory_address[2 + b] = lane_lh_write[b] ? lane0_address : read_address;
 
       // HH: lane 1 high
-      memory_write[4 + b] = lane_hh_busy[b] && lane1_allowed;
-      memory_address[4 + b] = lane_hh_busy[b] ? lane1_address : read_address;
-      memory_data[4 + b] = lane1_high;
-      memory_row[4 + b] = lane1_row_select;
+      memory_write[4 + b] = lane_hh_write[b];
+      memory_address[4 + b] = lane_hh_write[b] ? lane1_address : read_address;
     end
     for (int m = 0; m < 6; m++) begin
       memory_read[m] = read_grant && (read_memory == 2'(m / 2)) && (read_buffer == 1'(m % 2));
@@ -578,8 +702,6 @@ module cb_asm (
   logic [5:0]  macro_write;
   logic [5:0]  macro_read;
   logic [7:0]  macro_address [6];
-  logic [15:0] macro_data [6];
-  logic [3:0]  macro_row [6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -596,60 +718,74 @@ module cb_asm (
       if (memory_write[m] || memory_read[m]) begin
         macro_address[m] <= memory_address[m];
       end
-      if (memory_write[m]) begin
-        macro_data[m] <= memory_data[m];
-        macro_row[m] <= memory_row[m];
-      end
     end
   end
 
-  logic [63:0] macro_mask [6];
+  // Collect the columns of each group. LH and HH fill their data registers in place: the fourth column
+  // completes the word one cycle before the macro takes it, and the next group's first column only
+  // replaces its slot at that same edge. HL holds three columns and loads its data register at the fourth,
+  // because the LL copy also writes through that register.
+  logic [15:0] hl_hold [3];
+  logic [63:0] hl_data;
+  logic [63:0] lh_data;
+  logic [63:0] hh_data;
 
-  always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      macro_mask[m] = {{16{macro_row[m][3]}}, {16{macro_row[m][2]}}, {16{macro_row[m][1]}}, {16{macro_row[m][0]}}};
+  always_ff @(posedge clk) begin
+    if (lane1_valid && !lane1_group_end) begin
+      hl_hold[lane1_column[1:0]] <= lane1_low;
+    end
+    if (lane_hl_any) begin
+      hl_data <= {lane1_low, hl_hold[2], hl_hold[1], hl_hold[0]};
+    end else if (copy_write_grant) begin
+      hl_data <= copy_write_data;
+    end
+    if (lane0_high_valid) begin
+      lh_data[16 * lane0_column[1:0] +: 16] <= lane0_high;
+    end
+    if (lane1_high_valid) begin
+      hh_data[16 * lane1_column[1:0] +: 16] <= lane1_high;
     end
   end
 
   assign sb_hl_ping_write_enable = macro_write[0];
   assign sb_hl_ping_write_address = macro_address[0];
-  assign sb_hl_ping_write_data = {4{macro_data[0]}};
-  assign sb_hl_ping_write_mask = macro_mask[0];
+  assign sb_hl_ping_write_data = hl_data;
+  assign sb_hl_ping_write_mask = '1;
   assign sb_hl_ping_read_enable = macro_read[0];
   assign sb_hl_ping_read_address = macro_address[0];
 
   assign sb_hl_pong_write_enable = macro_write[1];
   assign sb_hl_pong_write_address = macro_address[1];
-  assign sb_hl_pong_write_data = {4{macro_data[1]}};
-  assign sb_hl_pong_write_mask = macro_mask[1];
+  assign sb_hl_pong_write_data = hl_data;
+  assign sb_hl_pong_write_mask = '1;
   assign sb_hl_pong_read_enable = macro_read[1];
   assign sb_hl_pong_read_address = macro_address[1];
 
   assign sb_lh_ping_write_enable = macro_write[2];
   assign sb_lh_ping_write_address = macro_address[2];
-  assign sb_lh_ping_write_data = {4{macro_data[2]}};
-  assign sb_lh_ping_write_mask = macro_mask[2];
+  assign sb_lh_ping_write_data = lh_data;
+  assign sb_lh_ping_write_mask = '1;
   assign sb_lh_ping_read_enable = macro_read[2];
   assign sb_lh_ping_read_address = macro_address[2];
 
   assign sb_lh_pong_write_enable = macro_write[3];
   assign sb_lh_pong_write_address = macro_address[3];
-  assign sb_lh_pong_write_data = {4{macro_data[3]}};
-  assign sb_lh_pong_write_mask = macro_mask[3];
+  assign sb_lh_pong_write_data = lh_data;
+  assign sb_lh_pong_write_mask = '1;
   assign sb_lh_pong_read_enable = macro_read[3];
   assign sb_lh_pong_read_address = macro_address[3];
 
   assign sb_hh_ping_write_enable = macro_write[4];
   assign sb_hh_ping_write_address = macro_address[4];
-  assign sb_hh_ping_write_data = {4{macro_data[4]}};
-  assign sb_hh_ping_write_mask = macro_mask[4];
+  assign sb_hh_ping_write_data = hh_data;
+  assign sb_hh_ping_write_mask = '1;
   assign sb_hh_ping_read_enable = macro_read[4];
   assign sb_hh_ping_read_address = macro_address[4];
 
   assign sb_hh_pong_write_enable = macro_write[5];
   assign sb_hh_pong_write_address = macro_address[5];
-  assign sb_hh_pong_write_data = {4{macro_data[5]}};
-  assign sb_hh_pong_write_mask = macro_mask[5];
+  assign sb_hh_pong_write_data = hh_data;
+  assign sb_hh_pong_write_mask = '1;
   assign sb_hh_pong_read_enable = macro_read[5];
   assign sb_hh_pong_read_address = macro_address[5];
 
@@ -662,7 +798,17 @@ module cb_asm (
     end
   end
 
-  // Check that the lanes run in step, because lane 1 alone tracks the stripes that lane 0 also writes
+  // Keep the previous column for the check below
+  logic [6:0] lane1_column_previous;
+
+  always_ff @(posedge clk) begin
+    if (lane1_valid) begin
+      lane1_column_previous <= lane1_column;
+    end
+  end
+
+  // Check that the lanes run in step, because lane 1 alone tracks the stripes that lane 0 also writes,
+  // and that each group of four columns arrives in order, because a stripe word is written at its fourth
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((lane0_valid == lane1_valid) && (lane0_high_valid == lane1_high_valid))
@@ -670,6 +816,8 @@ module cb_asm (
       assert (!lane1_valid || ((lane0_level == lane1_level) && (lane0_column == lane1_column) && (lane0_row == lane1_row) && (lane0_bank == lane1_bank)))
         else $error("cb_asm: lane 0 at level %0d row %0d column %0d, lane 1 at level %0d row %0d column %0d",
                     lane0_level, lane0_row, lane0_column, lane1_level, lane1_row, lane1_column);
+      assert (!lane1_valid || (lane1_column[1:0] == 2'd0) || (lane1_column == lane1_column_previous + 7'd1))
+        else $error("cb_asm: lane 1 column %0d does not follow column %0d", lane1_column, lane1_column_previous);
     end
   end
 

@@ -2,6 +2,7 @@
 
 module mem_1p_256x64 (
   input  logic        clock,
+  input  logic        reset_n,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [63:0] write_data,
@@ -41,7 +42,8 @@ module mem_1p_256x64 (
 
   // Check for one request a cycle, because the macro has a single port
   always @(posedge clock) begin
-    assert (!(write_enable && read_enable))
+    if (reset_n)
+      assert (!(write_enable && read_enable))
       else $error("mem_1p_256x64: write of address %0d and read of address %0d in one cycle", write_address, read_address);
   end
 

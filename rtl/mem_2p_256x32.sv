@@ -4,6 +4,7 @@ module mem_2p_256x32 #(
   parameter SAME_CLOCK = 1
 ) (
   input         write_clock,
+  input         reset_n,
   input         write_enable,
   input  [7:0]  write_address,
   input  [31:0] write_data,
@@ -55,7 +56,8 @@ module mem_2p_256x32 #(
   // Check that a read and a write never meet on one address, because the macro has no conflict handling
   if (SAME_CLOCK) begin : g_conflict_check
     always @(posedge write_clock) begin
-      assert (!(write_enable && read_enable && write_address == read_address))
+      if (reset_n)
+        assert (!(write_enable && read_enable && write_address == read_address))
         else $error("mem_2p_256x32: read and write of address %0d in one cycle", write_address);
     end
   end

@@ -6,22 +6,12 @@ module out_link (
   input  logic        out_clk,
   input  logic        out_rst_n,
 
-  input  logic        stripe_ready,
-  input  logic [2:0]  stripe_level,
-  input  logic        stripe_buffer,
-  input  logic [7:0]  stripe_tile,
-  input  logic        stripe_filter,
-  input  logic [5:0]  stripe_index,
-  input  logic [1:0]  stripe_low_rows,
-  input  logic        stripe_low_last,
-  input  logic [2:0]  stripe_high_rows,
-  input  logic        stripe_high_last,
-  input  logic        stripe_has_ll,
-  input  logic        stripe_urgent,
-  input  logic        region_wait,
-  input  logic [2:0]  region_level,
-  input  logic        region_buffer,
-  output logic        stripe_start,
+  input  logic        chunk_ready,
+  input  logic [28:0] chunk_header,
+  input  logic        chunk_buffer,
+  input  logic        chunk_final,
+  input  logic        chunk_skip,
+  output logic        chunk_take,
   output logic        stripe_done,
   output logic [2:0]  stripe_done_level,
   output logic        stripe_done_buffer,
@@ -48,7 +38,6 @@ module out_link (
 );
 
   localparam logic [1:0] SUBBAND_LL = 2'd0;
-  localparam logic [1:0] SUBBAND_HL = 2'd1;
   localparam logic [1:0] SUBBAND_LH = 2'd2;
   localparam logic [1:0] SUBBAND_HH = 2'd3;
 
@@ -56,132 +45,94 @@ module out_link (
   localparam logic [1:0] MEMORY_LH = 2'd1;
   localparam logic [1:0] MEMORY_HH = 2'd2;
 
-  // Subband columns of one row, less one
-  function automatic logic [6:0] last_column(input logic [2:0] level);
+  // Column groups of one chunk, less one
+  function automatic logic [2:0] last_group(input logic [2:0] level);
     case (level)
-      3'd1: last_column = 7'd127;
-      3'd2: last_column = 7'd63;
-      3'd3: last_column = 7'd31;
-      3'd4: last_column = 7'd15;
-      default: last_column = 7'd7;
+      3'd4: last_group = 3'd3;
+      3'd5: last_group = 3'd1;
+      default: last_group = 3'd7;
     endcase
   endfunction
 
-  // Stripe word: sbase + column, or sbase + w/2 + column for LL in the HL memory
-  function automatic logic [7:0] stripe_address(input logic [2:0] level, input logic ll, input logic [6:0] column);
+  // Stripe word: sbase + (LL ? w/2 : 0) + row * w/8 + column/4
+  function automatic logic [7:0] stripe_word(input logic [2:0] level, input logic ll, input logic [1:0] row,
+                                             input logic [4:0] group);
     case (level)
-      3'd1: stripe_address = {ll, column};
-      3'd2: stripe_address = {1'b1, ll, column[5:0]};
-      3'd3: stripe_address = {2'b11, ll, column[4:0]};
-      3'd4: stripe_address = {3'b111, ll, column[3:0]};
-      default: stripe_address = {4'b1111, ll, column[2:0]};
+      3'd1: stripe_word = {ll, row, group};
+      3'd2: stripe_word = {1'b1, ll, row, group[3:0]};
+      3'd3: stripe_word = {2'b11, ll, row, group[2:0]};
+      3'd4: stripe_word = {3'b111, ll, row, group[1:0]};
+      default: stripe_word = {4'b1111, ll, row, group[0]};
     endcase
   endfunction
 
-  // Stripe being sent
-  logic       busy;
-  logic       draining;
-  logic [2:0] level;
-  logic       buffer;
-  logic [7:0] tile;
-  logic       filter;
-  logic [5:0] index;
-  logic [1:0] low_rows;
-  logic       low_last;
-  logic [2:0] high_rows;
-  logic       high_last;
-  logic       has_ll;
-  logic       urgent;
-  logic       yielded;
-  logic [1:0] subband;
-  logic [6:0] column;
-  logic       header_due;
-  logic       gap;
-  logic [2:0] in_flight;
-  logic [4:0] fifo_free;
+  // Chunk being read
+  logic        active;
+  logic [28:0] header;
+  logic        buffer;
+  logic        final_chunk;
+  logic        header_due;
+  logic [2:0]  group;
+  logic [1:0]  row;
 
-  // Stripe paused for a more pressing one
-  logic       paused;
-  logic [2:0] paused_level;
-  logic       paused_buffer;
-  logic [7:0] paused_tile;
-  logic       paused_filter;
-  logic [5:0] paused_index;
-  logic [1:0] paused_low_rows;
-  logic       paused_low_last;
-  logic [2:0] paused_high_rows;
-  logic       paused_high_last;
-  logic       paused_has_ll;
-  logic       paused_urgent;
-  logic       paused_yielded;
-  logic [1:0] paused_subband;
-  logic [6:0] paused_column;
+  logic [2:0]  level;
+  logic [1:0]  subband;
+  logic [1:0]  chunk;
+  logic [1:0]  rows;
 
-  logic       take;
-  logic       preempt_wanted;
-  logic       preempt;
-  logic       resume;
-  logic       swap_wanted;
-  logic       swap;
-  logic       can_issue;
-  logic       header_go;
-  logic       column_go;
-  logic       column_last;
-  logic [1:0] next_subband;
-  logic       next_exists;
-  logic       fifo_write;
+  assign level = header[15:13];
+  assign subband = header[12:11];
+  assign chunk = header[4:3];
+  assign rows = header[2:1];
 
-  // Take an offered stripe when idle. A stripe that holds up the LL copy, or a level-1 stripe, also pauses
-  // a less pressing stripe between two chunks, because the LL ring and level 1 have the least time to spare.
-  // Level 1 pauses a stripe only once, so that the paused stripe still frees its buffer in time.
-  assign preempt_wanted = busy && !paused && !draining && stripe_ready && !urgent
-                          && (stripe_urgent || ((stripe_level == 3'd1) && (level != 3'd1) && !yielded));
-  assign preempt = preempt_wanted && header_due && (in_flight == 3'd0);
-  assign take = !busy && stripe_ready;
-  assign stripe_start = take || preempt;
-  assign stripe_done = busy && draining && (in_flight == 3'd0);
-  assign stripe_done_level = level;
-  assign stripe_done_buffer = buffer;
-  assign resume = stripe_done && paused;
+  // Group buffer, filled by the four row reads of a column group, and the word buffer that sends it
+  logic        group_reserved;
+  logic        group_full;
+  logic [63:0] group_row [4];
+  logic        word_valid;
+  logic [2:0]  word_index;
+  logic [63:0] word_row [4];
+  logic        header_valid;
+  logic [4:0]  fifo_free;
 
-  // Swap back to the paused stripe when the LL copy waits for it
-  assign swap_wanted = busy && paused && !draining && region_wait
-                       && (paused_buffer == region_buffer) && (paused_level > region_level)
-                       && !((buffer == region_buffer) && (level > region_level));
-  assign swap = swap_wanted && header_due && (in_flight == 3'd0);
+  logic        fifo_space;
+  logic        word_send;
+  logic        header_send;
+  logic        word_done;
+  logic        header_done;
+  logic        transfer;
+  logic        group_free;
+  logic        header_go;
+  logic        row_present;
+  logic        row_ready;
+  logic        row_go;
+  logic        chunk_end;
 
-  // Pick the subband after the current one: HL, LH, HH, then LL at the last level
-  always_comb begin
-    next_subband = SUBBAND_LL;
-    next_exists = 1'b0;
-    case (subband)
-      SUBBAND_HL: begin
-        if (high_rows != 3'd0) begin
-          next_subband = SUBBAND_LH;
-          next_exists = 1'b1;
-        end else begin
-          next_exists = has_ll;
-        end
-      end
-      SUBBAND_LH: begin
-        next_subband = SUBBAND_HH;
-        next_exists = 1'b1;
-      end
-      SUBBAND_HH: begin
-        next_exists = has_ll;
-      end
-      default: begin
-        next_exists = 1'b0;
-      end
-    endcase
-  end
+  // Send the word buffer first, then a waiting header, one word a cycle while the FIFO has room
+  assign fifo_space = fifo_free != 5'd0;
+  assign word_send = word_valid && fifo_space;
+  assign header_send = header_valid && !word_valid && fifo_space;
+  assign word_done = !word_valid || (word_send && (word_index == 3'd7));
+  assign header_done = !header_valid || header_send;
 
-  // Issue a header, or one column read of two words, while the FIFO has room for them
-  assign can_issue = busy && !draining && !gap && !((preempt_wanted || swap_wanted) && header_due);
-  assign header_go = can_issue && header_due && ({2'b00, in_flight} < fifo_free);
-  assign read_request = can_issue && !header_due && ({2'b00, in_flight} + 5'd2 <= fifo_free);
-  assign column_go = read_request && read_grant;
-  assign column_last = column == last_column(level);
+  // Move a full group on once the words and the header ahead of it have gone
+  assign transfer = group_full && word_done && header_done;
+  assign group_free = !group_reserved || transfer;
+
+  // Take the offered chunk when the previous one has issued all its reads
+  assign chunk_take = chunk_ready && !active;
+
+  // Queue the header behind every group of the previous chunk. It is sent from the chunk register, which
+  // holds until the chunk's last read, and that comes after the header because the group buffer waits for it.
+  assign header_go = active && header_due && group_free && header_done;
+
+  // Read the four rows of each column group in order. Row 0 waits for the group buffer. A row that a short
+  // stripe does not have is not read and lands as zero.
+  assign row_present = row <= rows;
+  assign row_ready = active && !header_due && ((row != 2'd0) || group_free);
+  assign read_request = row_ready && row_present;
+  assign row_go = row_ready && (!row_present || read_grant);
+  assign chunk_end = row_go && (row == 2'd3) && (group == last_group(level));
 
   always_comb begin
     case (subband)
@@ -192,162 +143,99 @@ module out_link (
   end
 
   assign read_buffer = buffer;
-  assign read_address = stripe_address(level, subband == SUBBAND_LL, column);
+  assign read_address = stripe_word(level, subband == SUBBAND_LL, row, {chunk, group});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      draining <= 1'b0;
-      subband <= SUBBAND_HL;
-      column <= 7'd0;
+      active <= 1'b0;
       header_due <= 1'b0;
-      gap <= 1'b0;
-      in_flight <= 3'd0;
+      group <= 3'd0;
+      row <= 2'd0;
+      stripe_done <= 1'b0;
     end else begin
-      // Take the offered stripe
-      if (stripe_start) begin
-        busy <= 1'b1;
-        draining <= 1'b0;
-        subband <= SUBBAND_HL;
-        column <= 7'd0;
+      if (chunk_take && !chunk_skip) begin
+        active <= 1'b1;
         header_due <= 1'b1;
-      end
-
-      // Go back to the paused stripe at its next chunk
-      if (resume || swap) begin
-        draining <= 1'b0;
-        subband <= paused_subband;
-        column <= paused_column;
-        header_due <= 1'b1;
+        group <= 3'd0;
+        row <= 2'd0;
       end
 
       if (header_go) begin
         header_due <= 1'b0;
       end
 
-      // Step through columns, chunks and subbands
-      if (column_go) begin
-        if (column_last) begin
-          column <= 7'd0;
-          subband <= next_subband;
-          header_due <= next_exists;
-          draining <= !next_exists;
-        end else begin
-          column <= column + 7'd1;
-          header_due <= column[4:0] == 5'd31;
+      if (row_go) begin
+        row <= row + 2'd1;
+        if (row == 2'd3) begin
+          group <= group + 3'd1;
         end
       end
 
-      // Leave a cycle after each read for its second word
-      gap <= column_go;
-
-      // Count the words issued but not yet in the FIFO
-      in_flight <= in_flight + {2'b00, header_go} + {column_go, 1'b0} - {2'b00, fifo_write};
-
-      if (stripe_done && !paused) begin
-        busy <= 1'b0;
+      if (chunk_end) begin
+        active <= 1'b0;
       end
-    end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      paused <= 1'b0;
-    end else begin
-      if (preempt) begin
-        paused <= 1'b1;
-      end
-      if (resume) begin
-        paused <= 1'b0;
-      end
+      // Free the stripe's slot after its last read, or at once for a stripe cut short without a read
+      stripe_done <= (chunk_end && final_chunk) || (chunk_take && chunk_skip);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (preempt || swap) begin
-      paused_level <= level;
-      paused_buffer <= buffer;
-      paused_tile <= tile;
-      paused_filter <= filter;
-      paused_index <= index;
-      paused_low_rows <= low_rows;
-      paused_low_last <= low_last;
-      paused_high_rows <= high_rows;
-      paused_high_last <= high_last;
-      paused_has_ll <= has_ll;
-      paused_urgent <= urgent;
-      paused_yielded <= yielded || (preempt && !stripe_urgent);
-      paused_subband <= subband;
-      paused_column <= column;
+    if (chunk_take && !chunk_skip) begin
+      header <= chunk_header;
+      buffer <= chunk_buffer;
+      final_chunk <= chunk_final;
+    end
+    if (chunk_end) begin
+      stripe_done_level <= level;
+      stripe_done_buffer <= buffer;
+    end
+    if (chunk_take && chunk_skip) begin
+      stripe_done_level <= chunk_header[15:13];
+      stripe_done_buffer <= chunk_buffer;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resume || swap) begin
-      level <= paused_level;
-      buffer <= paused_buffer;
-      tile <= paused_tile;
-      filter <= paused_filter;
-      index <= paused_index;
-      low_rows <= paused_low_rows;
-      low_last <= paused_low_last;
-      high_rows <= paused_high_rows;
-      high_last <= paused_high_last;
-      has_ll <= paused_has_ll;
-      urgent <= paused_urgent;
-      yielded <= paused_yielded;
-    end else if (stripe_start) begin
-      level <= stripe_level;
-      buffer <= stripe_buffer;
-      tile <= stripe_tile;
-      filter <= stripe_filter;
-      index <= stripe_index;
-      low_rows <= stripe_low_rows;
-      low_last <= stripe_low_last;
-      high_rows <= stripe_high_rows;
-      high_last <= stripe_high_last;
-      has_ll <= stripe_has_ll;
-      urgent <= stripe_urgent;
-      yielded <= 1'b0;
-    end
-  end
-
-  // Carry each operation along with the macro access
+  // Carry each row along with its macro access
   logic       request_valid;
-  logic       request_header;
-  logic [1:0] request_subband;
-  logic [1:0] request_chunk;
+  logic [1:0] request_row;
+  logic [1:0] request_memory;
+  logic       request_buffer;
+  logic       request_present;
   logic       access_valid;
-  logic       access_header;
-  logic [1:0] access_subband;
-  logic [1:0] access_chunk;
-  logic       word_valid;
-  logic       word_header;
-  logic [1:0] word_subband;
-  logic [1:0] word_chunk;
+  logic [1:0] access_row;
+  logic [1:0] access_memory;
+  logic       access_buffer;
+  logic       access_present;
+  logic       land_valid;
+  logic [1:0] land_row;
+  logic [1:0] land_memory;
+  logic       land_present;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       access_valid <= 1'b0;
-      word_valid <= 1'b0;
+      land_valid <= 1'b0;
     end else begin
-      request_valid <= header_go || column_go;
+      request_valid <= row_go;
       access_valid <= request_valid;
-      word_valid <= access_valid;
+      land_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_header <= header_go;
-    request_subband <= subband;
-    request_chunk <= column[6:5];
-    access_header <= request_header;
-    access_subband <= request_subband;
-    access_chunk <= request_chunk;
-    word_header <= access_header;
-    word_subband <= access_subband;
-    word_chunk <= access_chunk;
+    request_row <= row;
+    request_memory <= read_memory;
+    request_buffer <= buffer;
+    request_present <= row_present;
+    access_row <= request_row;
+    access_memory <= request_memory;
+    access_buffer <= request_buffer;
+    access_present <= request_present;
+    land_row <= access_row;
+    land_memory <= access_memory;
+    land_present <= access_present;
   end
 
   // Register the read data at once, behind the ping and pong select
@@ -356,77 +244,97 @@ module out_link (
   logic [63:0] hh_read;
 
   always_ff @(posedge clk) begin
-    hl_read <= buffer ? sb_hl_pong_read_data : sb_hl_ping_read_data;
-    lh_read <= buffer ? sb_lh_pong_read_data : sb_lh_ping_read_data;
-    hh_read <= buffer ? sb_hh_pong_read_data : sb_hh_ping_read_data;
+    hl_read <= access_buffer ? sb_hl_pong_read_data : sb_hl_ping_read_data;
+    lh_read <= access_buffer ? sb_lh_pong_read_data : sb_lh_ping_read_data;
+    hh_read <= access_buffer ? sb_hh_pong_read_data : sb_hh_ping_read_data;
   end
 
-  // Form the words
-  logic        word_low;
-  logic [63:0] column_data;
-  logic [3:0]  row_present;
-  logic [63:0] column_masked;
-  logic [1:0]  header_rows;
-  logic        header_last;
-  logic [31:0] header_word;
-  logic        second_valid;
-  logic [31:0] second_word;
-  logic [32:0] fifo_write_data;
-
-  assign word_low = (word_subband == SUBBAND_LL) || (word_subband == SUBBAND_HL);
+  // Land each row in the group buffer
+  logic [63:0] land_data;
 
   always_comb begin
-    case (word_subband)
-      SUBBAND_LH: column_data = lh_read;
-      SUBBAND_HH: column_data = hh_read;
-      default: column_data = hl_read;
+    case (land_memory)
+      MEMORY_LH: land_data = lh_read;
+      MEMORY_HH: land_data = hh_read;
+      default: land_data = hl_read;
     endcase
-  end
-
-  // Send the rows that a short stripe does not have as zero
-  always_comb begin
-    if (word_low) begin
-      row_present = {low_rows == 2'd3, low_rows >= 2'd2, low_rows >= 2'd1, 1'b1};
-    end else begin
-      row_present = {high_rows >= 3'd4, high_rows >= 3'd3, high_rows >= 3'd2, high_rows >= 3'd1};
-    end
-  end
-
-  assign column_masked = column_data & {{16{row_present[3]}}, {16{row_present[2]}}, {16{row_present[1]}}, {16{row_present[0]}}};
-
-  assign header_rows = word_low ? low_rows : 2'(high_rows - 3'd1);
-  assign header_last = word_low ? low_last : high_last;
-  assign header_word = {4'hA, tile, filter, level, word_subband, index, word_chunk, header_rows, header_last, flags};
-
-  assign fifo_write = word_valid || second_valid;
-
-  always_comb begin
-    if (word_valid && word_header) begin
-      fifo_write_data = {1'b1, header_word};
-    end else if (word_valid) begin
-      fifo_write_data = {1'b0, column_masked[31:0]};
-    end else begin
-      fifo_write_data = {1'b0, second_word};
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_valid <= 1'b0;
+      group_reserved <= 1'b0;
+      group_full <= 1'b0;
     end else begin
-      second_valid <= word_valid && !word_header;
+      if (transfer) begin
+        group_reserved <= 1'b0;
+        group_full <= 1'b0;
+      end
+      if (row_go && (row == 2'd0)) begin
+        group_reserved <= 1'b1;
+      end
+      if (land_valid && (land_row == 2'd3)) begin
+        group_full <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    second_word <= column_masked[63:32];
+    if (land_valid) begin
+      group_row[land_row] <= land_present ? land_data : 64'd0;
+    end
+  end
+
+  // Send each column of a group as rows 1 and 0, then rows 3 and 2
+  logic [1:0]  word_column;
+  logic        word_upper;
+  logic [31:0] group_word;
+
+  assign word_column = word_index[2:1];
+  assign word_upper = word_index[0];
+  assign group_word = word_upper ? {word_row[3][16 * word_column +: 16], word_row[2][16 * word_column +: 16]}
+                                 : {word_row[1][16 * word_column +: 16], word_row[0][16 * word_column +: 16]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_index <= 3'd0;
+      header_valid <= 1'b0;
+    end else begin
+      if (word_send) begin
+        word_index <= word_index + 3'd1;
+        if (word_index == 3'd7) begin
+          word_valid <= 1'b0;
+        end
+      end
+      if (transfer) begin
+        word_valid <= 1'b1;
+        word_index <= 3'd0;
+      end
+      if (header_send) begin
+        header_valid <= 1'b0;
+      end
+      if (header_go) begin
+        header_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      word_row <= group_row;
+    end
   end
 
   // Cross to the output clock
+  logic        fifo_write;
+  logic [32:0] fifo_write_data;
   logic [32:0] fifo_read_data;
   logic        fifo_empty;
   logic        fifo_read;
   logic        hold_synced;
+
+  assign fifo_write = word_send || header_send;
+  assign fifo_write_data = word_valid ? {1'b0, group_word} : {1'b1, header, flags};
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) u_fifo (
     .write_clock   (clk),
@@ -465,11 +373,14 @@ module out_link (
     end
   end
 
-  // Check that a read and the second word of the previous read never meet at the FIFO
+  // Check that a group lands only in a reserved, unfilled group buffer, and that no chunk is taken while
+  // its header waits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(word_valid && second_valid))
-        else $error("out_link: two words for the FIFO in one cycle");
+      assert (!land_valid || (group_reserved && !group_full))
+        else $error("out_link: row %0d lands in a group buffer that is not free", land_row);
+      assert (!(chunk_take && header_valid))
+        else $error("out_link: chunk taken while the previous header waits");
     end
   end
 

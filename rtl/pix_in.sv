@@ -158,6 +158,13 @@ module pix_in (
       release_valid = 1'b1;
     end
 
+    // End the tile at the held row as soon as a row finds no slot, so that the core can close the tile
+    // before the next one starts
+    if (deny && held_valid) begin
+      release_valid = 1'b1;
+      release_info = {held_epoch, held_first, 1'b1, 1'b0, held_blank, held_filter, held_levels};
+    end
+
     // Release the last row of a frame, as a blank row if it was cut short
     if (frame_end) begin
       if (row_open && row_keep) begin
@@ -265,14 +272,13 @@ module pix_in (
         grant_count <= grant_count + 2'd1;
       end
 
-      // Drop the rest of the tile when no slot is free, and end the tile at the held row
+      // Drop the rest of the tile when no slot is free
       if (deny) begin
         tile_dropping <= 1'b1;
-        held_last <= 1'b1;
       end
 
-      // The held row leaves at the next grant
-      if (grant && held_valid) begin
+      // The held row leaves at the next grant, or at once when the tile is cut short
+      if ((grant || deny) && held_valid) begin
         held_valid <= 1'b0;
       end
 

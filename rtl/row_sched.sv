@@ -47,10 +47,8 @@ module row_sched #(
   // readiness test to the first pair, so a level is tested ready 12 cycles after its last start.
   localparam int SPACING_READY = 12;
 
-  // A level 1 row that has waited this long goes ahead of the higher levels, and so does a level 1
-  // closing pass that runs alone. Otherwise the closing passes of a frame's last tile and the LL rows
-  // behind them delay the next frame's first rows past the two-row input buffer.
-  localparam int URGENT_AGE = 64;
+  // A level 1 row that has waited this long goes ahead of the higher levels
+  localparam int URGENT_AGE = 32;
 
   // The release timers count BANK_RELEASE_DELAY down from at most 127
   localparam int TIMER_WIDTH = 7;
@@ -133,14 +131,12 @@ module row_sched #(
 
   logic       head_first;
   logic       head_last;
-  logic       head_frame_end;
   logic       head_blank;
   logic       head_filter;
   logic [2:0] head_levels;
 
   assign head_first = head_info[7];
   assign head_last = head_info[6];
-  assign head_frame_end = head_info[5];
   assign head_blank = head_info[4];
   assign head_filter = head_info[3];
   assign head_levels = head_info[2:0];
@@ -151,7 +147,6 @@ module row_sched #(
   logic [2:0]             bank_levels_table [4];
   logic [3:0]             bank_filter_table;
   logic [7:0]             bank_tile_table [4];
-  logic [3:0]             bank_final;
   logic [3:0]             bank_successor_known;
   logic [2:0]             bank_successor_levels [4];
   logic [3:0]             bank_releasing;
@@ -277,7 +272,6 @@ module row_sched #(
     if (!rst_n) begin
       bank_used <= 4'd0;
       bank_filter_table <= 4'd0;
-      bank_final <= 4'd0;
       bank_successor_known <= 4'd0;
       bank_releasing <= 4'd0;
       bank_pointer <= 2'd0;
@@ -326,16 +320,19 @@ module row_sched #(
         bank_levels_table[free_bank] <= head_levels;
         bank_filter_table[free_bank] <= head_filter;
         bank_tile_table[free_bank] <= tile_count;
-        bank_final[free_bank] <= 1'b0;
         bank_successor_known[free_bank] <= 1'b0;
         bank_pointer <= free_bank + 2'd1;
-        tile_count <= tile_count + 8'd1;
         newest_valid <= 1'b1;
         newest_bank <= free_bank;
         if (newest_valid) begin
           bank_successor_known[newest_bank] <= 1'b1;
           bank_successor_levels[newest_bank] <= head_levels;
         end
+      end
+
+      // Number every tile that starts, also one that is dropped for lack of a bank
+      if (allocate || drop_tile) begin
+        tile_count <= tile_count + 8'd1;
       end
 
       // Age the waiting level 1 row
@@ -357,15 +354,6 @@ module row_sched #(
       if (level1_take) begin
         level1_ready <= 1'b0;
       end
-
-      // Mark the tile that ends its frame, so that its closing passes run alone
-      if (accept && head_frame_end) begin
-        bank_final[accept_bank] <= 1'b1;
-      end
-
-      if ((drop_tile || skip_row) && head_frame_end && newest_valid) begin
-        bank_final[newest_bank] <= 1'b1;
-      end
     end
   end
 
@@ -381,9 +369,11 @@ module row_sched #(
   // Stage A: readiness of each level
 
   logic [4:0] ready_a;
+  logic [4:0] idle_a;
   logic [4:0] merged_a;
   logic [4:0] close_a;
   logic [4:0] ready_comb;
+  logic [4:0] idle_comb;
   logic [4:0] merged_comb;
   logic [4:0] close_comb;
   logic       urgent_a;
@@ -393,8 +383,11 @@ module row_sched #(
     for (int i = 0; i < 5; i++) begin
       logic       closing;
       logic [1:0] bank_of_close;
-      logic       alone;
+      logic       never_merge;
+      logic       next_is_partner;
       logic       mergeable;
+      logic       row_ahead;
+      logic       waiting;
       logic       row_filter;
       logic [2:0] emit_levels;
       logic [2:0] emission;
@@ -408,18 +401,24 @@ module row_sched #(
       bank_of_close = close_bank[i];
       row_filter = bank_filter_table[in_bank[i]];
 
-      // Run a closing pass alone when no row of the next tile will come at this level
-      alone = bank_final[bank_of_close] | (bank_successor_known[bank_of_close] & (bank_successor_levels[bank_of_close] <= 3'(i)));
+      // Know when the next tile brings no row at this level, so that the closing pass can never merge
+      never_merge = bank_successor_known[bank_of_close] & (bank_successor_levels[bank_of_close] <= 3'(i));
 
       // Merge close1 with row 0 and close2 with row 1, unless that row is the last of its level
-      mergeable = in_valid[i] & ~in_last[i] & ~alone & (close_second[i] ? (next_row[i] == 8'd1) : (next_row[i] == 8'd0));
+      next_is_partner = close_second[i] ? (next_row[i] == 8'd1) : (next_row[i] == 8'd0);
+      mergeable = in_valid[i] & ~in_last[i] & ~never_merge & next_is_partner;
 
+      // Let row 0 go ahead of a due close2, which reads only F2 and F3 and so merges with row 1
+      row_ahead = closing & close_second[i] & in_valid[i] & ~in_last[i] & ~never_merge & (next_row[i] == 8'd0);
+
+      // Run a closing pass alone before a row it cannot merge with, or in a cycle that nothing else needs
       merged_comb[i] = closing & mergeable;
-      close_comb[i] = closing & ~mergeable & (alone | in_valid[i]);
+      close_comb[i] = closing & ~mergeable & ~row_ahead;
+      waiting = close_comb[i] & ~in_valid[i] & ~never_merge;
 
-      // Find the LL row this pass emits
+      // Find the LL row this pass emits, from the closing part when there is one
       emission = row_emission(row_filter, next_row[i], in_last[i]);
-      if (closing) begin
+      if (merged_comb[i] | close_comb[i]) begin
         emits = 1'b1;
         place = close_emission(close_filter[i], close_second[i], close_row[i]);
         emit_levels = bank_levels_table[bank_of_close];
@@ -469,32 +468,39 @@ module row_sched #(
         end
       end
 
-      ready_comb[i] = (merged_comb[i] | close_comb[i] | (~closing & in_valid[i])) & slot_clear & (since_start[i] >= 4'(SPACING_READY));
+      ready_comb[i] = (close_comb[i] | in_valid[i]) & ~waiting & slot_clear & (since_start[i] >= 4'(SPACING_READY));
+      idle_comb[i] = waiting & slot_clear & (since_start[i] >= 4'(SPACING_READY));
     end
   end
 
-  assign urgent_comb = close_comb[0] | (level1_ready & (level1_age >= 7'(URGENT_AGE)));
+  assign urgent_comb = level1_ready & (level1_age >= 7'(URGENT_AGE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_a <= 5'd0;
+      idle_a <= 5'd0;
       merged_a <= 5'd0;
       close_a <= 5'd0;
       urgent_a <= 1'b0;
     end else begin
       urgent_a <= urgent_comb;
       ready_a <= ready_comb;
+      idle_a <= idle_comb;
       merged_a <= merged_comb;
       close_a <= close_comb;
     end
   end
 
-  // Stage B: highest ready level first, unless level 1 is urgent
+  // Stage B: highest ready level first, unless level 1 is urgent, and a waiting closing pass only when no
+  // other pass is ready
 
   logic       select_valid;
   logic [2:0] select_level;
   logic       select_merged;
   logic       select_close;
+  logic [4:0] eligible;
+
+  assign eligible = (ready_a != 5'd0) ? ready_a : idle_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,12 +509,12 @@ module row_sched #(
       select_merged <= 1'b0;
       select_close <= 1'b0;
     end else begin
-      select_valid <= (ready_a != 5'd0);
+      select_valid <= (eligible != 5'd0);
       select_level <= 3'd0;
       select_merged <= merged_a[0];
       select_close <= close_a[0];
       for (int i = 1; i < 5; i++) begin
-        if (ready_a[i] && !(ready_a[0] && urgent_a)) begin
+        if (eligible[i] && !(eligible[0] && urgent_a)) begin
           select_level <= 3'(i);
           select_merged <= merged_a[i];
           select_close <= close_a[i];
@@ -746,12 +752,17 @@ module row_sched #(
   logic [4:1] queue_pop;
   logic [4:1] queue_push;
   logic [1:0] queue_remaining [1:4];
+  logic [4:1] queue_fill_head;
+  logic [4:1] queue_fill_second;
 
+  // Append a reported row behind the rows that remain after a pop
   always_comb begin
     for (int i = 1; i < 5; i++) begin
       queue_pop[i] = start & candidate_has_row & (candidate_level == 3'(i));
       queue_push[i] = ll_row_done & (ll_row_level == 3'(i));
       queue_remaining[i] = queue_count[i] - {1'b0, queue_pop[i]};
+      queue_fill_head[i] = queue_push[i] & (queue_remaining[i] == 2'd0);
+      queue_fill_second[i] = queue_push[i] & (queue_remaining[i] == 2'd1);
     end
   end
 
@@ -766,20 +777,35 @@ module row_sched #(
       end
     end else begin
       for (int i = 1; i < 5; i++) begin
-        // Shift the queue on a pop, then append a reported row behind what remains
-        if (queue_pop[i]) begin
+        // Fill or shift the head entry
+        if (queue_fill_head[i]) begin
+          queue_slot[i][0] <= ll_row_slot;
+          queue_last[i][0] <= ll_row_last;
+          queue_bank[i][0] <= ll_row_bank;
+        end else if (queue_pop[i]) begin
           queue_slot[i][0] <= queue_slot[i][1];
           queue_last[i][0] <= queue_last[i][1];
           queue_bank[i][0] <= queue_bank[i][1];
         end
 
-        if (queue_push[i]) begin
-          queue_slot[i][queue_remaining[i][0]] <= ll_row_slot;
-          queue_last[i][queue_remaining[i][0]] <= ll_row_last;
-          queue_bank[i][queue_remaining[i][0]] <= ll_row_bank;
+        // Fill the second entry
+        if (queue_fill_second[i]) begin
+          queue_slot[i][1] <= ll_row_slot;
+          queue_last[i][1] <= ll_row_last;
+          queue_bank[i][1] <= ll_row_bank;
         end
 
         queue_count[i] <= queue_remaining[i] + {1'b0, queue_push[i]};
+      end
+    end
+  end
+
+  // Check that a level never has more than its two LL row slots waiting
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 1; i < 5; i++) begin
+        assert (!(queue_push[i] && queue_remaining[i] == 2'd2))
+          else $error("row_sched: third LL row queued for level %0d", i + 1);
       end
     end
   end

@@ -158,23 +158,13 @@ module runnel_core (
   logic [7:0]  sb_hh_pong_read_address;
   logic [63:0] sb_hh_pong_read_data;
 
-  // Stripe hand-off to the output link
-  logic        stripe_ready;
-  logic [2:0]  stripe_level;
-  logic        stripe_buffer;
-  logic [7:0]  stripe_tile;
-  logic        stripe_filter;
-  logic [5:0]  stripe_index;
-  logic [1:0]  stripe_low_rows;
-  logic        stripe_low_last;
-  logic [2:0]  stripe_high_rows;
-  logic        stripe_high_last;
-  logic        stripe_has_ll;
-  logic        stripe_urgent;
-  logic        region_wait;
-  logic [2:0]  region_level;
-  logic        region_buffer;
-  logic        stripe_start;
+  // Chunk hand-off to the output link
+  logic        chunk_ready;
+  logic [28:0] chunk_header;
+  logic        chunk_buffer;
+  logic        chunk_final;
+  logic        chunk_skip;
+  logic        chunk_take;
   logic        stripe_done;
   logic [2:0]  stripe_done_level;
   logic        stripe_done_buffer;
@@ -273,6 +263,7 @@ module runnel_core (
     .SAME_CLOCK(0)
   ) u_ibuf (
     .write_clock(pix_clock),
+    .reset_n(pix_reset_n),
     .write_enable(ibuf_write_enable),
     .write_address(ibuf_write_address),
     .write_data(ibuf_write_data),
@@ -417,6 +408,7 @@ module runnel_core (
 
   mem_2p_256x32 u_llbuf (
     .write_clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(llbuf_write_enable),
     .write_address(llbuf_write_address),
     .write_data(llbuf_write_data),
@@ -492,22 +484,12 @@ module runnel_core (
     .sb_hh_pong_write_mask(sb_hh_pong_write_mask),
     .sb_hh_pong_read_enable(sb_hh_pong_read_enable),
     .sb_hh_pong_read_address(sb_hh_pong_read_address),
-    .stripe_ready(stripe_ready),
-    .stripe_level(stripe_level),
-    .stripe_buffer(stripe_buffer),
-    .stripe_tile(stripe_tile),
-    .stripe_filter(stripe_filter),
-    .stripe_index(stripe_index),
-    .stripe_low_rows(stripe_low_rows),
-    .stripe_low_last(stripe_low_last),
-    .stripe_high_rows(stripe_high_rows),
-    .stripe_high_last(stripe_high_last),
-    .stripe_has_ll(stripe_has_ll),
-    .stripe_urgent(stripe_urgent),
-    .region_wait(region_wait),
-    .region_level(region_level),
-    .region_buffer(region_buffer),
-    .stripe_start(stripe_start),
+    .chunk_ready(chunk_ready),
+    .chunk_header(chunk_header),
+    .chunk_buffer(chunk_buffer),
+    .chunk_final(chunk_final),
+    .chunk_skip(chunk_skip),
+    .chunk_take(chunk_take),
     .stripe_done(stripe_done),
     .stripe_done_level(stripe_done_level),
     .stripe_done_buffer(stripe_done_buffer),
@@ -522,6 +504,7 @@ module runnel_core (
   // Stripe buffers
   mem_1p_256x64 u_sb_hl_ping (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_hl_ping_write_enable),
     .write_address(sb_hl_ping_write_address),
     .write_data(sb_hl_ping_write_data),
@@ -533,6 +516,7 @@ module runnel_core (
 
   mem_1p_256x64 u_sb_hl_pong (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_hl_pong_write_enable),
     .write_address(sb_hl_pong_write_address),
     .write_data(sb_hl_pong_write_data),
@@ -544,6 +528,7 @@ module runnel_core (
 
   mem_1p_256x64 u_sb_lh_ping (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_lh_ping_write_enable),
     .write_address(sb_lh_ping_write_address),
     .write_data(sb_lh_ping_write_data),
@@ -555,6 +540,7 @@ module runnel_core (
 
   mem_1p_256x64 u_sb_lh_pong (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_lh_pong_write_enable),
     .write_address(sb_lh_pong_write_address),
     .write_data(sb_lh_pong_write_data),
@@ -566,6 +552,7 @@ module runnel_core (
 
   mem_1p_256x64 u_sb_hh_ping (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_hh_ping_write_enable),
     .write_address(sb_hh_ping_write_address),
     .write_data(sb_hh_ping_write_data),
@@ -577,6 +564,7 @@ module runnel_core (
 
   mem_1p_256x64 u_sb_hh_pong (
     .clock(core_clk),
+    .reset_n(core_reset_n),
     .write_enable(sb_hh_pong_write_enable),
     .write_address(sb_hh_pong_write_address),
     .write_data(sb_hh_pong_write_data),
@@ -592,22 +580,12 @@ module runnel_core (
     .rst_n(core_reset_n),
     .out_clk(out_clock),
     .out_rst_n(out_reset_n),
-    .stripe_ready(stripe_ready),
-    .stripe_level(stripe_level),
-    .stripe_buffer(stripe_buffer),
-    .stripe_tile(stripe_tile),
-    .stripe_filter(stripe_filter),
-    .stripe_index(stripe_index),
-    .stripe_low_rows(stripe_low_rows),
-    .stripe_low_last(stripe_low_last),
-    .stripe_high_rows(stripe_high_rows),
-    .stripe_high_last(stripe_high_last),
-    .stripe_has_ll(stripe_has_ll),
-    .stripe_urgent(stripe_urgent),
-    .region_wait(region_wait),
-    .region_level(region_level),
-    .region_buffer(region_buffer),
-    .stripe_start(stripe_start),
+    .chunk_ready(chunk_ready),
+    .chunk_header(chunk_header),
+    .chunk_buffer(chunk_buffer),
+    .chunk_final(chunk_final),
+    .chunk_skip(chunk_skip),
+    .chunk_take(chunk_take),
     .stripe_done(stripe_done),
     .stripe_done_level(stripe_done_level),
     .stripe_done_buffer(stripe_done_buffer),

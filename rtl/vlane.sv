@@ -167,6 +167,7 @@ module vlane
     .SAME_CLOCK(1)
   ) u_state_lo (
     .write_clock(clk),
+    .reset_n(rst_n),
     .write_enable(low_write_enable),
     .write_address(write_address),
     .write_data(low_write_data),
@@ -181,6 +182,7 @@ module vlane
     .SAME_CLOCK(1)
   ) u_state_hi (
     .write_clock(clk),
+    .reset_n(rst_n),
     .write_enable(high_write_enable),
     .write_address(write_address),
     .write_data(high_write_data),

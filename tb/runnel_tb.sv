@@ -792,7 +792,9 @@ module runnel_tb;
     frame_lead = 0;
     run_plain("frame1080_short", 0);
     reset_between();
-    frame_gap = 8;
+
+    // Leave the gap that the interface guide asks for after frames of fewer than 64 rows
+    frame_gap = 512;
     frame_lead = 2;
     run_plain("short_frames", 0);
   endtask

@@ -86,22 +86,12 @@ module back_unit_tb;
   logic [7:0]  read_address [6];
   logic [63:0] read_data [6];
 
-  logic        stripe_ready;
-  logic [2:0]  stripe_level;
-  logic        stripe_buffer;
-  logic [7:0]  stripe_tile;
-  logic        stripe_filter;
-  logic [5:0]  stripe_index;
-  logic [1:0]  stripe_low_rows;
-  logic        stripe_low_last;
-  logic [2:0]  stripe_high_rows;
-  logic        stripe_high_last;
-  logic        stripe_has_ll;
-  logic        stripe_urgent;
-  logic        region_wait;
-  logic [2:0]  region_level;
-  logic        region_buffer;
-  logic        stripe_start;
+  logic        chunk_ready;
+  logic [28:0] chunk_header;
+  logic        chunk_buffer;
+  logic        chunk_final;
+  logic        chunk_skip;
+  logic        chunk_take;
   logic        stripe_done;
   logic [2:0]  stripe_done_level;
   logic        stripe_done_buffer;
@@ -175,22 +165,12 @@ module back_unit_tb;
     .sb_hh_pong_write_mask    (write_mask[5]),
     .sb_hh_pong_read_enable   (read_enable[5]),
     .sb_hh_pong_read_address  (read_address[5]),
-    .stripe_ready             (stripe_ready),
-    .stripe_level             (stripe_level),
-    .stripe_buffer            (stripe_buffer),
-    .stripe_tile              (stripe_tile),
-    .stripe_filter            (stripe_filter),
-    .stripe_index             (stripe_index),
-    .stripe_low_rows          (stripe_low_rows),
-    .stripe_low_last          (stripe_low_last),
-    .stripe_high_rows         (stripe_high_rows),
-    .stripe_high_last         (stripe_high_last),
-    .stripe_has_ll            (stripe_has_ll),
-    .stripe_urgent            (stripe_urgent),
-    .region_wait              (region_wait),
-    .region_level             (region_level),
-    .region_buffer            (region_buffer),
-    .stripe_start             (stripe_start),
+    .chunk_ready              (chunk_ready),
+    .chunk_header             (chunk_header),
+    .chunk_buffer             (chunk_buffer),
+    .chunk_final              (chunk_final),
+    .chunk_skip               (chunk_skip),
+    .chunk_take               (chunk_take),
     .stripe_done              (stripe_done),
     .stripe_done_level        (stripe_done_level),
     .stripe_done_buffer       (stripe_done_buffer),
@@ -207,22 +187,12 @@ module back_unit_tb;
     .rst_n                (core_rst_n),
     .out_clk              (out_clk),
     .out_rst_n            (out_rst_n),
-    .stripe_ready         (stripe_ready),
-    .stripe_level         (stripe_level),
-    .stripe_buffer        (stripe_buffer),
-    .stripe_tile          (stripe_tile),
-    .stripe_filter        (stripe_filter),
-    .stripe_index         (stripe_index),
-    .stripe_low_rows      (stripe_low_rows),
-    .stripe_low_last      (stripe_low_last),
-    .stripe_high_rows     (stripe_high_rows),
-    .stripe_high_last     (stripe_high_last),
-    .stripe_has_ll        (stripe_has_ll),
-    .stripe_urgent        (stripe_urgent),
-    .region_wait          (region_wait),
-    .region_level         (region_level),
-    .region_buffer        (region_buffer),
-    .stripe_start         (stripe_start),
+    .chunk_ready          (chunk_ready),
+    .chunk_header         (chunk_header),
+    .chunk_buffer         (chunk_buffer),
+    .chunk_final          (chunk_final),
+    .chunk_skip           (chunk_skip),
+    .chunk_take           (chunk_take),
     .stripe_done          (stripe_done),
     .stripe_done_level    (stripe_done_level),
     .stripe_done_buffer   (stripe_done_buffer),
@@ -247,6 +217,7 @@ module back_unit_tb;
   for (genvar m = 0; m < 6; m++) begin : g_stripe_memory
     mem_1p_256x64 u_memory (
       .clock         (clk),
+      .reset_n       (core_rst_n),
       .write_enable  (write_enable[m]),
       .write_address (write_address[m]),
       .write_data    (write_data[m]),
@@ -258,19 +229,21 @@ module back_unit_tb;
   end
 
 
-  // Link use while a stripe waits, and reader stalls
-  int stripes_open = 0;
+  // Link use while a chunk waits, and reader stalls
   int pending_cycles = 0;
   int pending_idle_cycles = 0;
   int blocked_cycles = 0;
+  bit chunk_waiting;
+
+  assign chunk_waiting = chunk_ready || u_out_link.active || u_out_link.group_reserved || u_out_link.word_valid
+                         || u_out_link.header_valid;
 
   always @(posedge clk) begin
-    stripes_open <= stripes_open + (stripe_start ? 1 : 0) - (stripe_done ? 1 : 0);
     if (read_request && !read_grant) blocked_cycles++;
   end
 
   always @(posedge out_clk) begin
-    if (out_rst_n && !out_hold && (stripes_open != 0 || stripe_ready)) begin
+    if (out_rst_n && !out_hold && chunk_waiting) begin
       pending_cycles++;
       if (!out_valid) pending_idle_cycles++;
     end
@@ -659,7 +632,7 @@ module back_unit_tb;
       end
     end
     $display("[%0t] reader: %0d core cycles blocked by the lanes or the copy", $time, blocked_cycles);
-    $display("[%0t] last word at %0t; link idle in %0d of %0d out_clk cycles with a stripe waiting", $time, last_word_time, pending_idle_cycles, pending_cycles);
+    $display("[%0t] last word at %0t; link idle in %0d of %0d out_clk cycles with a chunk waiting", $time, last_word_time, pending_idle_cycles, pending_cycles);
     $display("[%0t] stripes: %0d expected, %0d sent, %0d dropped, %0d partial; drop events %0d; %0d words, %0d chunks; %0d hold checks",
              $time, expected.size(), complete, missing, partial, drop_events, words_seen, chunks_seen, hold_checks);
     if (missing != drop_events) fail($sformatf("%0d stripes missing but %0d drop events", missing, drop_events));
@@ -667,6 +640,11 @@ module back_unit_tb;
     if (drops_expected && missing == 0) fail("a long hold dropped no stripe");
     if (drops_expected && headers_with_overrun == 0) fail("no header carries the output overrun flag");
     if (words_left != 0) fail("the stream ends inside a chunk");
+
+    // The link may idle only briefly while a chunk waits, because the stream needs 91.5% of the bus
+    if (pending_idle_cycles * 50 > pending_cycles) begin
+      fail($sformatf("link idle in %0d of %0d out_clk cycles with a chunk waiting, more than 2%%", pending_idle_cycles, pending_cycles));
+    end
   endtask
 
   // Runs
@@ -688,6 +666,11 @@ module back_unit_tb;
         add_tile(5, 0, 64);
         add_tile(5, 1, 64);
         add_tile(5, 0, 9);
+      end
+      "five_levels_64": begin
+        add_tile(5, 0, 64);
+        add_tile(5, 1, 64);
+        add_tile(5, 0, 64);
       end
       "level_change": begin
         add_tile(5, 0, 64);
