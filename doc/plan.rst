@@ -632,11 +632,13 @@ every 1.422 us, in which the output bus carries 142.2 words at 100 MHz, so the
 stream uses 130.05 / 142.2 = 91.5% of the bus. Short stripes, which send their
 missing rows as zero, add a little at the bottom of each tile.
 
-The stripe reader serves the lowest level first, because level 1 fills a
-stripe every eight rows and has the least slack. Each level has a ping and a
-pong buffer, so a level-1 stripe waits at most one stripe time (eight rows,
-11.4 us) before its buffer is needed again. This is the slack that a hold on
-the output can use before a stripe is dropped.
+The order in which the reader serves stripes is given under "Stripe
+buffers". Each level has a ping and a pong buffer, so a finished level-1
+stripe has about one stripe time (eight rows, 11.4 us) before its buffer is
+needed again. This is the slack that a hold on the output can use before a
+stripe is dropped. The capacity run of the bench found 176 core cycles a row
+sustained and 170 not, which puts the bus at 99.8% and 103% of its rate, so
+the output bus and not the core sets the chip's capacity.
 
 SRAM read path
 --------------

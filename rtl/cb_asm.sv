@@ -739,11 +739,23 @@ module cb_asm (
     end else if (copy_write_grant) begin
       hl_data <= copy_write_data;
     end
+
+    // Place each high coefficient by a case, because Yosys reads a variable part-select here wrongly
     if (lane0_high_valid) begin
-      lh_data[16 * lane0_column[1:0] +: 16] <= lane0_high;
+      case (lane0_column[1:0])
+        2'd0: lh_data[15:0] <= lane0_high;
+        2'd1: lh_data[31:16] <= lane0_high;
+        2'd2: lh_data[47:32] <= lane0_high;
+        default: lh_data[63:48] <= lane0_high;
+      endcase
     end
     if (lane1_high_valid) begin
-      hh_data[16 * lane1_column[1:0] +: 16] <= lane1_high;
+      case (lane1_column[1:0])
+        2'd0: hh_data[15:0] <= lane1_high;
+        2'd1: hh_data[31:16] <= lane1_high;
+        2'd2: hh_data[47:32] <= lane1_high;
+        default: hh_data[63:48] <= lane1_high;
+      endcase
     end
   end
 

@@ -1,0 +1,160 @@
+# Runnel-DWT build
+
+THREADS := 4
+BUILD := build
+FLOW := flow
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+PYTHON_EXE ?= python3
+
+YOSYS := yosys
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+
+export FLOW BUILD
+.DEFAULT_GOAL := place-runnel
+
+.PHONY: pictures synth-vlane place-vlane abstract-vlane synth-runnel place-runnel ci-flow check-floorplan-vlane check-floorplan-runnel FORCE
+FORCE:
+
+# Content stamps
+# A stamp holds the tool versions, the thread count and the hash of each input, and is rewritten only when
+# that text changes. Stages depend on stamps, so they rerun on a change of content and never of date alone.
+TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS) threads $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Stage runs
+# $(call synthesize,LEVEL,TOP)
+define synthesize
+	LEVEL=$(1) TOP=$(2) OUT=$(@D) RTL_DIR=$(RTL_DIR) THREADS=$(THREADS) $(YOSYS) -q -l $(@D)/1_synth.log -c $(FLOW)/synth.tcl
+endef
+
+# $(call stage,LEVEL,TOP,SCRIPT,INPUT,LOG)
+define stage
+	LEVEL=$(1) TOP=$(2) OUT=$(@D) SDC=constraints/$(1)_func.sdc $(4) $(OPENROAD) -log $(@D)/$(5).log $(FLOW)/$(3).tcl
+endef
+
+SYNTH_SCRIPTS := $(FLOW)/synth.tcl $(FLOW)/kit.tcl $(FLOW)/abc_delay.abc $(FLOW)/settings_grid.tcl
+OPEN_SCRIPTS := $(FLOW)/open.tcl $(FLOW)/kit.tcl $(FLOW)/settings_grid.tcl
+
+# Vertical lane
+V := $(BUILD)/vlane
+VLANE_OPEN := $(OPEN_SCRIPTS) $(FLOW)/settings_vlane.tcl constraints/vlane_func.sdc
+
+synth-vlane: $(V)/1_synth.v
+place-vlane: $(V)/6_detail_place.odb
+abstract-vlane: $(V)/vlane.lef $(V)/vlane_slow.lib $(V)/vlane_fast.lib $(V)/vlane_typ.lib
+
+$(V)/1_synth.stamp: $(RTL_FILES) $(SYNTH_SCRIPTS) $(FLOW)/settings_vlane.tcl FORCE
+	$(stamp)
+$(V)/1_synth.v: $(V)/1_synth.stamp
+	$(call synthesize,vlane,vlane)
+
+$(V)/2_floorplan.stamp: $(V)/1_synth.v $(VLANE_OPEN) $(FLOW)/floorplan_vlane.tcl $(FLOW)/pins_vlane.tcl FORCE
+	$(stamp)
+$(V)/2_floorplan.odb: $(V)/2_floorplan.stamp
+	$(call stage,vlane,vlane,floorplan_vlane,INPUT_NETLIST=$(V)/1_synth.v,2_floorplan)
+
+$(V)/3_tapcell.stamp: $(V)/2_floorplan.odb $(VLANE_OPEN) $(FLOW)/tapcell.tcl FORCE
+	$(stamp)
+$(V)/3_tapcell.odb: $(V)/3_tapcell.stamp
+	$(call stage,vlane,vlane,tapcell,INPUT_DB=$(V)/2_floorplan.odb,3_tapcell)
+
+$(V)/4_power_grid.stamp: $(V)/3_tapcell.odb $(VLANE_OPEN) $(FLOW)/pdn_vlane.tcl FORCE
+	$(stamp)
+$(V)/4_power_grid.odb: $(V)/4_power_grid.stamp
+	$(call stage,vlane,vlane,pdn_vlane,INPUT_DB=$(V)/3_tapcell.odb,4_power_grid)
+
+$(V)/5_global_place.stamp: $(V)/4_power_grid.odb $(VLANE_OPEN) $(FLOW)/global_place.tcl $(FLOW)/pins_vlane.tcl \
+  $(FLOW)/ties.tcl $(FLOW)/scan_stitch.tcl FORCE
+	$(stamp)
+$(V)/5_global_place.odb: $(V)/5_global_place.stamp
+	$(call stage,vlane,vlane,global_place,INPUT_DB=$(V)/4_power_grid.odb,5_global_place)
+
+$(V)/6_detail_place.stamp: $(V)/5_global_place.odb $(VLANE_OPEN) $(FLOW)/detail_place.tcl FORCE
+	$(stamp)
+$(V)/6_detail_place.odb: $(V)/6_detail_place.stamp
+	$(call stage,vlane,vlane,detail_place,INPUT_DB=$(V)/5_global_place.odb,6_detail_place)
+
+# Lane abstract, each timing view in a session of its own
+$(V)/abstract.stamp: $(V)/6_detail_place.odb $(VLANE_OPEN) $(FLOW)/abstract.tcl FORCE
+	$(stamp)
+$(V)/vlane.lef: $(V)/abstract.stamp
+	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/6_detail_place.odb VIEW=lef CORNER=slow,abstract_lef)
+$(V)/vlane_%.lib: $(V)/abstract.stamp
+	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/6_detail_place.odb VIEW=lib CORNER=$*,abstract_$*)
+
+# Chip
+R := $(BUILD)/runnel
+RUNNEL_OPEN := $(OPEN_SCRIPTS) $(FLOW)/settings_runnel.tcl constraints/runnel_func.sdc $(V)/vlane.lef $(V)/vlane_slow.lib
+
+synth-runnel: $(R)/1_synth.v
+place-runnel: $(R)/6_detail_place.odb
+
+$(R)/1_synth.stamp: $(RTL_FILES) $(SYNTH_SCRIPTS) $(FLOW)/settings_runnel.tcl $(V)/1_synth.v FORCE
+	$(stamp)
+$(R)/1_synth.v: $(R)/1_synth.stamp
+	$(call synthesize,runnel,runnel_chip)
+
+$(R)/2_floorplan.stamp: $(R)/1_synth.v $(V)/1_synth.v $(RUNNEL_OPEN) $(FLOW)/floorplan_runnel.tcl $(FLOW)/pads_runnel.tcl FORCE
+	$(stamp)
+$(R)/2_floorplan.odb: $(R)/2_floorplan.stamp
+	$(call stage,runnel,runnel_chip,floorplan_runnel,INPUT_NETLIST=$(R)/1_synth.v,2_floorplan)
+
+$(R)/3_tapcell.stamp: $(R)/2_floorplan.odb $(RUNNEL_OPEN) $(FLOW)/tapcell.tcl FORCE
+	$(stamp)
+$(R)/3_tapcell.odb: $(R)/3_tapcell.stamp
+	$(call stage,runnel,runnel_chip,tapcell,INPUT_DB=$(R)/2_floorplan.odb,3_tapcell)
+
+$(R)/4_power_grid.stamp: $(R)/3_tapcell.odb $(RUNNEL_OPEN) $(FLOW)/pdn_runnel.tcl $(FLOW)/pad_feeds.tcl FORCE
+	$(stamp)
+$(R)/4_power_grid.odb: $(R)/4_power_grid.stamp
+	$(call stage,runnel,runnel_chip,pdn_runnel,INPUT_DB=$(R)/3_tapcell.odb,4_power_grid)
+
+$(R)/5_global_place.stamp: $(R)/4_power_grid.odb $(RUNNEL_OPEN) $(FLOW)/global_place.tcl $(FLOW)/ties.tcl \
+  $(FLOW)/scan_stitch.tcl FORCE
+	$(stamp)
+$(R)/5_global_place.odb: $(R)/5_global_place.stamp
+	$(call stage,runnel,runnel_chip,global_place,INPUT_DB=$(R)/4_power_grid.odb,5_global_place)
+
+$(R)/6_detail_place.stamp: $(R)/5_global_place.odb $(RUNNEL_OPEN) $(FLOW)/detail_place.tcl FORCE
+	$(stamp)
+$(R)/6_detail_place.odb: $(R)/6_detail_place.stamp
+	$(call stage,runnel,runnel_chip,detail_place,INPUT_DB=$(R)/5_global_place.odb,6_detail_place)
+
+# Continuous integration: the lane through global placement, held to its constraints and floorplan
+ci-flow: $(V)/5_global_place.odb
+	for mode in func shift; do \
+	  LEVEL=vlane TOP=vlane OUT=$(V) SDC=constraints/vlane_$$mode.sdc INPUT_DB=$(V)/5_global_place.odb \
+	    $(OPENROAD) -log $(V)/ci_checks_$$mode.log $(FLOW)/ci_checks.tcl || exit 1; \
+	done
+	LEVEL=vlane $(OPENROAD) -python $(FLOW)/check_floorplan.py --global-placement $(V)/5_global_place.odb
+
+# Placement pictures
+%.png: %.odb $(FLOW)/write_shapes.tcl $(FLOW)/picture.py
+	INPUT_DB=$< OUTPUT_SHAPES=$*.shapes $(OPENROAD) $(FLOW)/write_shapes.tcl
+	$(PYTHON_EXE) $(FLOW)/picture.py $*.shapes $@
+
+pictures: $(V)/6_detail_place.png $(R)/6_detail_place.png
+
+check-floorplan-vlane: $(V)/6_detail_place.odb
+	LEVEL=vlane $(OPENROAD) -python $(FLOW)/check_floorplan.py $<
+
+check-floorplan-runnel: $(R)/6_detail_place.odb
+	LEVEL=runnel $(OPENROAD) -python $(FLOW)/check_floorplan.py $<
+
+# Checks of every landing
+.PHONY: ci vectors model-tests
+ci:
+	bash scripts/ci.sh
+
+# Testbench cases from the reference model
+vectors:
+	$(PYTHON_EXE) model/vectors.py
+
+model-tests:
+	python3 -m pytest -q tests

@@ -1,0 +1,8 @@
+strash
+dc2
+dch -f
+map -D {D}
+topo
+upsize -D {D}
+dnsize -D {D}
+stime -p

@@ -1,0 +1,42 @@
+# Lane abstract and timing views
+set timing_view 1
+source $::env(FLOW)/open.tcl
+
+# Write the abstract, with the supply straps as pins
+# The lane's TopMetal1 holds only its strap pins, so its obstruction on that layer is dropped: the chip's straps
+# then run over the pins, and nothing else of the chip's may use the layer there but between the straps.
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef.full
+  set in [open $out/$level.lef.full]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set in_obstruction 0
+  set skipping 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      set skipping [expr {$layer eq $strap_layer}]
+    } elseif {$in_obstruction && [string trim $line] eq "END"} {
+      set in_obstruction 0
+      set skipping 0
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set handle [open $out/$level.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  file delete $out/$level.lef.full
+  puts "Wrote $out/$level.lef"
+}
+
+# Write the timing view of this session's corner on placed wires
+# The clock is still ideal, so the view carries no clock latency yet.
+if {$::env(VIEW) eq "lib"} {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+  puts "Wrote $out/${level}_$corner.lib"
+}

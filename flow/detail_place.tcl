@@ -1,0 +1,28 @@
+# Detailed placement
+source $::env(FLOW)/open.tcl
+
+# Repair slew, capacitance and fanout on the placed wires, and join the new buffers' supply pins
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legalize, then flip cells to shorten their wires
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every placed cell reaches the grid
+# The chip's supplies enter through pad cells, which carry no block terminal.
+set grid_options [expr {$has_pads ? "-dont_require_terminals" : ""}]
+check_power_grid -net VDD {*}$grid_options
+check_power_grid -net VSS {*}$grid_options
+
+# Report timing at the slow corner on placed wires
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+report_worst_slack -max
+puts [format "Placed worst setup slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+save_stage 6_detail_place

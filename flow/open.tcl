@@ -1,0 +1,72 @@
+# Session setup for every OpenROAD stage
+set level $::env(LEVEL)
+set out $::env(OUT)
+source $::env(FLOW)/settings_$level.tcl
+source $::env(FLOW)/kit.tcl
+
+# Read the technology and the cells' abstracts
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach name $sram_masters {
+  read_lef [sram_lef $name]
+}
+if {$has_pads} {
+  read_lef $pad_lef
+  lappend dont_use_cells sg13g2_IOPad*
+}
+foreach block $hardened_blocks {
+  read_lef $::env(BUILD)/$block/$block.lef
+}
+
+# Read one corner, the slow one unless a stage names another
+# Every stage up to placement is judged at the slow corner, and each timing view is written alone.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+read_liberty [set stdcell_$corner]
+foreach name $sram_masters {
+  read_liberty [sram_lib $name $corner]
+}
+if {$has_pads} {
+  read_liberty [set pad_$corner]
+}
+foreach block $hardened_blocks {
+  read_liberty $::env(BUILD)/$block/${block}_$corner.lib
+}
+
+# Open the previous stage, or link the netlist at the first
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(INPUT_NETLIST)
+  link_design $::env(TOP)
+}
+
+# Read the functional constraints
+# The scan enable is left free in the flow, so that its tree is buffered and shift paths are repaired,
+# while each sign-off mode holds it by case analysis.
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {![info exists constraints_as_written]} {
+  foreach name $flow_free_ports {
+    unset_case_analysis [get_ports $name]
+  }
+}
+
+# Estimate wires from the technology's own layer resistance and capacitance
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+if {[info exists ::env(INPUT_DB)]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# Keep synthesis exclusions out of repair
+set_dont_use $dont_use_cells
+
+# Save a stage, replacing the last copy only once it is written whole
+proc save_stage {name} {
+  set db $::out/$name.odb
+  write_db $db.partial
+  file rename -force $db.partial $db
+  report_design_area
+  puts "Saved $db"
+}

@@ -1,0 +1,102 @@
+# Chip power grid
+source $::env(FLOW)/open.tcl
+
+# Connect every supply pin: cells, SRAMs, lanes and pads
+add_global_connection -net VDD -power -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -power -pin_pattern {^iovdd$}
+add_global_connection -net IOVSS -ground -pin_pattern {^iovss$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# TopMetal2 core ring, VSS inside VDD
+define_pdn_grid -name core
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} -widths $ring_width_um -spacings $ring_spacing_um \
+  -core_offsets $ring_spacing_um -starts_with GROUND
+
+# Metal1 rails, TopMetal1 vertical straps and Metal5 horizontal straps
+# The TopMetal1 straps share the lanes' pitch and offset, so that they run over the lanes' strap pins. Each
+# Metal5 strap lies on a rail of its own net and is joined to it, which pdngen needs to close the channels
+# between the macros.
+set strap_spacing [expr {$strap_pitch_um / 2.0 - $strap_width_um}]
+set logic_spacing [expr {$logic_strap_pair_um - $logic_strap_width_um}]
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width_um -pitch $strap_pitch_um -spacing $strap_spacing \
+  -offset $top_strap_offset_um -starts_with POWER -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -width $logic_strap_width_um -pitch $logic_strap_pitch_um -spacing $logic_spacing \
+  -offset $logic_strap_offset_um -starts_with POWER -extend_to_core_ring
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list Metal5 $strap_layer]
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers [list $strap_layer TopMetal2]
+
+# Metal5 straps across the SRAMs' Metal4 supply pins
+set sram_spacing [expr {$sram_strap_pitch_um / 2.0 - $sram_strap_width_um}]
+define_pdn_grid -name memories -macro -cells $sram_masters -grid_over_boundary
+add_pdn_stripe -grid memories -layer $sram_strap_layer -width $sram_strap_width_um -pitch $sram_strap_pitch_um \
+  -spacing $sram_spacing -offset 2.0
+add_pdn_connect -grid memories -layers [list Metal4 $sram_strap_layer]
+add_pdn_connect -grid memories -layers [list $sram_strap_layer $strap_layer]
+
+pdngen
+
+# Run the chip's TopMetal1 straps straight across each lane, over its strap pins
+# pdngen stops them short of a hardened block, so each is bridged from its end below the lane to its start above.
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer $strap_layer]
+foreach lane $lanes {
+  set box [[$block findInst $lane] getBBox]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set below {}
+    set above {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+        if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
+        set key [list [$wire xMin] [$wire xMax]]
+        if {[$wire yMax] <= [$box yMin] && (![dict exists $below $key] || [$wire yMax] > [dict get $below $key])} {
+          dict set below $key [$wire yMax]
+        }
+        if {[$wire yMin] >= [$box yMax] && (![dict exists $above $key] || [$wire yMin] < [dict get $above $key])} {
+          dict set above $key [$wire yMin]
+        }
+      }
+    }
+    set bridge [odb::dbSWire_create $net ROUTED]
+    set count 0
+    dict for {key bottom} $below {
+      if {![dict exists $above $key]} continue
+      lassign $key x0 x1
+      odb::dbSBox_create $bridge $layer $x0 $bottom $x1 [dict get $above $key] STRIPE
+      incr count
+    }
+    puts "$lane: $count $net_name straps run across"
+  }
+}
+
+# Feed the ring from the core supply pads
+# pdngen finds no pin of these pads that faces the core, so the feeds are drawn here. A VDD pad's TopMetal2 pin
+# runs straight onto the outer VDD ring. A VSS pad has its supply only on the pad ring's TopMetal1 rail, so its
+# feed runs on TopMetal1 under the VDD ring, clear of the VDD straps, and rises to the inner VSS ring.
+source $::env(FLOW)/pad_feeds.tcl
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    feed_pad $inst VDD vdd TopMetal2
+  } elseif {$master eq "sg13g2_IOPadVss"} {
+    feed_pad $inst VSS vss TopMetal1
+  }
+}
+
+# Fail on a supply that does not reach the grid, cells aside until they are placed
+# The chip's supplies enter through pad cells, which carry no block terminal.
+check_power_grid -net VDD -floorplanning -dont_require_terminals
+check_power_grid -net VSS -floorplanning -dont_require_terminals
+
+save_stage 4_power_grid

@@ -1,0 +1,88 @@
+# Chip settings
+
+# Synthesis
+set synth_period_ns 7.407
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set has_pads 1
+set hardened_blocks {vlane}
+set scan_enable_select {c:u_pad_scan_en %co:+[p2c] w:* %i}
+set flow_free_ports {scan_en}
+set kept_cells {u_core.u_out_clock_forward.u_buffer}
+
+# Die
+# The core holds the standard cells of both levels and the twelve SRAMs at the planned utilization. Outside it
+# lie the ring margin, the pads, the bond pads and the seal ring.
+set core_utilization 0.53
+set core_margin_um 40.0
+set pad_depth_um 180.0
+set corner_um 180.0
+set pad_sites 23
+set pad_width_um 80.0
+set bond_pad_um 70.0
+set seal_ring_um 60.0
+
+# Pad ring, each side in the order of its sites
+# South and north run west to east, east and west run south to north.
+set pads_south {
+  u_pad_core_clk u_pad_rst_n u_pad_vss_0 u_pad_scan_en u_pad_test_mode u_pad_irq u_pad_vdd_0
+  u_pad_out_hold u_pad_out_valid u_pad_out_start u_pad_iovdd_0 u_pad_out_data_0 u_pad_out_data_1
+  u_pad_out_data_2 u_pad_iovss_0 u_pad_out_data_3 u_pad_out_data_4 u_pad_out_data_5 u_pad_vss_1
+  u_pad_out_data_6 u_pad_out_data_7 u_pad_out_data_8 u_pad_out_data_9
+}
+set pads_east {
+  u_pad_out_data_10 u_pad_out_data_11 u_pad_vdd_1 u_pad_out_data_12 u_pad_out_data_13 u_pad_iovss_1
+  u_pad_out_data_14 u_pad_out_data_15 u_pad_out_data_16 u_pad_out_data_17 u_pad_vss_2 u_pad_out_clk
+  u_pad_out_clk_fwd u_pad_iovdd_1 u_pad_out_data_18 u_pad_out_data_19 u_pad_out_data_20 u_pad_vdd_2
+  u_pad_out_data_21 u_pad_out_data_22 u_pad_iovss_2 u_pad_out_data_23 u_pad_out_data_24
+}
+set pads_north {
+  u_pad_pix_data_14 u_pad_pix_data_15 u_pad_vss_3 u_pad_pix_data_16 u_pad_pix_data_17 u_pad_pix_data_18
+  u_pad_iovdd_2 u_pad_pix_data_19 u_pad_pix_data_20 u_pad_pix_data_21 u_pad_vdd_3 u_pad_pix_data_22
+  u_pad_pix_data_23 u_pad_iovss_3 u_pad_out_data_31 u_pad_out_data_30 u_pad_out_data_29 u_pad_vss_4
+  u_pad_out_data_28 u_pad_out_data_27 u_pad_iovdd_3 u_pad_out_data_26 u_pad_out_data_25
+}
+set pads_west {
+  u_pad_pix_fval u_pad_pix_lval u_pad_vdd_4 u_pad_pix_cfg u_pad_pix_data_0 u_pad_pix_data_1 u_pad_pix_data_2
+  u_pad_iovdd_4 u_pad_pix_data_3 u_pad_pix_data_4 u_pad_pix_data_5 u_pad_vss_5 u_pad_pix_data_6
+  u_pad_pix_data_7 u_pad_pix_data_8 u_pad_pix_data_9 u_pad_iovss_4 u_pad_pix_data_10 u_pad_pix_clk
+  u_pad_vdd_5 u_pad_pix_data_11 u_pad_pix_data_12 u_pad_pix_data_13
+}
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Macros
+# Each SRAM's pins are on its long lower edge in R0. The row buffers sit flush with the north and south core
+# edges with their pins toward the logic. A stripe buffer's ping and pong feed one read register through the
+# ping-pong multiplexer, so each pair faces each other across a shared channel that holds those registers.
+set macro_halo_um 40.0
+set read_channel_um 30.0
+set back_gap_um 10.0
+set input_buffer u_core.u_ibuf.u_macro
+set ll_buffer u_core.u_llbuf.u_macro
+set stripe_pairs {
+  {u_core.u_sb_hl_ping.u_macro u_core.u_sb_hl_pong.u_macro}
+  {u_core.u_sb_lh_ping.u_macro u_core.u_sb_lh_pong.u_macro}
+  {u_core.u_sb_hh_ping.u_macro u_core.u_sb_hh_pong.u_macro}
+}
+set lanes {u_core.u_vlane0 u_core.u_vlane1}
+
+# Power grid
+source $::env(FLOW)/settings_grid.tcl
+
+# Placement
+set place_density 0.60
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_pins_after_cells 0
+
+# Scan chains stitched after global placement, none until the chip's chain ends survive synthesis
+set scan_chain_ports {}
+
+# Checks
+set utilization_range {0.45 0.75}
+set macro_names {
+  u_core.u_ibuf.u_macro u_core.u_llbuf.u_macro
+  u_core.u_sb_hl_ping.u_macro u_core.u_sb_hl_pong.u_macro u_core.u_sb_lh_ping.u_macro u_core.u_sb_lh_pong.u_macro
+  u_core.u_sb_hh_ping.u_macro u_core.u_sb_hh_pong.u_macro u_core.u_vlane0 u_core.u_vlane1
+}
+set macro_orientations {R0 MX R0 MX R0 MX R0 MX R0 MY}
