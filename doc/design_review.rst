@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before the design started, in
 readings of normal operation, of limits and mode changes, and of the budgets.
 A second reading of the plan added cases S1 to S4. Each fault below was shown
 with a failing case. The table gives the fix that the specification now
-contains and the test or run that covers it. The column "Status" says what has
-been run so far.
+contains and the test or run that covers it. The column "Status" gives the
+outcome of the latest run of the named test. "Not built" means that the part
+of the flow that the test needs does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +26,22 @@ been run so far.
      - Closing passes merge with the next tile's first row passes. The
        smallest tile is 64 rows (specification, "Row budget").
      - Bench runs ``capacity`` and ``workload``
-     - open
+     - passes
    * - R2
      - Elapsed cycles per row equal 192 at the full rate whatever the
        real capacity
      - medium
      - The capacity run raises the pixel rate until a row is lost and prints
        ``FIGURE row_cycles``
-     - Bench run ``capacity``
-     - open
+     - Bench run ``capacity``, and a planted slower scheduler
+     - passes
    * - R3
      - A new configuration is applied to the previous tile's closing work
      - high
      - Four configuration banks, a bank tag with every pass, separate tags for
        the closing part of a merged pass
      - Bench run ``cfgchange``
-     - open
+     - passes
    * - R4
      - LL and HL of the last level are both written to the single-port HL
        memory in one cycle
@@ -49,7 +50,7 @@ been run so far.
        copied into the HL memory in cycles without a lane write. The
        single-port wrapper asserts one request a cycle.
      - Bench runs ``l1_97`` and ``l5_97`` with the assertion
-     - open
+     - passes
    * - R5
      - A 56-row last tile has 7-row columns at level 4, and the core cannot
        learn that the tile is short
@@ -57,7 +58,7 @@ been run so far.
      - A row is released with its last flag only when the next row starts or
        the frame ends. The lane closes odd columns with two closing passes.
      - Bench run ``frame_short``
-     - open
+     - passes
    * - R6
      - Lane straps on Metal5 run parallel to the Metal1 rails and join almost
        none of them
@@ -65,7 +66,7 @@ been run so far.
      - The lane's supply pins are TopMetal1 straps at the top's pitch, with
        Metal5 only over its SRAMs
      - Power grid check of the lane flow
-     - open
+     - passes at placement
    * - R7
      - Early SRAM clock taps and OCV give 0.62 to 0.77 ns of skew
      - medium
@@ -85,32 +86,59 @@ been run so far.
      - medium
      - Per-slot release and free handshakes, whole rows dropped with the
        input overrun flag, restart at the next tile
-     - Bench runs ``core_stop``, ``out_reset`` and ``first_cycle``
-     - open
+     - Bench runs ``core_stop``, ``core_reset``, ``out_reset`` and
+       ``first_cycle``
+     - passes
    * - S1
      - One closing pass cannot finish a 9/7 column of odd length
      - high
      - Two closing passes for odd columns, the second merged with the next
        tile's row 1, which uses other lane stages
      - Bench run ``frame_short``, lane unit test
-     - open
+     - passes
    * - S2
      - Three tiles can be in progress with two configuration banks
      - high
      - Four banks with two-bit tags, and both tiles' tags on a merged pass
      - Bench run ``cfgchange``
-     - open
+     - passes
    * - S3
      - The last-row flag of a short tile is known only after the row is
        written
      - high
      - The last flag travels with the row release, not in the buffer words
      - Bench run ``frame_short``
-     - open
+     - passes
    * - S4
      - After an input overrun the core holds a tile with no last row
      - medium
      - The row released before a dropped row is marked last, so the tile
        closes as a short tile
      - Bench run ``core_stop``
-     - open
+     - passes
+   * - A1
+     - The lanes wrote a stripe macro in every cycle of a pass, so the reader
+       stalled for up to 128 cycles, the link idled 7% of the time, and
+       level-4 and level-5 stripes starved and were dropped at the full rate
+     - high
+     - A stripe word holds four columns of one row and takes one lane write
+       in four cycles. A stripe turns urgent once its level fills its other
+       buffer.
+     - Bench runs ``workload`` and ``capacity``
+     - passes
+   * - A2
+     - A short tile's stripe landed in the buffer that its predecessor's last
+       stripe still held
+     - medium
+     - Stripes of a level alternate between ping and pong across tile
+       boundaries
+     - Bench run ``frame_short``
+     - passes
+   * - A3
+     - Short frames sent back to back need more output words per row than the
+       bus carries, because their stripes are padded to four rows
+     - medium
+     - None in the design. The interface guide asks for 512 pixel clock
+       cycles between frames of fewer than 64 rows.
+     - Bench run ``frame_short``
+     - passes with the gap

@@ -745,11 +745,14 @@ core sets the size. The first synthesis gives the measured cell area, and the
 die is fixed at RTL freeze.
 
 The input row buffer sits at the north-west with its pins facing south, and
-the LL buffer at the south-west. The scheduler and the horizontal unit lie
-between them in the west half, with lane 0 west of the centre. The stripe
-buffers are stacked in two groups of three at the north-east (ping) and
-south-east (pong), with their pins facing the assembler and the output link in
-the middle of the east half, and lane 1 lies east of the centre. Macros are
+the LL buffer at the south-west with its pins facing north. Lane 0 stands
+against the west edge between them, and the scheduler and the horizontal unit
+lie in the middle of the core. The stripe buffers and lane 1 stand against the
+east edge, from north to south the HL pair, lane 1, the LH pair and the HH
+pair. Each pair is the ping and pong macro of one subband, facing each other
+across a channel that holds their select multiplexers and read registers,
+because the assembler registers the read data of both in one flop per bit. The
+assembler and the output link lie between the pairs and the east pads. Macros are
 placed by a script that finds them by name, flush with the core edge or in
 pairs facing each other across a shared pin channel, with halos of 40 um for
 the read registers and hold buffers. The lanes are fixed blocks with their

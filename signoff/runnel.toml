@@ -69,3 +69,8 @@ reason = "an outside pin, asynchronous to out_clk"
 scheme = "static"
 from = ["test_mode"]
 reason = "held constant in each mode"
+
+# The capacity run must see a slower scheduler (design review R2)
+[[fault]]
+patch = "tests/faults/slow_scheduler.patch"
+fails = "bench:run/test=capacity"

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. WNS and TNS are setup
+figures at the slow corner in ns, with the worst group of the level. Hold,
+overflow and DRC are given only for stages that produce them. Area is the
+design area that the placer reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01_first_synthesis`
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 369,003 (lane), 1,097,232 (chip without lanes)
+   * - :doc:`03_placement`, first run
+     - ``vlane``
+     - detailed placement
+     - +0.383
+     - 0.00
+     - not repaired
+     - n/a
+     - n/a
+     - 379,587
+   * - :doc:`03_placement`, first run
+     - ``runnel``
+     - detailed placement
+     - -3.896 (out_clk_fwd, ideal clock)
+     - -122.98
+     - not repaired
+     - n/a
+     - n/a
+     - 2,255,043
+   * - :doc:`03_placement`, second run
+     - ``runnel``
+     - detailed placement
+     - +0.117 (core_clk)
+     - 0.00
+     - not repaired
+     - n/a
+     - n/a
+     - 2,254,459
+
+The testbench runs are recorded in :doc:`02_output_bandwidth`.
