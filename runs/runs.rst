@@ -18,7 +18,7 @@ design area that the placer reports, macros included.
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`01_first_synthesis`
+   * - ``01_first_synthesis.rst``
      - both
      - synthesis
      - n/a
@@ -27,7 +27,7 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - 369,003 (lane), 1,097,232 (chip without lanes)
-   * - :doc:`03_placement`, first run
+   * - ``03_placement.rst``, first run
      - ``vlane``
      - detailed placement
      - +0.383
@@ -36,7 +36,7 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - 379,587
-   * - :doc:`03_placement`, first run
+   * - ``03_placement.rst``, first run
      - ``runnel``
      - detailed placement
      - -3.896 (out_clk_fwd, ideal clock)
@@ -45,7 +45,7 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - 2,255,043
-   * - :doc:`03_placement`, second run
+   * - ``03_placement.rst``, second run
      - ``runnel``
      - detailed placement
      - +0.117 (core_clk)
@@ -55,4 +55,4 @@ design area that the placer reports, macros included.
      - n/a
      - 2,254,459
 
-The testbench runs are recorded in :doc:`02_output_bandwidth`.
+The testbench runs are recorded in ``02_output_bandwidth.rst``.
