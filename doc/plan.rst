@@ -434,7 +434,9 @@ Coefficient interface (``vlane`` out)
      - 1 each
      - Last L or H row of the tile at this level
 
-``coef_high_valid`` is never set without ``coef_valid``. Lane 0 gives LL
+``coef_high_valid`` is never set without ``coef_valid``. Reset clears both
+valid flags at once, and the other fields keep their values while
+``coef_valid`` is low. Lane 0 gives LL
 (``coef_low``) and LH (``coef_high``), and lane 1 gives HL and HH. The
 coefficient at lane column ``c`` is at subband column ``c``.
 

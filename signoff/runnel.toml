@@ -54,6 +54,14 @@ output_ns = [0.0, 0.0]
 name = ["u_pad_out_clk_fwd/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_start/pad", "u_pad_irq/pad"]
 reason = "the 10 pF board load is above the pad's Liberty limit of 2.6 pF and inside its delay tables"
 
+# Scan chains
+# The chains, their lockup latches and the lanes' segments are joined at placement, so equivalence compares the
+# functional mode only.
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+stage = "layout"
+reason = "the scan chains are stitched after global placement, through the lanes and lockup latches, onto the scan output buffers ahead of the test multiplexers"
+
 # Pad inputs that the specification calls asynchronous or static
 [[crossing]]
 scheme = "reset"

@@ -37,6 +37,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Scan chains
+# The chains are joined at placement and the RTL ties the scan outputs low, so equivalence compares the
+# functional mode only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
 # Port budgets
 # Every lane port is a register on both sides, and the chip side of each port keeps 4.0 ns of the period.
 [[timing.port]]
@@ -45,3 +54,14 @@ input_ns = [-0.1, 4.0]
 output_ns = [-0.25, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+# Lane unit testbench, with vectors from tb/unit/gen_vlane_vectors.py
+[[extra_bench]]
+top = "vlane_unit_tb"
+files = ["tb/unit/vlane_unit_tb.sv"]
+plusargs = [
+  "+vectors=tests/cases/vlane/mixed",
+  "+vectors=tests/cases/vlane/long",
+  "+vectors=tests/cases/vlane/short",
+  "+vectors=tests/cases/vlane/before_reset +after_reset=tests/cases/vlane/after_reset +reset_cycle=2000"
+]

@@ -775,7 +775,9 @@ module front_unit_tb;
   end
 
 
-  // Reference schedule: passes of one level, from the tiles in order
+  // Reference passes of one level: the row passes and the closing passes of its tiles, each in tile order. The
+  // scheduling rules leave open whether a closing pass merges or runs alone, because that depends on which pass is
+  // ready first, so the check places each closing pass between bounds instead of at one place.
 
   function automatic int closes_of(input bit filter, input int n);
     if (n == 1) begin
@@ -787,71 +789,86 @@ module front_unit_tb;
     return (n % 2 == 1) ? 1 : 0;
   endfunction
 
+  typedef struct {
+    int tile;
+    int close;
+    int close_row;
+    int after;
+    int partner;
+    int bound;
+  } closing_t;
+
   task automatic check_level(input int level, input int tile_first, input int tile_count);
-    pass_t expected[$];
-    pass_t pending[$];
-    pass_t seen_passes[$];
-    pass_t pass;
-    int n;
-    int mismatches;
+    pass_t    rows[$];
+    closing_t closings[$];
+    pass_t    seen_passes[$];
+    int       level_rows [int];
+    int       first_row [int];
+    int       row_index;
+    int       next_row;
+    int       next_closing;
+    int       merged;
+    int       alone;
+    int       mismatches;
 
+    // List the row passes of every tile that has this level
     for (int t = tile_first; t < tile_first + tile_count; t++) begin
-      tile_t tile;
-      bit final_tile;
-      tile = tiles[t];
-      final_tile = (t == tile_first + tile_count - 1) || (tiles[t + 1].frame != tile.frame);
-
-      // A tile without this level lets the pending closing passes run alone
-      if (tile.levels < level) begin
-        while (pending.size() != 0) begin
-          expected.push_back(pending.pop_front());
-        end
+      int n;
+      level_rows[t] = 0;
+      if (tiles[t].levels < level) begin
         continue;
       end
-
-      n = tile.rows;
+      n = tiles[t].rows;
       for (int k = 1; k < level; k++) begin
         n = (n + 1) / 2;
       end
-
+      level_rows[t] = n;
+      first_row[t] = rows.size();
       for (int r = 0; r < n; r++) begin
-        bit last;
-        last = (r == n - 1);
-        while (pending.size() != 0 && !((pending[0].close == 1 && r == 0 && !last) || (pending[0].close == 2 && r == 1 && !last))) begin
-          expected.push_back(pending.pop_front());
-        end
+        pass_t pass;
+        pass.level = level;
         pass.row_valid = 1;
         pass.row = r;
-        pass.last = last;
+        pass.last = (r == n - 1);
         pass.row_tile = t;
         pass.close = 0;
         pass.close_row = 0;
         pass.close_tile = -1;
-        if (pending.size() != 0) begin
-          pass_t close;
-          close = pending.pop_front();
-          pass.close = close.close;
-          pass.close_row = close.close_row;
-          pass.close_tile = close.close_tile;
-        end
-        expected.push_back(pass);
+        rows.push_back(pass);
       end
+    end
 
-      for (int c = 1; c <= closes_of(tile.filter, n); c++) begin
-        pass.row_valid = 0;
-        pass.row = 0;
-        pass.last = 0;
-        pass.row_tile = -1;
-        pass.close = c;
-        pass.close_row = n - 1;
-        pass.close_tile = t;
-        pending.push_back(pass);
+    // List the closing passes. Each comes after its tile's last row. Close k merges with row k-1 of the next tile
+    // at this level, or runs alone before it. When that row is missing or is the tile's last, close k runs alone
+    // before the tile's last row.
+    for (int t = tile_first; t < tile_first + tile_count; t++) begin
+      int successor;
+      if (level_rows[t] == 0) begin
+        continue;
       end
-
-      if (final_tile) begin
-        while (pending.size() != 0) begin
-          expected.push_back(pending.pop_front());
+      successor = -1;
+      for (int u = t + 1; u < tile_first + tile_count && successor < 0; u++) begin
+        if (level_rows[u] != 0) begin
+          successor = u;
         end
+      end
+      for (int k = 1; k <= closes_of(tiles[t].filter, level_rows[t]); k++) begin
+        closing_t closing;
+        closing.tile = t;
+        closing.close = k;
+        closing.close_row = level_rows[t] - 1;
+        closing.after = first_row[t] + level_rows[t] - 1;
+        closing.partner = -1;
+        closing.bound = -1;
+        if (successor >= 0) begin
+          if (k - 1 < level_rows[successor] - 1) begin
+            closing.partner = first_row[successor] + k - 1;
+            closing.bound = closing.partner;
+          end else begin
+            closing.bound = first_row[successor] + level_rows[successor] - 1;
+          end
+        end
+        closings.push_back(closing);
       end
     end
 
@@ -861,39 +878,83 @@ module front_unit_tb;
       end
     end
 
+    // Follow the seen passes through both lists
+    next_row = 0;
+    next_closing = 0;
+    merged = 0;
+    alone = 0;
     mismatches = 0;
-    if (expected.size() != seen_passes.size()) begin
-      fail($sformatf("level %0d: %0d passes, expected %0d", level, seen_passes.size(), expected.size()));
-    end
-    for (int p = 0; p < expected.size() && p < seen_passes.size(); p++) begin
+    foreach (seen_passes[p]) begin
       pass_t seen;
+      string problem;
       seen = seen_passes[p];
-      if (seen.row_valid != expected[p].row_valid || seen.close != expected[p].close
-          || (seen.row_valid && (seen.row != expected[p].row || seen.last != expected[p].last || seen.row_tile != expected[p].row_tile))
-          || (seen.close != 0 && (seen.close_row != expected[p].close_row || seen.close_tile != expected[p].close_tile))) begin
+      problem = "";
+      row_index = -1;
+
+      // Check the row part against the next row pass
+      if (seen.row_valid) begin
+        if (next_row >= rows.size()) begin
+          problem = "a row pass too many";
+        end else if (seen.row != rows[next_row].row || seen.last != rows[next_row].last
+                     || seen.row_tile != rows[next_row].row_tile) begin
+          problem = $sformatf("expected row %0d last %0d tile %0d", rows[next_row].row, rows[next_row].last,
+                              rows[next_row].row_tile);
+        end
+        row_index = next_row;
+        next_row++;
+      end
+
+      // Check the closing part against the next closing pass and its bounds
+      if (seen.close != 0) begin
+        if (next_closing >= closings.size()) begin
+          problem = "a closing pass too many";
+        end else begin
+          closing_t closing;
+          closing = closings[next_closing];
+          if (seen.close != closing.close || seen.close_row != closing.close_row || seen.close_tile != closing.tile) begin
+            problem = $sformatf("expected close %0d/%0d tile %0d", closing.close, closing.close_row, closing.tile);
+          end else if (next_row <= closing.after) begin
+            problem = "closing pass before its tile's last row";
+          end else if (seen.row_valid && row_index != closing.partner) begin
+            problem = "closing pass merged with a row that is not its partner";
+          end else if (!seen.row_valid && closing.bound >= 0 && next_row > closing.bound) begin
+            problem = "closing pass alone after the row it had to precede";
+          end
+          if (seen.row_valid) begin
+            merged++;
+          end else begin
+            alone++;
+          end
+        end
+        next_closing++;
+      end else if (!seen.row_valid) begin
+        problem = "pass with neither row nor closing";
+      end
+
+      // Check that no row passed a closing pass still due
+      if (seen.row_valid && next_closing < closings.size() && closings[next_closing].bound >= 0
+          && row_index >= closings[next_closing].bound && problem == "") begin
+        problem = $sformatf("row before close %0d of tile %0d", closings[next_closing].close, closings[next_closing].tile);
+      end
+
+      if (problem != "") begin
         if (mismatches < 4) begin
-          fail($sformatf("level %0d pass %0d: row %0d/%0d last %0d tile %0d close %0d/%0d tile %0d; expected row %0d/%0d last %0d tile %0d close %0d/%0d tile %0d",
-                         level, p, seen.row_valid, seen.row, seen.last, seen.row_tile, seen.close, seen.close_row, seen.close_tile,
-                         expected[p].row_valid, expected[p].row, expected[p].last, expected[p].row_tile, expected[p].close,
-                         expected[p].close_row, expected[p].close_tile));
+          fail($sformatf("level %0d pass %0d: row %0d/%0d last %0d tile %0d close %0d/%0d tile %0d: %s", level, p,
+                         seen.row_valid, seen.row, seen.last, seen.row_tile, seen.close, seen.close_row, seen.close_tile,
+                         problem));
         end
         mismatches++;
       end
     end
-    $display("  level %0d: %0d passes checked, %0d merged, %0d mismatches", level, seen_passes.size(),
-             count_merged(level), mismatches);
+
+    if (next_row != rows.size() || next_closing != closings.size()) begin
+      fail($sformatf("level %0d: %0d of %0d row passes and %0d of %0d closing passes seen", level, next_row, rows.size(),
+                     next_closing, closings.size()));
+    end
+    $display("  level %0d: %0d passes checked, %0d closing passes merged, %0d alone, %0d mismatches", level,
+             seen_passes.size(), merged, alone, mismatches);
   endtask
 
-  function automatic int count_merged(input int level);
-    int count;
-    count = 0;
-    foreach (passes[p]) begin
-      if (passes[p].level == level && passes[p].row_valid && passes[p].close != 0) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
 
   // Compare the tiles with the driver's list and the pass sequence of every level
   task automatic check_epoch(input string name);
@@ -938,7 +999,7 @@ module front_unit_tb;
       for (int i = 1; i < 5; i++) begin
         $display("  queue L%0d count %0d bank0 %0d last %b", i + 1, u_row_sched.queue_count[i], u_row_sched.queue_bank[i][0], u_row_sched.queue_last[i]);
       end
-      $display("  final %b succ %b levels %0d %0d %0d %0d tiles %h newest %0d/%0d", u_row_sched.bank_final, u_row_sched.bank_successor_known,
+      $display("  successor %b levels %0d %0d %0d %0d tiles %h newest %0d/%0d", u_row_sched.bank_successor_known,
                u_row_sched.bank_levels_table[0], u_row_sched.bank_levels_table[1], u_row_sched.bank_levels_table[2], u_row_sched.bank_levels_table[3],
                bank_tile, u_row_sched.newest_valid, u_row_sched.newest_bank);
     end

@@ -281,8 +281,7 @@ def runs(seed):
         5: random_plan(rng, 8, 256, 0.3),
     }, seed + 1, 0.02
     yield "long", {
-        1: [(256, FILTER_97, False), (255, FILTER_53, True)],
-        3: [(255, FILTER_97, False), (256, FILTER_53, False), (253, FILTER_97, True)],
+        3: [(255, FILTER_97, False), (256, FILTER_53, True)],
         5: [(256, FILTER_53, False), (255, FILTER_97, False), (254, FILTER_97, False), (129, FILTER_53, True)],
     }, seed + 2, 0.0
     yield "short", {

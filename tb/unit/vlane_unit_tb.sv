@@ -7,6 +7,7 @@ module vlane_unit_tb;
   localparam int MAX_WORDS = 131072;
   localparam int DRAIN_CYCLES = 40;
   localparam int RESET_CYCLES = 4;
+  localparam int WATCHDOG_CYCLES = 2 * MAX_WORDS + 1000;
 
   logic        clk;
   logic        rst_n;
@@ -39,6 +40,9 @@ module vlane_unit_tb;
   string       vectors;
   string       after_reset;
   int          reset_cycle;
+  int          cycles;
+  logic [53:0] held_fields;
+  bit          held_known;
 
   vlane dut (
     .clk(clk),
@@ -74,11 +78,13 @@ module vlane_unit_tb;
   end
 
   // Watchdog
-  initial begin
-    #(period_ns * 2.0 * MAX_WORDS * 1.0 + 1.0e6);
-    $display("vlane_unit_tb: watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+  always @(posedge clk) begin
+    cycles++;
+    if (cycles > WATCHDOG_CYCLES) begin
+      $display("vlane_unit_tb: watchdog expired after %0d cycles", cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // Load one vector set; the first word of each file is its count
@@ -112,6 +118,7 @@ module vlane_unit_tb;
 
   // Compare every coefficient with the next expected word, in order
   always @(negedge clk) begin
+    logic [53:0] fields;
     if (rst_n && (^{coef_valid, coef_high_valid, coef_level, coef_column, coef_row, coef_bank,
                     coef_last_low, coef_last_high, scan_out}) === 1'bx) begin
       $display("vlane_unit_tb: unknown control output");
@@ -128,6 +135,17 @@ module vlane_unit_tb;
     if (checking && coef_valid) begin
       check_coefficient();
     end
+
+    // Check that the other fields hold between coefficients
+    fields = {coef_low, coef_high, coef_level, coef_column, coef_row, coef_bank, coef_last_low, coef_last_high};
+    if (rst_n && held_known && !coef_valid && fields !== held_fields) begin
+      failures++;
+      if (failures <= 20) begin
+        $display("vlane_unit_tb: coefficient fields changed without coef_valid: %h to %h", held_fields, fields);
+      end
+    end
+    held_fields = fields;
+    held_known = rst_n;
   end
 
   task automatic check_coefficient();
@@ -173,6 +191,8 @@ module vlane_unit_tb;
     int stop;
     rst_n = 1'b0;
     checking = 1'b0;
+    cycles = 0;
+    held_known = 1'b0;
     checked = 0;
     failures = 0;
     dropped = 0;
@@ -195,26 +215,39 @@ module vlane_unit_tb;
     rst_n = 1'b1;
     checking = 1'b1;
 
-    // Drive the vector set, stopping early when a reset cuts into it
+    // Drive the vector set. A reset cuts into it in the first cycle after reset_cycle that shows both
+    // coefficients, so that the reset is seen to clear their valid flags.
     stop = drive_count;
-    if (after_reset != "" && reset_cycle > 0 && reset_cycle < drive_count) begin
-      stop = reset_cycle;
-    end
-    for (int i = 1; i <= stop; i++) begin
+    for (int i = 1; i <= drive_count; i++) begin
       @(negedge clk);
+      if (after_reset != "" && i > reset_cycle && coef_valid && coef_high_valid) begin
+        stop = i - 1;
+        break;
+      end
       drive_word(drive_words[i]);
     end
 
     if (after_reset != "") begin
+      if (stop == drive_count) begin
+        $display("vlane_unit_tb: no coefficient pair after cycle %0d to reset on", reset_cycle);
+        failures++;
+      end
 
       // Reset in mid-traffic, away from both clock edges, and drop the coefficients still in flight
-      @(negedge clk);
       #(period_ns / 4.0);
       rst_n = 1'b0;
       checking = 1'b0;
       dropped = expect_count - expect_index;
       $display("vlane_unit_tb: reset at cycle %0d, %0d coefficients checked, %0d dropped in flight or not sent",
                stop, expect_index, dropped);
+
+      // Check that the reset clears both valid flags before the next clock edge
+      #(period_ns / 8.0);
+      if (coef_valid || coef_high_valid) begin
+        $display("vlane_unit_tb: coef_valid %0b coef_high_valid %0b after the reset is asserted", coef_valid,
+                 coef_high_valid);
+        failures++;
+      end
       for (int i = stop + 1; i <= stop + RESET_CYCLES && i <= drive_count; i++) begin
         drive_word(drive_words[i]);
         @(negedge clk);
