@@ -321,7 +321,10 @@ module out_link (
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      word_row <= group_row;
+      word_row[0] <= group_row[0];
+      word_row[1] <= group_row[1];
+      word_row[2] <= group_row[2];
+      word_row[3] <= group_row[3];
     end
   end
 
