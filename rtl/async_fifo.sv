@@ -89,9 +89,17 @@ module async_fifo #(
     end
   end
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge write_clock) begin
+    if (!write_reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that the writer never overfills the FIFO
   always_ff @(posedge write_clock) begin
-    if (write_reset_n) begin
+    if (checks_armed && write_reset_n) begin
       assert (!(write_enable && (write_free == '0)))
         else $error("async_fifo: write into a full FIFO");
     end

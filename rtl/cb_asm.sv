@@ -819,10 +819,18 @@ module cb_asm (
     end
   end
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that the lanes run in step, because lane 1 alone tracks the stripes that lane 0 also writes,
   // and that each group of four columns arrives in order, because a stripe word is written at its fourth
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert ((lane0_valid == lane1_valid) && (lane0_high_valid == lane1_high_valid))
         else $error("cb_asm: lane 0 and lane 1 coefficients out of step");
       assert (!lane1_valid || ((lane0_level == lane1_level) && (lane0_column == lane1_column) && (lane0_row == lane1_row) && (lane0_bank == lane1_bank)))

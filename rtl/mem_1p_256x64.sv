@@ -40,9 +40,17 @@ module mem_1p_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check for one request a cycle, because the macro has a single port
   always @(posedge clock) begin
-    if (reset_n)
+    if (checks_armed && reset_n)
       assert (!(write_enable && read_enable))
       else $error("mem_1p_256x64: write of address %0d and read of address %0d in one cycle", write_address, read_address);
   end

@@ -55,8 +55,16 @@ module mem_2p_256x32 #(
 
   // Check that a read and a write never meet on one address, because the macro has no conflict handling
   if (SAME_CLOCK) begin : g_conflict_check
+    logic checks_armed = 1'b0;
+
+    // Arm the check once reset has been seen, because flops start at random values in simulation
     always @(posedge write_clock) begin
-      if (reset_n)
+      if (!reset_n)
+        checks_armed <= 1'b1;
+    end
+
+    always @(posedge write_clock) begin
+      if (checks_armed && reset_n)
         assert (!(write_enable && read_enable && write_address == read_address))
         else $error("mem_2p_256x32: read and write of address %0d in one cycle", write_address);
     end

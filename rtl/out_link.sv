@@ -376,10 +376,18 @@ module out_link (
     end
   end
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that a group lands only in a reserved, unfilled group buffer, and that no chunk is taken while
   // its header waits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!land_valid || (group_reserved && !group_full))
         else $error("out_link: row %0d lands in a group buffer that is not free", land_row);
       assert (!(chunk_take && header_valid))

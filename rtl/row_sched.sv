@@ -800,9 +800,17 @@ module row_sched #(
     end
   end
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check that a level never has more than its two LL row slots waiting
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int i = 1; i < 5; i++) begin
         assert (!(queue_push[i] && queue_remaining[i] == 2'd2))
           else $error("row_sched: third LL row queued for level %0d", i + 1);

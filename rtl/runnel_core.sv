@@ -229,14 +229,22 @@ module runnel_core (
   );
 
   // Scan ports
-  // Each lane ends one chain of each pair that starts on its scan inputs. The lanes drive their scan outputs low
-  // until scan is stitched, and the chains that hold only top-level flops stay tied low here until then.
+  // Chains 0 to 3 start with a lane segment and chains 4 to 7 hold only top-level flops.
   assign scan_in = pix_data[7:0];
   assign scan_out = {4'd0, lane1_scan_out, lane0_scan_out};
 
   // Show the scan outputs on the low data pads in test mode
+  // Use kit multiplexers, which keep every chain's end point through synthesis and which the stitcher of the
+  // placed chains reconnects to the last flop of its chain.
   assign out_data[31:8] = link_out_data[31:8];
-  assign out_data[7:0] = test_mode ? scan_out : link_out_data[7:0];
+  sg13g2_mux2_1 u_scan_mux_0 (.A0(link_out_data[0]), .A1(scan_out[0]), .S(test_mode), .X(out_data[0]));
+  sg13g2_mux2_1 u_scan_mux_1 (.A0(link_out_data[1]), .A1(scan_out[1]), .S(test_mode), .X(out_data[1]));
+  sg13g2_mux2_1 u_scan_mux_2 (.A0(link_out_data[2]), .A1(scan_out[2]), .S(test_mode), .X(out_data[2]));
+  sg13g2_mux2_1 u_scan_mux_3 (.A0(link_out_data[3]), .A1(scan_out[3]), .S(test_mode), .X(out_data[3]));
+  sg13g2_mux2_1 u_scan_mux_4 (.A0(link_out_data[4]), .A1(scan_out[4]), .S(test_mode), .X(out_data[4]));
+  sg13g2_mux2_1 u_scan_mux_5 (.A0(link_out_data[5]), .A1(scan_out[5]), .S(test_mode), .X(out_data[5]));
+  sg13g2_mux2_1 u_scan_mux_6 (.A0(link_out_data[6]), .A1(scan_out[6]), .S(test_mode), .X(out_data[6]));
+  sg13g2_mux2_1 u_scan_mux_7 (.A0(link_out_data[7]), .A1(scan_out[7]), .S(test_mode), .X(out_data[7]));
 
   // Pixel capture
   pix_in u_pix_in (

@@ -362,9 +362,17 @@ module vlane
     end
   end
 
+  // Arm the checks once reset has been seen, because flops start at random values in simulation
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // Check the pass tag against the lane's limits
   always @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (checks_armed && rst_n && input_valid) begin
       assert (input_tag[29:27] >= 3'd1 && input_tag[29:27] <= 3'd5)
         else $error("vlane: level %0d", input_tag[29:27]);
       assert (8'(input_column) < (8'd128 >> (input_tag[29:27] - 3'd1)))
@@ -377,7 +385,7 @@ module vlane
   // Check that no column is read while its previous write-back is pending. The low fields are read in stage 1 and
   // written back from stage 12, so passes of one level must start at least 12 cycles apart; the scheduler keeps 16.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int stage = 2; stage <= 11; stage++) begin
         assert (!(read_pipe[1] && |write_pipe[stage].fields[1:0]
                   && state_address(level_pipe[stage], column_pipe[stage]) == low_read_address))

@@ -60,7 +60,7 @@ reason = "the 10 pF board load is above the pad's Liberty limit of 2.6 pF and in
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
-reason = "the scan chains are stitched after global placement, through the lanes and lockup latches, onto the scan output buffers ahead of the test multiplexers"
+reason = "the scan chains are stitched after global placement, through the lanes and lockup latches, onto the scan inputs of the test multiplexers"
 
 # Pad inputs that the specification calls asynchronous or static
 [[crossing]]
@@ -82,3 +82,9 @@ reason = "held constant in each mode"
 [[fault]]
 patch = "tests/faults/slow_scheduler.patch"
 fails = "bench:run/test=capacity"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another, transparent while the launching clock is low"

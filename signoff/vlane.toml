@@ -65,3 +65,9 @@ plusargs = [
   "+vectors=tests/cases/vlane/short",
   "+vectors=tests/cases/vlane/before_reset +after_reset=tests/cases/vlane/after_reset +reset_cycle=2000"
 ]
+
+# Reserved bit of the pass tag
+[[allow]]
+what = "unread_input"
+names = ["sample_tag[0]"]
+reason = "bit 0 of the pass tag is reserved and always zero, so the lane reads nothing from it"
