@@ -54,5 +54,14 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - 2,254,459
+   * - ``05_lane_signoff.rst``
+     - ``vlane``
+     - GDS and whole sign-off
+     - +0.197
+     - 0.00
+     - +0.122 (fast)
+     - 0
+     - 0
+     - 534,277 (block)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
