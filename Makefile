@@ -14,6 +14,7 @@ export FLOW BUILD
 .DEFAULT_GOAL := place-runnel
 
 .PHONY: pictures synth-vlane place-vlane abstract-vlane synth-runnel place-runnel ci-flow check-floorplan-vlane check-floorplan-runnel FORCE
+.PHONY: cts-vlane route-vlane gds-vlane cts-runnel route-runnel gds-runnel routed-pictures
 FORCE:
 
 # Content stamps
@@ -37,6 +38,16 @@ endef
 define stage
 	LEVEL=$(1) TOP=$(2) OUT=$(@D) SDC=constraints/$(1)_func.sdc $(4) $(OPENROAD) -log $(@D)/$(5).log $(FLOW)/$(3).tcl
 endef
+
+# Kit views for the GDS
+# The flow's KLayout technology is read where it is installed, and each level gets a run-time copy of it.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+KLAYOUT_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 SYNTH_SCRIPTS := $(FLOW)/synth.tcl $(FLOW)/kit.tcl $(FLOW)/abc_delay.abc $(FLOW)/settings_grid.tcl
 OPEN_SCRIPTS := $(FLOW)/open.tcl $(FLOW)/kit.tcl $(FLOW)/settings_grid.tcl
@@ -80,13 +91,48 @@ $(V)/6_detail_place.stamp: $(V)/5_global_place.odb $(VLANE_OPEN) $(FLOW)/detail_
 $(V)/6_detail_place.odb: $(V)/6_detail_place.stamp
 	$(call stage,vlane,vlane,detail_place,INPUT_DB=$(V)/5_global_place.odb,6_detail_place)
 
-# Lane abstract, each timing view in a session of its own
-$(V)/abstract.stamp: $(V)/6_detail_place.odb $(VLANE_OPEN) $(FLOW)/abstract.tcl FORCE
+# Clock tree, repaired at both corners
+cts-vlane: $(V)/7_cts.odb
+route-vlane: $(V)/final.odb
+gds-vlane: $(V)/final.gds
+
+$(V)/7_cts.stamp: $(V)/6_detail_place.odb $(VLANE_OPEN) $(FLOW)/clock_tree.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl FORCE
+	$(stamp)
+$(V)/7_cts.odb: $(V)/7_cts.stamp
+	$(call stage,vlane,vlane,clock_tree,INPUT_DB=$(V)/6_detail_place.odb CORNERS="slow fast",7_cts)
+
+# Routing
+$(V)/8_global_route.stamp: $(V)/7_cts.odb $(VLANE_OPEN) $(FLOW)/global_route.tcl FORCE
+	$(stamp)
+$(V)/8_global_route.odb: $(V)/8_global_route.stamp
+	$(call stage,vlane,vlane,global_route,INPUT_DB=$(V)/7_cts.odb CORNERS="slow fast",8_global_route)
+
+$(V)/8_route.stamp: $(V)/8_global_route.odb $(VLANE_OPEN) $(FLOW)/detail_route.tcl FORCE
+	$(stamp)
+$(V)/8_route.odb: $(V)/8_route.stamp
+	$(call stage,vlane,vlane,detail_route,INPUT_DB=$(V)/8_global_route.odb CORNERS="slow fast",8_route)
+
+# Final database, DEF, netlist and parasitics
+$(V)/final.stamp: $(V)/8_route.odb $(VLANE_OPEN) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl FORCE
+	$(stamp)
+$(V)/final.odb: $(V)/final.stamp
+	$(call stage,vlane,vlane,final,INPUT_DB=$(V)/8_route.odb CORNERS="slow fast",final)
+
+# Layout with the kit's cells and state memories
+$(V)/gds.stamp: $(V)/final.odb $(FLOW)/gds.py FORCE
+	$(stamp)
+$(V)/final.gds: $(V)/gds.stamp
+	$(PYTHON_EXE) $(FLOW)/gds.py --def $(V)/final.def --top vlane --tech $(KLAYOUT_TECH) --tech-copy $(V)/klayout.lyt \
+	  --lef $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
+	  --gds $(CELL_GDS) $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds --out $@ > $(V)/gds.log
+
+# Lane abstract from the routed lane, each timing view in a session of its own
+$(V)/abstract.stamp: $(V)/final.odb $(VLANE_OPEN) $(FLOW)/abstract.tcl FORCE
 	$(stamp)
 $(V)/vlane.lef: $(V)/abstract.stamp
-	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/6_detail_place.odb VIEW=lef CORNER=slow,abstract_lef)
+	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/final.odb VIEW=lef CORNER=slow,abstract_lef)
 $(V)/vlane_%.lib: $(V)/abstract.stamp
-	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/6_detail_place.odb VIEW=lib CORNER=$*,abstract_$*)
+	$(call stage,vlane,vlane,abstract,INPUT_DB=$(V)/final.odb VIEW=lib CORNER=$*,abstract_$*)
 
 # Chip
 R := $(BUILD)/runnel
@@ -126,6 +172,50 @@ $(R)/6_detail_place.stamp: $(R)/5_global_place.odb $(RUNNEL_OPEN) $(FLOW)/detail
 $(R)/6_detail_place.odb: $(R)/6_detail_place.stamp
 	$(call stage,runnel,runnel_chip,detail_place,INPUT_DB=$(R)/5_global_place.odb,6_detail_place)
 
+# Clock tree, repaired at both corners
+cts-runnel: $(R)/7_cts.odb
+route-runnel: $(R)/final.odb
+gds-runnel: $(R)/final.gds
+RUNNEL_CORNERS := $(RUNNEL_OPEN) $(V)/vlane_fast.lib
+
+$(R)/7_cts.stamp: $(R)/6_detail_place.odb $(RUNNEL_CORNERS) $(FLOW)/clock_tree.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl FORCE
+	$(stamp)
+$(R)/7_cts.odb: $(R)/7_cts.stamp
+	$(call stage,runnel,runnel_chip,clock_tree,INPUT_DB=$(R)/6_detail_place.odb CORNERS="slow fast",7_cts)
+
+# Routing
+$(R)/8_global_route.stamp: $(R)/7_cts.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl FORCE
+	$(stamp)
+$(R)/8_global_route.odb: $(R)/8_global_route.stamp
+	$(call stage,runnel,runnel_chip,global_route,INPUT_DB=$(R)/7_cts.odb CORNERS="slow fast",8_global_route)
+
+$(R)/8_route.stamp: $(R)/8_global_route.odb $(RUNNEL_CORNERS) $(FLOW)/detail_route.tcl FORCE
+	$(stamp)
+$(R)/8_route.odb: $(R)/8_route.stamp
+	$(call stage,runnel,runnel_chip,detail_route,INPUT_DB=$(R)/8_global_route.odb CORNERS="slow fast",8_route)
+
+# Final database, DEF, netlist and parasitics
+$(R)/final.stamp: $(R)/8_route.odb $(RUNNEL_CORNERS) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl FORCE
+	$(stamp)
+$(R)/final.odb: $(R)/final.stamp
+	$(call stage,runnel,runnel_chip,final,INPUT_DB=$(R)/8_route.odb CORNERS="slow fast",final)
+
+# Layout with the kit's cells, memories and pads and the routed lanes
+$(R)/gds.stamp: $(R)/final.odb $(V)/final.gds $(V)/vlane.lef $(V)/vlane_typ.lib $(FLOW)/gds.py FORCE
+	$(stamp)
+$(R)/final.gds: $(R)/gds.stamp
+	$(PYTHON_EXE) $(FLOW)/gds.py --def $(R)/final.def --top runnel_chip --tech $(KLAYOUT_TECH) --tech-copy $(R)/klayout.lyt \
+	  --lef $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef \
+	    $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(V)/vlane.lef \
+	  --gds $(CELL_GDS) $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds \
+	    $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(V)/final.gds --out $@ > $(R)/gds.log
+
+# Pictures of the routed levels
+%_layout.png: %.gds $(FLOW)/layout_picture.py
+	$(PYTHON_EXE) $(FLOW)/layout_picture.py $< $(KLAYOUT_PROPERTIES) $@
+
+routed-pictures: $(V)/final_layout.png $(R)/final_layout.png
+
 # Continuous integration: the lane through global placement, held to its constraints and floorplan
 ci-flow: $(V)/5_global_place.odb
 	for mode in func shift; do \
@@ -158,3 +248,24 @@ vectors:
 
 model-tests:
 	python3 -m pytest -q tests
+
+# Scan shift through every chain of the placed lane and chip
+.PHONY: scan-shift
+scan-shift: $(V)/6_detail_place.odb $(R)/6_detail_place.odb
+	$(PYTHON_EXE) scripts/checks/scan_shift.py --runnel $(R)/6_detail_place.odb --vlane $(V)/6_detail_place.odb \
+	  --out $(BUILD)/checks/scan
+
+# Targets that sign-off does not measure, on the built databases
+# Each check runs even when one before it fails, and the target fails if any did.
+.PHONY: checks
+CHECKS := scripts/checks
+checks:
+	@failed=""; \
+	$(PYTHON_EXE) $(CHECKS)/floorplan_targets.py || failed="$$failed floorplan_targets"; \
+	$(PYTHON_EXE) $(CHECKS)/hold_buffers.py || failed="$$failed hold_buffers"; \
+	$(PYTHON_EXE) $(CHECKS)/clock_tree.py || failed="$$failed clock_tree"; \
+	$(PYTHON_EXE) $(CHECKS)/macro_clock_table.py || failed="$$failed macro_clock_table"; \
+	$(PYTHON_EXE) $(CHECKS)/reset_sim.py || failed="$$failed reset_sim"; \
+	sta -no_splash -exit $(CHECKS)/flat_timing.tcl || failed="$$failed flat_timing"; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"

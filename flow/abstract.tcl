@@ -1,5 +1,6 @@
 # Lane abstract and timing views
 set timing_view 1
+set clock_tree_built 1
 source $::env(FLOW)/open.tcl
 
 # Write the abstract, with the supply straps as pins
@@ -33,10 +34,10 @@ if {$::env(VIEW) eq "lef"} {
   puts "Wrote $out/$level.lef"
 }
 
-# Write the timing view of this session's corner on placed wires
-# The clock is still ideal, so the view carries no clock latency yet.
+# Write the timing view of this session's corner on the routed and extracted wires
+# The clock tree is built, so every arc carries the lane's own clock latency.
 if {$::env(VIEW) eq "lib"} {
-  estimate_parasitics -placement
+  read_spef $out/final.spef
   write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
   puts "Wrote $out/${level}_$corner.lib"
 }

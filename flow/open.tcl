@@ -19,17 +19,30 @@ foreach block $hardened_blocks {
 }
 
 # Read one corner, the slow one unless a stage names another
-# Every stage up to placement is judged at the slow corner, and each timing view is written alone.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-read_liberty [set stdcell_$corner]
-foreach name $sram_masters {
-  read_liberty [sram_lib $name $corner]
+# Every stage up to placement is judged at the slow corner, and each timing view is written alone. Stages
+# from the clock tree on repair setup and hold together, so they name both corners.
+proc read_corner_views {corner args} {
+  read_liberty {*}$args [set ::stdcell_$corner]
+  foreach name $::sram_masters {
+    read_liberty {*}$args [sram_lib $name $corner]
+  }
+  if {$::has_pads} {
+    read_liberty {*}$args [set ::pad_$corner]
+  }
+  foreach block $::hardened_blocks {
+    read_liberty {*}$args $::env(BUILD)/$block/${block}_$corner.lib
+  }
 }
-if {$has_pads} {
-  read_liberty [set pad_$corner]
-}
-foreach block $hardened_blocks {
-  read_liberty $::env(BUILD)/$block/${block}_$corner.lib
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
+  foreach name $corners {
+    read_corner_views $name -corner $name
+  }
+} else {
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+  read_corner_views $corner
 }
 
 # Open the previous stage, or link the netlist at the first
@@ -46,10 +59,20 @@ if {[info exists ::env(INPUT_DB)]} {
 utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
-if {![info exists constraints_as_written]} {
-  foreach name $flow_free_ports {
+proc apply_flow_constraints {} {
+  foreach name $::flow_free_ports {
     unset_case_analysis [get_ports $name]
   }
+
+  # Leave the forwarded output bus to timing at one corner
+  # With both corners loaded, the forwarded clock's latency mixes them (slow data against a fast strobe), so
+  # repair would chase misses that do not exist. Sign-off times the bus one corner at a time.
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1 && [info exists ::forwarded_outputs]} {
+    set_false_path -to [get_ports $::forwarded_outputs]
+  }
+}
+if {![info exists constraints_as_written]} {
+  apply_flow_constraints
 }
 
 # Estimate wires from the technology's own layer resistance and capacitance

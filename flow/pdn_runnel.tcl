@@ -32,7 +32,10 @@ add_pdn_stripe -grid core -layer Metal5 -width $logic_strap_width_um -pitch $log
   -offset $logic_strap_offset_um -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
 add_pdn_connect -grid core -layers [list Metal5 $strap_layer]
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Join each Metal5 strap to its rail through a via stack two cuts wide. A stack under the whole length of the
+# strap would be a wall across every vertical track of Metal2 to Metal4, which left the logic's global
+# routes over capacity at every strap.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2
 add_pdn_connect -grid core -layers [list $strap_layer TopMetal2]
 
 # Metal5 straps across the SRAMs' Metal4 supply pins

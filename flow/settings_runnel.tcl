@@ -78,6 +78,25 @@ set place_pins_after_cells 0
 # Scan chains stitched after global placement, none until the chip's chain ends survive synthesis
 set scan_chain_ports {}
 
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter_um 50
+set clock_buffer_distance_um 150
+
+# Timing repair after the tree, at the slow and fast corners
+set setup_margin_ns 0.05
+set hold_margin_ns 0.05
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set forwarded_outputs {out_data[*] out_valid out_start}
+
+# Routing
+# Metal2 and Metal3 carry most cell pins, so they keep more spare capacity for the detailed router.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Checks
 set utilization_range {0.45 0.75}
 set macro_names {

@@ -1,0 +1,157 @@
+# Macro clock taps on the register tree
+
+# Return the driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Return a hardened block's own clock latency from its Liberty view at the first corner
+proc block_clock_latency {master_name} {
+  set view $::env(BUILD)/$master_name/${master_name}_$::corner.lib
+  if {![file exists $view]} {
+    return 0.0
+  }
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
+    return $latency
+  }
+  return 0.0
+}
+
+# Retap every macro clock pin whose registers the tree clocks more than the limit from the flop mean
+# The tree builder gives SRAMs and hardened blocks a short tree of their own, over 1 ns ahead of the flops on
+# a large die, and takes no account of a block's own latency. Each such macro gets a buffer of its own, fed
+# from the register tree's net whose arrival, plus the buffer and the wire, best meets the flop mean less the
+# macro's own latency. Buffers of the short tree that are left without loads are removed.
+proc tap_macro_clocks {limit_ns buffer_master buffer_delay_ns wire_delay_ns_per_mm {tap_attempts 4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set moved 0
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set flops [clock_flop_arrivals $clock_name]
+    if {[llength $flops] == 0} continue
+    set mean [mean_of [lmap entry $flops {lindex $entry 1}]]
+
+    # Group the pins that miss the mean by instance
+    set missing [dict create]
+    foreach pin [clock_macro_pins $clock_name] {
+      set cell [get_cells -of_objects $pin]
+      set latency [block_clock_latency [get_property $cell ref_name]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || abs($arrival + $latency - $mean) <= $limit_ns} continue
+      dict lappend missing [get_full_name $cell] [list [get_property $pin name] [expr {$mean - $latency}]]
+    }
+
+    # Collect the register tree's buffered nets with room under the fanout limit
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+      set pin [get_pins [$inst getName]/X]
+      if {[lsearch -exact [get_property $pin clocks] $clock] < 0} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+
+    dict for {inst_name entries} $missing {
+      set inst [$block findInst $inst_name]
+      set pin_names [lmap entry $entries {lindex $entry 0}]
+      set target [lindex $entries 0 1]
+      lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
+
+      # Insert the tap buffer beside the clock pins and move the pins onto it
+      set name "macro_clock_tap_$moved"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set tap_net [odb::dbNet_create $block "macro_clock_net_$moved"]
+      $tap_net setSigType CLOCK
+      [$buffer findITerm X] connect $tap_net
+      foreach pin_name $pin_names {
+        set iterm [$inst findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+
+      # Feed the buffer from the net whose estimated arrival at the pin is nearest the target
+      # The estimate is corrected by what each try measures, for the buffer's real load and wire.
+      set correction 0.0
+      set tried {}
+      set closest NULL
+      set closest_error 1e9
+      for {set attempt 0} {$attempt < $tap_attempts} {incr attempt} {
+        set best NULL
+        set best_error 1e9
+        foreach tap $taps {
+          lassign $tap net arrival tx ty
+          if {[$net getName] in $tried || [llength [$net getITerms]] > 8} continue
+          set distance_mm [expr {(abs($tx - $x) + abs($ty - $y)) / 1.0e6}]
+          set estimate [expr {$arrival + $buffer_delay_ns + $wire_delay_ns_per_mm * $distance_mm + $correction}]
+          if {abs($estimate - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($estimate - $target)}]
+            set best_estimate $estimate
+          }
+        }
+        if {$best eq "NULL"} {
+          error "No register tree net with room for the clock of $inst_name"
+        }
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $best
+        lappend tried [$best getName]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $inst_name/[lindex $pin_names 0]] arrival_max_rise]
+        puts [format "Tapped %s (%s) from %s: %.3f ns for a target of %.3f ns" $inst_name $pin_names [$best getName] \
+          $arrival $target]
+        if {abs($arrival - $target) < $closest_error} {
+          set closest $best
+          set closest_error [expr {abs($arrival - $target)}]
+        }
+        if {abs($arrival - $target) <= $limit_ns} break
+        set correction [expr {$correction + $arrival - $best_estimate}]
+      }
+
+      # Keep the closest of the tries
+      if {[$input getNet] ne $closest} {
+        $input disconnect
+        $input connect $closest
+        puts "Kept $inst_name on [$closest getName]"
+      }
+      incr moved
+    }
+  }
+
+  # Remove the buffers that no longer drive anything, from the leaves up
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "Tapped $moved macros from the register trees and removed $removed idle clock buffers"
+}

@@ -1,0 +1,69 @@
+# Clock tree and timing repair
+source $::env(FLOW)/open.tcl
+source $::env(FLOW)/clock_report.tcl
+source $::env(FLOW)/clock_taps.tcl
+
+# Build the trees of every clock
+# The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered at 8 sinks at most, and the
+# root wire gets a buffer at every set distance across the die.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter_um \
+  -distance_between_buffers $clock_buffer_distance_um -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_taps "built tree"
+
+# Hang macro clock pins that miss the flop mean by over 0.1 ns on the register tree (design review R7)
+# A buffer adds about 0.13 ns at the slow corner and its wire about 0.25 ns a millimetre.
+tap_macro_clocks 0.1 $clock_root_buffer 0.13 0.25
+
+# Split any clock net that still drives more than the fanout limit
+estimate_parasitics -placement
+repair_clock_nets
+global_connect
+detailed_placement
+report_clock_taps "macros tapped"
+
+# Read the constraints again on the built tree
+# Port budgets count from the mean clock arrival at the registers, which only the built tree gives.
+# Source latencies that stand in for an unbuilt tree are cleared first, since a second reading keeps them.
+foreach clock [all_clocks] {
+  unset_clock_latency -source $clock
+}
+set clock_tree_built 1
+read_sdc $::env(SDC)
+apply_flow_constraints
+
+# Repair slew, capacitance and fanout, then setup, on placed wires at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+global_connect
+detailed_placement
+
+# Repair hold with delay cells, keeping a small margin
+# Delay cells are barred from synthesis and setup repair, and serve here alone.
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_ns
+set_dont_use $hold_cells
+global_connect
+
+# Legalize the tree and the repair cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report the clocks and the timing at both corners on placed wires
+estimate_parasitics -placement
+report_clock_taps "after repair"
+report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+puts [format "Clock tree worst setup slack %.3f ns, worst hold slack %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+save_stage 7_cts

@@ -1,0 +1,107 @@
+# Global routing, antenna repair and fill
+set clock_tree_built 1
+source $::env(FLOW)/open.tcl
+set block [ord::get_db_block]
+
+# Lay the tracks of Metal1 to Metal5 on the cells' grid
+# The technology's pitch of each layer serves only its preferred direction, while cell pins lie on the
+# 0.48 um sites and the 0.42 um row grid, so both directions get those pitches.
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid ne "NULL"} {
+    odb::dbTrackGrid_destroy $grid
+  }
+  make_tracks $layer_name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Guard the nets that cross a hardened block's edge
+# The block's abstract carries no antenna figures, so a diode is placed beside each input pin of the block,
+# on the chip's side, and beside each gate that the block drives.
+proc add_block_diodes {diode_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} {
+          lassign [[$target getInst] getLocation] x y
+        }
+        set diode [odb::dbInst_create $block $master "block_diode_$count"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "Placed $count diodes at hardened block pins"
+}
+if {[llength $hardened_blocks]} {
+  add_block_diodes $antenna_cell
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+# Route globally with spare capacity on the lower layers
+foreach {layer_name adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer_name $adjustment
+}
+# The router's own timing weights are left off, since its slack updates take hours at the chip.
+global_route -congestion_iterations 50 -critical_nets_percentage 0 \
+  -congestion_report_file $out/8_global_route_congestion.rpt -verbose
+
+# Repair timing at both corners on the global routes, then legalize and route the changed nets again
+# The lane's routed runs read up to 0.27 ns less setup slack after extraction than on their global routes,
+# so setup is repaired here with 0.3 ns more margin.
+set route_setup_margin_ns [expr {$setup_margin_ns + 0.3}]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin_ns -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_ns
+set_dont_use $hold_cells
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repair.rpt
+
+# Repair antennas and place fill
+# Plain fill cells only, since the kit's decap cells break Metal1 spacing beside some cells.
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+check_antennas -report_file $out/8_global_route_antenna.rpt
+global_connect
+check_placement -verbose
+
+# Report timing at both corners on the global routes
+estimate_parasitics -global_routing
+report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+puts [format "Global route worst setup slack %.3f ns, worst hold slack %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Fill the free sites
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_global_route
