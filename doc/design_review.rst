@@ -65,14 +65,14 @@ of the flow that the test needs does not exist yet.
      - high
      - The lane's supply pins are TopMetal1 straps at the top's pitch, with
        Metal5 only over its SRAMs
-     - Power grid check of the lane flow
-     - passes at placement
+     - Grid and IR checks of the lane's sign-off run
+     - passes (IR 0.07%)
    * - R7
      - Early SRAM clock taps and OCV give 0.62 to 0.77 ns of skew
      - medium
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
-     - not built
+     - open: SRAM taps within 0.1 ns on the lane, chip not yet measured
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window

@@ -63,5 +63,23 @@ design area that the placer reports, macros included.
      - 0
      - 0
      - 534,277 (block)
+   * - ``06_clock_tree_and_routing.rst``
+     - ``vlane``
+     - GDS and whole sign-off
+     - +0.231
+     - 0.00
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 401,142
+   * - ``06_clock_tree_and_routing.rst``
+     - ``runnel``
+     - GDS, sign-off stopped
+     - -3.464
+     - -250.8
+     - +0.028 (fast, flow)
+     - 0
+     - 20 (incomplete)
+     - 2,321,972
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.

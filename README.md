@@ -7,31 +7,35 @@ sends the subbands as four-row code-block stripes on a 32-bit bus at 100 MHz.
 The core runs at 135 MHz. The chip has 92 pads, twelve SRAM macros and a
 vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
-![Placed chip](runs/runnel_place.png)
+![Routed chip](runs/runnel_routed.png)
 
 This design is **not signed off**. The table gives each target of the
 specification against the latest measured figure and the run that made it.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`), all 12 bench runs pass on the RTL | bench, `runs/02_output_bandwidth.rst` |
-| Core clock 135 MHz, slow corner, 5% OCV, 220 ps setup uncertainty | core_clk +0.117 ns chip, +0.383 ns lane, at placement with ideal clocks | `runs/03_placement.rst` |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | setup +0.943 ns at placement; hold not yet timed | `runs/03_placement.rst` |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | +0.221 ns at placement with an estimated forwarded-clock delay; not yet timed with a tree | `runs/03_placement.rst` |
+| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); all 12 bench runs pass on the RTL | `runs/02_output_bandwidth.rst` |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.231 ns (sign-off); chip -3.464 ns on 421 endpoints (first sign-off run, no repair after routing) | `runs/06_clock_tree_and_routing.rst` |
+| Hold at the fast corner | lane +0.086 ns (sign-off); chip -0.197 ns in shift mode | `runs/06_clock_tree_and_routing.rst` |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at placement; not yet signed off | `runs/03_placement.rst` |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | not yet signed off | |
 | Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | bench |
-| Hold at the fast corner, hold buffers under 8% of cell area | not yet run (no clock tree) | |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | not yet built | |
-| Scan: 8 chains on the data pads at 25 MHz | lane chains stitched (2 of 949 flops each); chip chains not stitched | `runs/03_placement.rst` |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core at 52.7% (synthesized cells) | `runs/03_placement.rst` |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | grid built; VSS pad feeds run on TopMetal1, because the kit's VSS pad has no TopMetal2 pin | flow |
-| Static IR drop within 3% per rail | not yet run | |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | chip flow 2.70 to 3.03 ns, flop spread 0.326 ns (stock tree with SRAM taps) | `runs/06_clock_tree_and_routing.rst` |
+| Hold buffers under 8% of cell area | not yet measured on a final chip | |
+| Scan: 8 chains on the data pads at 25 MHz | lane chains in the flow; chip chains stitch and shift in a trial build only | `signoff/pending` |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core at 52.7% of synthesized cells | `runs/03_placement.rst` |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | VSS pad feeds run on TopMetal1 under the VDD ring | `signoff/pending` |
+| Static IR drop within 3% (2% top, 1% lane) | lane 0.07%; chip not yet run | `runs/06_clock_tree_and_routing.rst` |
+| DRC and LVS clean | lane clean; chip not yet | `runs/06_clock_tree_and_routing.rst` |
 | About 31,000 cells | 35,091 standard cells (top 19,865, each lane 7,613) | `runs/01_first_synthesis.rst` |
-| Coverage and mutants | lines 98.0%, branches 97.5%; mutants 86.7% and 85% (chip), 96.7% and 70% (lane) | CI |
+| Coverage 90% and mutants | lines 98.0%, branches 97.5%; mutants 86.7% and 85% (chip), 100% and 90% (lane) | CI |
 
-The figures come from commit 12581d8. The RTL, the testbench, the
-constraints and the flow through detailed placement exist for both levels.
-Clock trees, routing, GDS, the full sign-off run, the chip's scan chains and
-the project's own timing scripts are not built yet.
+The lane passes 27 checks of a whole `signoff run` and misses the slew at
+four inputs of its state memories. The chip is routed and streamed out, but
+its first whole run fails many checks, each listed with its figure in
+`signoff/pending`. The project's own checks are in `scripts/checks/`
+(`make checks`). RTL freeze has not been declared. The layout figures come from
+commit 9966890 and the bench figures from commit dd4dda7.
 
 ## Documents
 
@@ -53,6 +57,7 @@ sign-off.
 | --- | --- |
 | `make ci` | The checks of every landing (the test command) |
 | `make vectors` | Regenerates the testbench cases from the reference model |
-| `make place-vlane`, `make place-runnel` | Flow of each level through detailed placement |
+| `make gds-vlane`, `make gds-runnel` | Flow of each level to GDS |
+| `make checks` | The project's own checks of the targets that sign-off does not measure |
 
 Build results go to `build/`, which you can make a link to a cache folder.
