@@ -352,11 +352,14 @@ check-floorplan-runnel: $(R)/6_detail_place.odb
 	LEVEL=runnel $(OPENROAD) -python $(FLOW)/check_floorplan.py $<
 
 # Whole sign-off of each level, the lane first, with the figures of each run written to runs/signoff.csv
+# The lane's sign-off runs beside the chip's layout on fewer cores, since the chip's checks read the lane's
+# results. A lane that fails still lets the chip's layout and sign-off run, and the target then fails.
 .PHONY: signoff signoff-vlane signoff-runnel
 SIGNOFF_CORES := 8
+SIGNOFF_LANE_CORES := 6
 signoff:
-	$(MAKE) signoff-vlane
-	$(MAKE) signoff-runnel
+	$(MAKE) -k -j 2 signoff-vlane SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) $(R)/final.gds; \
+	  lane=$$?; $(MAKE) signoff-runnel && exit $$lane
 
 signoff-vlane: $(V)/final.gds $(V)/vlane.lef $(V)/vlane_slow.lib $(V)/vlane_typ.lib $(V)/vlane_fast.lib
 	signoff run signoff/vlane.toml -j $(SIGNOFF_CORES) --record

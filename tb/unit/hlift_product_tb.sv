@@ -6,6 +6,8 @@ module hlift_product_tb;
 
   logic signed [15:0] operand;
   logic signed [16:0] product [6];
+  logic signed [31:0] partial_left [6];
+  logic signed [31:0] partial_right [6];
   int errors;
 
   for (genvar index = 0; index < 6; index++) begin : g_product
@@ -13,13 +15,19 @@ module hlift_product_tb;
       .COEFFICIENT(COEFFICIENTS[index])
     ) u_product (
       .operand(operand),
+      .partial_left(partial_left[index]),
+      .partial_right(partial_right[index]),
       .product(product[index])
     );
   end
 
   // Compare every operand with the rounded product R(c, v) = (c * v + 8192) >>> 14
+  // The scaling stage registers bits 30 to 14 of the last two rows and the carry out of their fraction, and
+  // adds them after the register, so that sum is checked too.
   initial begin
     logic signed [31:0] expected;
+    logic [14:0] fraction;
+    logic signed [16:0] halves;
     errors = 0;
     for (int index = 0; index < 6; index++) begin
       $display("hlift_product: coefficient %0d", COEFFICIENTS[index]);
@@ -31,6 +39,15 @@ module hlift_product_tb;
           if (errors < 10) begin
             $display("ERROR coefficient %0d operand %0d: product %0d, expected %0d", COEFFICIENTS[index], value,
                      product[index], expected);
+          end
+          errors++;
+        end
+        fraction = {1'b0, partial_left[index][13:0]} + {1'b0, partial_right[index][13:0]};
+        halves = partial_left[index][30:14] + partial_right[index][30:14] + 17'(fraction[14]);
+        if (halves !== 17'(expected)) begin
+          if (errors < 10) begin
+            $display("ERROR coefficient %0d operand %0d: sum of rows %0d, expected %0d", COEFFICIENTS[index],
+                     value, halves, expected);
           end
           errors++;
         end
