@@ -307,9 +307,13 @@ endef
 
 HANDOFF := $(BUILD)/handoff
 RC_SCALES := slow:1.12 typ:1 fast:0.88
-VLANE_VIEWS := final.gds vlane.lef vlane_slow.lib vlane_typ.lib vlane_fast.lib final.v final.spef final.sdc
+
+# Hand off the mode SDCs and keep the flow's final.sdc back
+# That file leaves the scan enable free for repair and, at the chip, cuts the output bus, which the flow's
+# two-corner sessions cannot time.
+VLANE_VIEWS := final.gds vlane.lef vlane_slow.lib vlane_typ.lib vlane_fast.lib final.v final.spef
 RUNNEL_VIEWS := final.gds runnel_chip.lef runnel_chip_slow.lib runnel_chip_typ.lib runnel_chip_fast.lib \
-  final.v final.spef final.sdc pad_list.csv pad_list.txt
+  final.v final.spef pad_list.csv pad_list.txt
 
 handoff: $(HANDOFF)/vlane/manifest.txt $(HANDOFF)/runnel/manifest.txt
 
