@@ -79,8 +79,12 @@ other.
 
 ``out_clk_fwd`` is ``out_clk`` forwarded back to the FPGA beside the output
 bus. Route it on your board like a data line of the output bus, with the same
-length and load, and capture the bus with it. Drive ``pix_clk`` from the same
-source as the pixel data so that the pixel bus's window holds at the pads.
+length and load (section Output bus on the board). The bus changes with the
+rising edge of ``out_clk_fwd``, so receive it in the ``out_clk_fwd`` domain
+with a delayed or phase-shifted copy of that clock, or with its falling edge,
+as the interface guide describes (section Output timing). Drive ``pix_clk``
+from the same source as the pixel data so that the pixel bus's window holds
+at the pads.
 
 Reset
 -----
@@ -136,7 +140,77 @@ interface guide gives the windows at the pins.
 
 The functional constraints hold ``test_mode`` and ``scan_en`` low by case
 analysis, and the shift constraints hold both high and time every pad against
-``core_clk`` at 40 ns. Both modes load every output with 10 pF.
+``core_clk`` at 40 ns. Both modes load every output with 10 pF. Time the chip
+with these files, one corner a session. With several corners in one session,
+the forwarded clock's latency mixes them, and the output bus is then judged
+against a clock of another corner.
+
+Output bus on the board
+-----------------------
+
+Give ``out_clk_fwd`` and every line of the output bus (``out_data``,
+``out_valid`` and ``out_start``) the same trace length and the same load,
+within about 1 pF. The chip meets the bus's window with 10 pF on every line,
+and a difference between the loads spends its margin, because each pad's
+delay grows with its load. The table gives that growth and the pad's edges at
+each corner. They are read from the kit's Liberty of sg13g2_IOPadOut30mA
+(``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
+``sg13g2_io_fast_1p32V_3p6V_m40C``) at 10 pF and an input slew of 0.1 ns.
+Edges are taken from 10% to 90% of the I/O supply and delays at 50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - I/O supply (V)
+     - Delay per pF, rise and fall (ns)
+     - Edge, rise and fall (ns)
+     - Rising less falling delay (ns)
+   * - slow
+     - 3.0
+     - 0.106 and 0.090
+     - 2.44 and 2.54
+     - 0.21
+   * - typical
+     - 3.3
+     - 0.070 and 0.058
+     - 1.62 and 1.67
+     - 0.35
+   * - fast
+     - 3.6
+     - 0.051 and 0.042
+     - 1.18 and 1.22
+     - 0.37
+
+The slow corner leaves the least margin, which the design specification
+gives (section Output clock as built). From that margin and the table, 1 pF
+more on ``out_clk_fwd`` than on a data line, or about 1.2 pF less on a data
+line than on ``out_clk_fwd``, uses up the hold margin at the slow corner, and
+about 3.5 pF more on a data line uses up the setup margin. With equal loads
+above about 14 pF on every line hold fails, because the pad's rising delay,
+which the clock takes, grows faster with load than the falling delay of a
+data line. Whatever your traces add between a data line and ``out_clk_fwd``
+at the receiver comes out of the valid window that the interface guide gives
+(section Output timing), together with your receiver's own setup and hold.
+
+Sign-off times only the rising edge of ``out_clk_fwd``. If you capture on its
+falling edge, the high time of ``out_clk_fwd`` at its pin must be at least
+1.5 ns plus your receiver's setup time, and at most one period less 1.5 ns
+and less your receiver's hold time. That high time is the high time of
+``out_clk`` at its pin, shortened by the rising less falling delay of the
+output pad in the table, and changed by whatever the input pad and the clock
+tree do to the duty cycle, which was not measured. Choose the duty cycle of
+``out_clk`` to keep the falling edge inside those bounds.
+
+The delay from ``out_clk`` to ``out_clk_fwd`` and the words that still arrive
+after ``out_hold`` rises are given in the interface guide (sections Output
+timing and Output hold). Size your receiver's buffer for those words plus the
+time that your own logic takes to raise ``out_hold``.
+
+Simultaneous switching of the output pads and coupling between neighbouring
+pads were not analysed. Up to 34 bus outputs, each a 30 mA pad, can switch on
+the same edge, and the ``out_clk`` input (pin 35) stands beside the
+``out_clk_fwd`` output (pin 36).
 
 Frames and gaps
 ---------------
@@ -189,13 +263,18 @@ and SHA-256 checksum.
      - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
      - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
    * - Constraints
-     - ``vlane_func.sdc``, ``vlane_shift.sdc``, and ``final.sdc`` as the
-       flow applied it
-     - ``runnel_func.sdc``, ``runnel_shift.sdc``, and ``final.sdc`` as the
-       flow applied it
+     - ``vlane_func.sdc``, ``vlane_shift.sdc``
+     - ``runnel_func.sdc``, ``runnel_shift.sdc``
    * - Pad list
      -
      - ``pad_list.csv`` and ``pad_list.txt``
+
+The constraints handed off are the mode SDCs of ``constraints/``. The flow's
+own ``final.sdc`` is not handed off, because it holds changes that
+serve the flow alone. It leaves the scan enable free at both levels, so that
+repair sees the shift paths, and at the chip it cuts the 34 output bus ports
+by a false path, because the flow's sessions load both corners at once. With
+that file the output bus would not be timed at all.
 
 The kit's extraction rules hold one process corner. The three SPEF files of a
 level hold that one extraction, with its capacitance scaled in the unit line to

@@ -104,8 +104,9 @@ Ports
 The three clocks are asynchronous to each other. ``pix_data``, ``pix_fval``,
 ``pix_lval`` and ``pix_cfg`` are valid from 3.0 ns before to 1.5 ns after the
 rising edge of ``pix_clk`` at the pads. ``out_data``, ``out_valid`` and
-``out_start`` change within 1.5 ns of the rising edge of ``out_clk_fwd``,
-which you should use to capture them. Each output drives up to 10 pF.
+``out_start`` change with each rising edge of ``out_clk_fwd``, so you capture
+them between two of its rising edges (section Output timing). Each output
+drives up to 10 pF.
 
 Pixel bus
 ---------
@@ -318,13 +319,55 @@ started its next stripe goes ahead of the others. It can switch to a stripe
 of another level between any two chunks, so you should sort chunks by their
 headers.
 
+Output timing
+-------------
+
+Every output word is launched by a rising edge of ``out_clk``, and the same
+edge leaves the chip again on ``out_clk_fwd``. At the pads, ``out_data``,
+``out_valid`` and ``out_start`` change within 1.5 ns of that rising edge of
+``out_clk_fwd``, so the bus is edge-aligned with it. A word is valid from
+1.5 ns after one rising edge of ``out_clk_fwd`` to 1.5 ns before the next,
+which is 7.0 ns at 100 MHz. The rising edge itself falls where the bus
+changes, so it cannot capture the word. Every time at the output pads is
+taken where the pad's output crosses 50% of the I/O supply.
+
+Receive the bus in the ``out_clk_fwd`` domain, with a capture edge inside the
+valid window. That can be a copy of ``out_clk_fwd`` that your FPGA delays or
+shifts in phase, or the falling edge of ``out_clk_fwd`` where the duty cycle
+of ``out_clk`` allows it (integration notes, section Output bus on the
+board). The specification fixes only the window at the pads, so the choice
+is yours. Any difference in delay that your board adds between a bus line and
+``out_clk_fwd`` comes out of the valid window.
+
+``out_clk_fwd`` follows ``out_clk`` at the pins by 3.2 ns at the fast corner
+to 8.0 ns at the slow corner, into 10 pF, which is 0.3 to 0.8 of an output
+period. No phase between ``out_clk`` and the bus can be relied on, so do not
+capture the bus on ``out_clk``. These figures come from the timing sessions
+of the output channel's review on the routed chip after the ECO stage
+(design review, case C9).
+
+Only ``out_valid`` marks a word, and ``out_data`` and ``out_start`` mean
+nothing while it is low. While the output domain is in reset its registers
+are cleared and ``out_valid`` stays low, but ``out_clk_fwd`` runs whenever
+``out_clk`` runs. With ``test_mode`` high, ``out_clk_fwd`` carries
+``core_clk`` and ``out_data[7:0]`` carry the scan outputs (section Test
+mode), which are timed against ``core_clk`` at the pads, not against
+``out_clk_fwd``.
+
 Output hold
 -----------
 
-While ``out_hold`` is high the chip pauses. ``out_valid`` falls no later than
-the fifth rising edge of ``out_clk`` after ``out_hold`` rises, and you must
-take every word shown with ``out_valid`` high until then. No word is lost or
-repeated. When ``out_hold`` falls the stream continues where it stopped.
+While ``out_hold`` is high the chip pauses. Count the rising edges of
+``out_clk`` at its pin from the time ``out_hold`` rises at its own pin.
+``out_valid`` is low at the latest in the word launched by the fifth of those
+edges, and it stays low while ``out_hold`` is high. You see that word with the
+rising edge of ``out_clk_fwd`` that is forwarded from the same ``out_clk``
+edge, one delay from ``out_clk`` to ``out_clk_fwd`` later (section Output
+timing), which is the fifth or sixth rising edge of ``out_clk_fwd`` after
+``out_hold`` rises. Up to five words with ``out_valid`` high can therefore
+reach you after ``out_hold`` rises at its pin, and you must take every one of
+them. No word is lost or repeated. When ``out_hold`` falls the stream
+continues where it stopped.
 
 The chip keeps two stripe buffers for each level. If you hold the output so
 long that a level finishes a stripe while both of its buffers still wait to be
