@@ -668,7 +668,9 @@ Output bus
 ----------
 
 ``out_data``, ``out_valid`` and ``out_start`` must change within 1.5 ns of the
-rising edge of ``out_clk_fwd`` at the pads, into 10 pF each. Data and
+rising edge of ``out_clk_fwd`` at the pads, into 10 pF each. The bus is
+therefore edge-aligned with that edge, and the receiver captures it between
+two rising edges (interface guide, section Output timing). Data and
 forwarded clock are launched by the same ``out_clk`` edge and leave through
 the same pad cell (sg13g2_IOPadOut30mA), so only what differs between their
 paths spends the window. The pad's delay into 10 pF is taken from its Liberty
@@ -717,6 +719,75 @@ data and clock do not share. A register far from its pad, a branch of its own
 for the forwarded clock, or a scan chain's or hold feedback's wire on a
 register's output would each take most of that margin, so none of them is
 allowed.
+
+Output clock as built
+~~~~~~~~~~~~~~~~~~~~~
+
+The built chip meets the window at every corner, but its output clock is not
+the tree described above. The figures here come from sign-off's timing
+reports of the closure run (*Closure run of the chip*) and of the ECO stage
+(*Timing ECO on the routed chip*), and from the timing sessions of the output
+channel's review on the ECO stage's database, which read the kit's cell
+Liberty (design review, cases C2 to C5).
+
+Data and forwarded clock do not share the tree down to its last level. The
+common path of a south bit and the forwarded clock ends at the tree's root
+buffer, and that of a north bit at the tree's third level. About 2 ns of each side's
+path is its own, and 5% OCV on it spends about 0.2 ns that the windows above
+do not hold. The forwarded clock reaches its launch cell over about 1.1 mm of
+wire of its own from a leaf of the tree builder, 0.499 ns of delay, which is
+the branch of its own that the design rules out. Its launch cell, an
+``sg13g2_buf_1``, drives the pad with a slew of 0.26 to 0.30 ns rather than
+the 0.1 ns of the windows, so the clock's pad is late.
+
+The groups were balanced at the clock tree stage on estimated wires, where
+the flow reported the bus registers' clocks at 3.083 to 3.245 ns at the slow
+corner. The balance is not repeated on the routed wires, and some groups hang
+on feeds without a buffer of up to 1.7 mm, so the arrivals spread far beyond
+one buffer's delay. The ``out_clk`` multiplexer stands beside its pad after
+detailed placement, but 840 um from it from the clock tree stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - slow
+     - typical
+     - fast
+   * - Bus setup and hold margin, sign-off, closure run
+     - +0.395 and +0.110
+     - +0.786 and +0.379
+     - +0.965 and +0.581
+   * - Bus setup and hold margin, sign-off, ECO stage
+     - +0.392 and +0.109
+     - +0.786 and +0.378
+     - +0.965 and +0.581
+   * - Bus setup and hold margin, review's session, ECO stage
+     - +0.359 and +0.095
+     - not measured
+     - +0.942 and +0.572
+   * - Clock at the bus registers, review's session, ECO stage
+     - 2.538 to 3.161
+     - not measured
+     - 1.127 to 1.341
+   * - Clock at the registers of the worst setup and hold paths, sign-off,
+       closure run
+     - 3.132 (``out_data[0]``) and 2.228 (``out_data[27]``)
+     - not measured
+     - not measured
+   * - Common path credit, south and north bits, sign-off, closure run
+     - 0.166 and 0.247
+     - not measured
+     - not measured
+   * - 5% OCV on the paths that data and clock do not share
+     - about 0.2
+     - not measured
+     - not measured
+   * - Forwarded clock's pad delay over the windows' (4.454 against
+       1.05 x 4.115), and the hold window it spends
+     - 0.133
+     - not measured
+     - not measured
 
 Clocks and modes
 ----------------
@@ -785,18 +856,21 @@ target is 0.4 ns including 5% OCV on the separate west and east branches.
 1.5 ns hold window only if ``pix_clk`` reaches them within 1.25 ns of its pad
 at every corner, test-mode multiplexer included, so its pad is in the middle
 of the pixel group and the capture flops lie within about 1 mm of it.
-``out_clk`` has a tree of its own, rooted at its test-mode multiplexer beside
-the ``out_clk`` pad, to the output registers in the output channel and the
-FIFO's read side. The tree builder's last level is followed by one more: a
-buffer for every group of up to four registers within 100 um, placed among
-them, so that no leaf wire runs along the channel. The tree builder's leaf
-buffers can only stand where the stripe buffers leave room, so the groups are
-then balanced by delay buffers in front of the early ones, to within about
-one buffer's delay (0.1 ns at the slow corner) of the latest. The forwarded clock's launch cell gets a group buffer of its
-own beside its pad, on one of the leaves nearest it, and is balanced with the
-registers' groups, so that data and clock share the tree down to its last
-level. Its size is the buffer whose clock reaches its pad nearest the mean
-data arrival at the bus's pads at the slow corner.
+``out_clk`` has a tree of its own from its test-mode multiplexer, which
+placement puts beside the ``out_clk`` pad, to the output registers in the
+output channel and the FIFO's read side. The tree builder's last level is
+followed by one more: a buffer for every group of up to four registers within
+100 um, placed among them, so that no leaf wire runs along the channel. The
+tree builder's leaf buffers can only stand where the stripe buffers leave
+room, so the clock tree stage then balances the groups by delay buffers in
+front of the early ones, to within about one buffer's delay (0.1 ns at the
+slow corner) of the latest on its estimated wires. The forwarded clock's
+launch cell gets a group buffer of its own beside its pad, on one of the
+leaves nearest it, and is balanced with the registers' groups. Its size is
+the buffer whose clock reaches its pad's input nearest the mean data arrival
+at the bus's pad inputs at the slow corner. The built tree departs from this
+in its root, its balance and the path that data and clock share (section
+"Output clock as built").
 
 Floorplan
 ---------
@@ -826,7 +900,7 @@ their sample edge toward the horizontal unit.
 
 The column stands off the east core edge, and its outer pairs off the north
 and south edges, by an output channel, which is the halo followed by rows of
-standard cells. The channel holds the output registers, their ``out_clk`` leaf
+standard cells. The channel holds the output registers, their ``out_clk`` group
 buffers and the forwarded clock's launch cell, each placed beside its pad, so
 that every register is a short wire from its pad. The east rows are 57.6 um
 wide, because they must lie under a VDD and a VSS strap of TopMetal1, the only

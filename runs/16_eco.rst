@@ -77,7 +77,17 @@ Sign-off's slack, electrical and clock groups on the new final database::
     figures: period_ns=7.407 setup_slack_ns=-0.19381 hold_slack_ns=0.060596
 
 The two failures under ``pending/*`` are rows of ``signoff/pending`` under
-which nothing fails any longer. The electrical and clock items all pass.
+which nothing fails any longer. The electrical and clock items all pass. The
+output bus meets its window at every corner, 0.003 ns and 0.001 ns closer to
+its edges at the slow corner than before the ECO. The run's ``report.json``
+gives::
+
+    output_setup/func/slow_1p08V_125C    0.39215 ns (at least 0), _33332_/Q to out_data[0]
+    output_hold/func/slow_1p08V_125C     0.10937 ns (at least 0), _33359_/Q to out_data[27]
+    output_setup/func/typ_1p20V_25C      0.78611 ns (at least 0), _33337_/Q to out_data[5]
+    output_hold/func/typ_1p20V_25C       0.37846 ns (at least 0), _33359_/Q to out_data[27]
+    output_setup/func/fast_1p32V_m40C    0.96518 ns (at least 0), _33337_/Q to out_data[5]
+    output_hold/func/fast_1p32V_m40C     0.58101 ns (at least 0), _33359_/Q to out_data[27]
 
 .. list-table::
    :header-rows: 1

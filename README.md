@@ -22,7 +22,7 @@ of the flow or bench that made it.
 | Core clock 135 MHz at the slow corner with 5% OCV | lane +0.201 ns; chip -0.222 ns on 11 register endpoints | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Hold at every corner, both modes | lane +0.071 ns; chip met in functional mode, -0.102 ns on 3 endpoints in shift mode | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner, +0.395 ns setup and +0.110 ns hold at slow | `runs/15_closure_signoff.rst` | 2b8e8f7 |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner, +0.395 ns setup and +0.110 ns hold at slow on the database before the ECO stage, and +0.392 and +0.109 ns after it (`runs/16_eco.rst`) | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/14_frame_gaps_and_mutants.rst` | 920a1f5 |
 | Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.247 ns, skew 0.517 ns (slow, own check) | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Hold buffers under 8% of cell area | 2.47% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
@@ -74,9 +74,9 @@ coefficients, and the latency is unchanged.
 | Document | Contents |
 | --- | --- |
 | `doc/plan.rst` | Design specification: formats, transform, lane passes, units, schedule, budgets, floorplan, clocks, power |
-| `doc/interface.rst` | Interface guide: ports, pixel bus and frame gaps, configuration words, output stream, flags, resets, test mode |
-| `doc/integration.rst` | Pads in pin order, clocks, reset, scan access, timing at the pads, supplies, the hand-off views and the macro clock arrivals |
-| `doc/design_review.rst` | Review of the plan: failing cases, fixes and the tests that cover them |
+| `doc/interface.rst` | Interface guide: ports, pixel bus and frame gaps, configuration words, output stream, output timing and hold, flags, resets, test mode |
+| `doc/integration.rst` | Pads in pin order, clocks, reset, scan access, timing at the pads, the output bus on the board, supplies, the hand-off views and the macro clock arrivals |
+| `doc/design_review.rst` | Reviews of the plan and of the output channel: failing cases, fixes and the tests that cover them |
 | `runs/` | Run table and records of the runs that decided something |
 
 ## Use
