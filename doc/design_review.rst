@@ -8,6 +8,16 @@ with a failing case. The table gives the fix that the specification now
 contains and the test or run that covers it. The column "Status" gives the
 outcome of the latest run of the named test.
 
+Cases C1 to C13 come from the first review of the output channel change,
+which placed the output registers in a channel beside their pads, gave the
+output clock a last level of group buffers balanced by delay buffers, and
+launched the forwarded clock from that tree. The review read the documents,
+the flow scripts and constraints, the run records and the sign-off reports,
+and ran timing sessions of its own in OpenROAD on the final database after
+the ECO stage. For these cases the column "Fix" gives what the documents now
+say or the fix still to make in the flow, and "Status" says which of the two
+it is.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 17 10
@@ -171,3 +181,142 @@ outcome of the latest run of the named test.
      - Bench runs ``short_frame_gap``, at the gap and below it, and
        ``frame_short``
      - passes
+   * - C1
+     - The interface guide and the integration notes told the board to
+       capture the output bus on the rising edge of ``out_clk_fwd``, with
+       which the bus changes. A receiver built that way takes words while
+       they change.
+     - high
+     - The interface guide gives the valid window between two rising edges
+       and a capture on a delayed or phase-shifted copy of ``out_clk_fwd`` or
+       on its falling edge, and the integration notes follow it
+     - Sign-off's output setup and hold at every corner
+     - fixed in the documents
+   * - C2
+     - The specification said that data and forwarded clock share the output
+       clock tree down to its last level, with its groups within 0.1 ns. In
+       sign-off their common path ends at the root buffer (``clkbuf_0``) for
+       the south bits and at the third level for the north bits, OCV on the
+       rest is outside the budget, and the bus registers' clocks spread far
+       wider, because the groups are balanced only at the clock tree stage on
+       estimated wires and some hang on feeds without a buffer
+       (``clkbuf_4_10_0`` at (1314, 1270) feeds ``output_clock_group_20`` at
+       (2005, 2241)).
+     - high
+     - The specification describes the built tree with its figures at each
+       corner (section "Output clock as built"). Flow: balance the output
+       groups again on the extracted wires in route repair.
+     - Sign-off's output setup and hold at every corner
+     - specification corrected; open in the flow
+   * - C3
+     - The ``out_clk`` multiplexer stands beside its pad at (2241.6, 1300.3)
+       after detailed placement and at (1402.6, 1292.8) from the clock tree
+       stage on, 840 um away, so the pad's output wire carries 151 fF with a
+       0.43 ns slew. The pixel clock's multiplexer moved from (526, 1947) to
+       (739, 1985). The cause was not traced.
+     - medium
+     - Flow: fix both multiplexers' positions before the clock tree stage and
+       check their distance to their pads
+     - None yet
+     - open in the flow
+   * - C4
+     - The forwarded clock's launch cell, an ``sg13g2_buf_1``, drives its pad
+       with a 0.26 to 0.30 ns slew, so the clock's pad is later than the
+       windows assume and spends 0.133 ns of the slow hold window, of which
+       0.110 ns are left. The flow matches clock and data at the pads'
+       inputs, where this does not show.
+     - medium
+     - Flow: drive the clock's pad as the data pads are driven, or match
+       clock and data at the pads' outputs at each corner
+     - Sign-off's output hold at the slow corner
+     - open in the flow
+   * - C5
+     - The forwarded clock is fed from ``clkbuf_4_11_0`` at (1314.7, 1217.2)
+       to its delay buffers at (2235.4, 1391.0), 440 fF over about 1.1 mm,
+       on a path that no data bit shares. The flow measured the distance to a
+       group buffer rather than to the leaf's driver.
+     - medium
+     - Flow: measure the distance to the driver, and buffer the feed or take
+       it from a spine
+     - Sign-off's output setup and hold at every corner
+     - open in the flow
+   * - C6
+     - The FIFO's read-side groups are balanced to the bus's latest group. The
+       path from ``_34932_``, clocked through eight balance buffers at
+       3.203 ns, to ``_33353_``, clocked at 2.555 ns, keeps 0.0115 ns of setup
+       at the slow corner, and four hold delay cells were added.
+     - medium
+     - Flow: balance only the bus registers and the forwarded clock, and
+       repair hold again
+     - Sign-off's setup at the slow corner
+     - open in the flow
+   * - C7
+     - The flow cuts the output bus by a false path whenever a session loads
+       both corners, because such a session gives the forwarded clock one
+       latency for both. No flow stage times the bus after the clock tree
+       stage, and ``final.sdc`` carried the cut of the 34 bus ports into the
+       hand-off, where the integration notes offered it without saying so.
+     - medium
+     - ``make handoff`` ships the mode SDCs alone, and the integration notes
+       say why. Flow: time the bus one corner a session in route repair.
+     - Sign-off's output setup and hold at every corner
+     - hand-off fixed; open in the flow
+   * - C8
+     - The documents gave the 10 pF load but not how the window depends on
+       it. At the slow corner 1 pF more on ``out_clk_fwd`` than on a data line
+       spends the hold margin, and the threshold and edges at which the window
+       holds were not given.
+     - medium
+     - The integration notes ask for loads matched within about 1 pF and give
+       the delay per pF, the edges and the threshold at each corner. Trace
+       mismatch comes out of the valid window of the interface guide.
+     - None
+     - fixed in the documents
+   * - C9
+     - ``out_clk_fwd`` follows ``out_clk`` at the pins by 0.3 to 0.8 of a
+       cycle, with no fixed phase. The stop after ``out_hold`` was counted on
+       ``out_clk`` edges without saying at which pin, and ``out_valid`` falls
+       about 8 ns after the counted edge at the slow corner, so a board that
+       counts edges at its receiver takes more words than it expects.
+     - medium
+     - The interface guide counts the stop at the pins, names the
+       ``out_clk_fwd`` edge with which it shows and the words that still come,
+       and gives the delay from ``out_clk`` to ``out_clk_fwd``
+     - Bench run ``hold``, for the stop in ``out_clk`` edges
+     - fixed in the documents
+   * - C10
+     - In shift mode ``out_clk_fwd`` carries ``core_clk``, and no output is
+       timed against it. In reset the output registers clear while
+       ``out_clk_fwd`` runs. The output clock's balance buffers delay the
+       output registers' clocks against their scan neighbours, which is the
+       structural cause of the scan shift miss of chain 4.
+     - low
+     - The interface guide says that only ``out_valid`` marks a word, and
+       what ``out_clk_fwd`` carries in reset and in test mode
+     - Own check ``scan_shift``
+     - fixed in the documents; the scan shift miss stays listed
+   * - C11
+     - Simultaneous switching and pad adjacency were not analysed. Up to 34
+       outputs of 30 mA switch on one edge, and the ``out_clk`` input pad
+       stands beside the ``out_clk_fwd`` output pad.
+     - low
+     - None in the design. The integration notes say that it was not
+       analysed.
+     - None
+     - open, not analysed
+   * - C12
+     - The README's output bus figure and the closure run's record describe
+       the database before the ECO stage, and the ECO stage's record gave no
+       bus figure.
+     - low
+     - The README names the database and gives the bus figures after the ECO
+       stage, which the ECO stage's record quotes from its sign-off report
+     - Sign-off's output setup and hold at every corner
+     - fixed in the documents
+   * - C13
+     - This table had no case for the output channel change, which changed
+       the floorplan and the clock structure after the plan was reviewed.
+     - low
+     - Cases C1 to C12
+     - This review
+     - fixed in the documents
