@@ -156,7 +156,8 @@ delay grows with its load. The table gives that growth and the pad's edges at
 each corner. They are read from the kit's Liberty of sg13g2_IOPadOut30mA
 (``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
 ``sg13g2_io_fast_1p32V_3p6V_m40C``) at 10 pF and an input slew of 0.1 ns.
-Edges are taken from 10% to 90% of the I/O supply and delays at 50%.
+Edges are taken from 10% to 90% of the I/O supply, and delays at the
+threshold of the window (interface guide, section Output timing).
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +195,14 @@ at the receiver comes out of the valid window that the interface guide gives
 (section Output timing), together with your receiver's own setup and hold.
 
 Sign-off times only the rising edge of ``out_clk_fwd``. If you capture on its
-falling edge, the high time of ``out_clk_fwd`` at its pin must be at least
-1.5 ns plus your receiver's setup time, and at most one period less 1.5 ns
-and less your receiver's hold time. That high time is the high time of
-``out_clk`` at its pin, shortened by the rising less falling delay of the
-output pad in the table, and changed by whatever the input pad and the clock
-tree do to the duty cycle, which was not measured. Choose the duty cycle of
-``out_clk`` to keep the falling edge inside those bounds.
+falling edge, that edge must come at least 1.5 ns plus your receiver's setup
+time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
+plus your receiver's hold time before the next one. The high time of
+``out_clk_fwd`` is that of ``out_clk`` at its pin, shortened by the rising
+less falling delay of the output pad in the table, and changed by whatever
+the input pad and the clock tree do to the duty cycle, which was not
+measured. Choose the duty cycle of ``out_clk`` to keep the falling edge
+inside those bounds.
 
 The delay from ``out_clk`` to ``out_clk_fwd`` and the words that still arrive
 after ``out_hold`` rises are given in the interface guide (sections Output
