@@ -732,13 +732,14 @@ Liberty (design review, cases C2 to C5).
 
 Data and forwarded clock do not share the tree down to its last level. The
 common path of a south bit and the forwarded clock ends at the tree's root
-buffer, and that of a north bit at the tree's third level. About 2 ns of each side's
-path is its own, and 5% OCV on it spends about 0.2 ns that the windows above
-do not hold. The forwarded clock reaches its launch cell over about 1.1 mm of
-wire of its own from a leaf of the tree builder, 0.499 ns of delay, which is
-the branch of its own that the design rules out. Its launch cell, an
-``sg13g2_buf_1``, drives the pad with a slew of 0.26 to 0.30 ns rather than
-the 0.1 ns of the windows, so the clock's pad is late.
+buffer, and that of a north bit at the tree's third level. About 2 ns of each
+side's path is its own, and 5% OCV on it spends about 0.2 ns that the windows
+above do not hold. The forwarded clock reaches the delay buffers in front of
+its launch cell over about 1.1 mm of wire of its own from a leaf of the tree
+builder, 0.499 ns of delay, which is the branch of its own that the design
+rules out. Its launch cell, an ``sg13g2_buf_1``, drives the pad with a slew
+of 0.26 to 0.30 ns rather than the 0.1 ns of the windows, so the clock's pad
+is late.
 
 The groups were balanced at the clock tree stage on estimated wires, where
 the flow reported the bus registers' clocks at 3.083 to 3.245 ns at the slow
