@@ -149,7 +149,7 @@ Output bus on the board
 -----------------------
 
 Give ``out_clk_fwd`` and every line of the output bus (``out_data``,
-``out_valid`` and ``out_start``) the same trace length and the same load,
+``out_valid`` and ``out_start``) the same trace length, and the same load
 within about 1 pF. The chip meets the bus's window with 10 pF on every line,
 and a difference between the loads spends its margin, because each pad's
 delay grows with its load. The table gives that growth and the pad's edges at
@@ -272,11 +272,11 @@ and SHA-256 checksum.
      - ``pad_list.csv`` and ``pad_list.txt``
 
 The constraints handed off are the mode SDCs of ``constraints/``. The flow's
-own ``final.sdc`` is not handed off, because it holds changes that
-serve the flow alone. It leaves the scan enable free at both levels, so that
-repair sees the shift paths, and at the chip it cuts the 34 output bus ports
-by a false path, because the flow's sessions load both corners at once. With
-that file the output bus would not be timed at all.
+own ``final.sdc`` is not handed off, because it holds changes that serve the
+flow alone. It leaves the scan enable free at both levels, so that repair
+sees the shift paths, and at the chip it cuts the 34 output bus ports by a
+false path, since a session of the flow loads both corners at once and cannot
+time the bus. With that file the output bus would not be timed at all.
 
 The kit's extraction rules hold one process corner. The three SPEF files of a
 level hold that one extraction, with its capacitance scaled in the unit line to
