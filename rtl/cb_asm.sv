@@ -91,6 +91,9 @@ module cb_asm (
   input  logic [7:0]  read_address,
   output logic        read_grant,
 
+  output logic [4:0]  stripe_wait,
+  output logic [39:0] stripe_wait_tile,
+
   output logic        output_overrun_event
 );
 
@@ -474,6 +477,23 @@ module cb_asm (
         level_older[lane1_level - 3'd1] <= slot_busy[lane1_slot ^ 4'd1] ? !lane1_buffer : lane1_buffer;
       end
 
+    end
+  end
+
+  // Tell the scheduler which stripe each level's next stripe would land on while that one is unsent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_wait <= '0;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        stripe_wait[k] <= slot_occupied[{3'(k), !level_buffer[k]}];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      stripe_wait_tile[8 * k +: 8] <= slot_tile[{3'(k), !level_buffer[k]}];
     end
   end
 

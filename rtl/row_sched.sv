@@ -25,6 +25,8 @@ module row_sched #(
   input  logic        ll_row_slot,
   input  logic [1:0]  ll_row_bank,
   input  logic        ll_row_last,
+  input  logic [4:0]  stripe_wait,
+  input  logic [39:0] stripe_wait_tile,
 
   output logic        pair_valid,
   output logic [15:0] pair_even,
@@ -396,6 +398,8 @@ module row_sched #(
       logic       below_last;
       logic       slot_clear;
       logic       ring_clear;
+      logic [1:0] emit_bank;
+      logic       tail;
 
       closing = (close_due[i] != 2'd0);
       bank_of_close = close_bank[i];
@@ -421,12 +425,13 @@ module row_sched #(
       if (merged_comb[i] | close_comb[i]) begin
         emits = 1'b1;
         place = close_emission(close_filter[i], close_second[i], close_row[i]);
-        emit_levels = bank_levels_table[bank_of_close];
+        emit_bank = bank_of_close;
       end else begin
         emits = emission[2];
         place = emission[1:0];
-        emit_levels = bank_levels_table[in_bank[i]];
+        emit_bank = in_bank[i];
       end
+      emit_levels = bank_levels_table[emit_bank];
 
       below_last = (emit_levels > 3'(i + 1));
 
@@ -466,6 +471,15 @@ module row_sched #(
         end else begin
           slot_clear = ring_clear;
         end
+      end
+
+      // Hold a pass at the end of a tile that opens a stripe on an unsent stripe of the same tile. The 9/7
+      // filter emits a tile's last rows faster than its rows arrive, so that stripe can open before the bus
+      // has sent the one two before it, and a stripe refused at its start is lost.
+      tail = merged_comb[i] | close_comb[i] | in_last[i];
+      if (emits && (place == 2'd0) && tail && stripe_wait[i]
+          && (stripe_wait_tile[8 * i +: 8] == bank_tile_table[emit_bank])) begin
+        slot_clear = 1'b0;
       end
 
       ready_comb[i] = (close_comb[i] | in_valid[i]) & ~waiting & slot_clear & (since_start[i] >= 4'(SPACING_READY));

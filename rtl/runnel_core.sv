@@ -173,6 +173,8 @@ module runnel_core (
   logic        read_buffer;
   logic [7:0]  read_address;
   logic        read_grant;
+  logic [4:0]  stripe_wait;
+  logic [39:0] stripe_wait_tile;
 
   // Flags
   logic        input_overrun_event;
@@ -303,6 +305,8 @@ module runnel_core (
     .ll_row_slot(ll_row_slot),
     .ll_row_bank(ll_row_bank),
     .ll_row_last(ll_row_last),
+    .stripe_wait(stripe_wait),
+    .stripe_wait_tile(stripe_wait_tile),
     .pair_valid(pair_valid),
     .pair_even(pair_even),
     .pair_odd(pair_odd),
@@ -506,6 +510,8 @@ module runnel_core (
     .read_buffer(read_buffer),
     .read_address(read_address),
     .read_grant(read_grant),
+    .stripe_wait(stripe_wait),
+    .stripe_wait_tile(stripe_wait_tile),
     .output_overrun_event(output_overrun_event)
   );
 

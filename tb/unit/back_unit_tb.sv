@@ -179,6 +179,8 @@ module back_unit_tb;
     .read_buffer              (read_buffer),
     .read_address             (reader_address),
     .read_grant               (read_grant),
+    .stripe_wait              (),
+    .stripe_wait_tile         (),
     .output_overrun_event     (output_overrun_event)
   );
 

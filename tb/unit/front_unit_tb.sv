@@ -152,6 +152,8 @@ module front_unit_tb;
     .ll_row_slot(ll_row_slot),
     .ll_row_bank(ll_row_bank),
     .ll_row_last(ll_row_last),
+    .stripe_wait(5'd0),
+    .stripe_wait_tile(40'd0),
     .pair_valid(pair_valid),
     .pair_even(pair_even),
     .pair_odd(pair_odd),
