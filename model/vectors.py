@@ -197,6 +197,13 @@ def case_short_tile_levels(stimulus):
     stimulus.frame(make_rows(64, seed=33))
 
 
+def case_one_row_level(stimulus):
+    # End a 9/7 frame of one level with a one-row tile, whose stripe opens as the full tile closes
+    stimulus.config(config_word(FILTER_97, 1, 128))
+    stimulus.frame(make_rows(129, seed=34))
+    stimulus.frame(make_rows(64, seed=35))
+
+
 def case_short_frame(stimulus):
     # Send frames of three rows, which need the most output words for each row sent
     stimulus.config(config_word(FILTER_97, 5, 64))
@@ -236,6 +243,7 @@ CASES = {
     "tile_then_row": case_tile_then_row,
     "frame_then_row": case_frame_then_row,
     "short_tile_levels": case_short_tile_levels,
+    "one_row_level": case_one_row_level,
     "short_frame": case_short_frame,
     "frame1080": case_frame1080,
 }

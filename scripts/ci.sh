@@ -29,7 +29,6 @@ step() {
 step model python3 -m pytest -q tests
 step product make product-test
 step runnel-function signoff run signoff/runnel.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/runnel"
-step listed-misses bash scripts/listed_misses.sh
 step vlane-function signoff run signoff/vlane.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vlane"
 step vlane-flow make ci-flow
 step vlane-early signoff run signoff/vlane.toml --early build/vlane/5_global_place.odb --out "$out/vlane_early"

@@ -103,11 +103,11 @@ to = ["u_core.u_vlane0.scan_in", "u_core.u_vlane1.scan_in"]
 reason = "the lanes' scan inputs, read only in shift mode, where the core clock times the pixel pads; the scan enable holds them unread in functional mode"
 
 # Bench runs beyond the twelve of design.json: frame gaps after short tiles and short frames, each at the
-# interface guide's least gap and below it
+# interface guide's least gap and below it, and short last tiles of one level
 [[extra_bench]]
 top = "runnel_tb"
 files = ["tb/runnel_tb.sv"]
-plusargs = ["+test=short_tile_gap", "+test=short_frame_gap"]
+plusargs = ["+test=short_tile_gap", "+test=short_frame_gap", "+test=short_tile_levels"]
 
 # The capacity run must see a slower scheduler (design review R2)
 [[fault]]

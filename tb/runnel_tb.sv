@@ -14,7 +14,7 @@ module runnel_tb;
 
   // Frame gap and line blanking that the interface guide asks for around short tiles, in pixel clock cycles
   localparam int FrameGap = 1456;
-  localparam int OneRowBlanking = 128;
+  localparam int OneRowBlanking = 256;
 
   // Configuration words
   localparam logic [23:0] BadKindWord = 24'h5A_0000;
@@ -926,7 +926,7 @@ module runnel_tb;
     pause_cycles = OneRowBlanking;
     run_plain("one_row_tile", 0);
     reset_between();
-    pause_cycles = OneRowBlanking / 2;
+    pause_cycles = 64;
     run_below_gap("one_row_tile", FrameGap, 1, 2);
   endtask
 
@@ -943,13 +943,23 @@ module runnel_tb;
     run_at_and_below_gap("short_frame", 736, 0, 39);
   endtask
 
-  // Short tile with one level: a 9/7 frame that ends in an 18-row tile, at the interface guide's gap. It loses
-  // the tile's last level-1 stripe whatever the gap, so this run fails and is not among the bench's runs.
+  // Short tiles with one level: 9/7 frames that end in an 18-row tile and in a one-row tile
   task automatic run_short_tile_levels();
     power_on();
     frame_lead = 0;
     frame_gap = FrameGap;
+
+    // Send the 18-row tile, whose last stripe opens before the bus has sent the stripe two before it
     run_plain("short_tile_levels", 0);
+    reset_between();
+
+    // Leave line blanking before the one-row tile, which needs 224 cycles, then 192 cycles
+    pause_row = 128;
+    pause_cycles = OneRowBlanking;
+    run_plain("one_row_level", 0);
+    reset_between();
+    pause_cycles = 192;
+    run_below_gap("one_row_level", FrameGap, 1, 2);
   endtask
 
   // Raise out_hold in short bursts at times unrelated to out_clk

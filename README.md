@@ -86,7 +86,6 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make signoff` | Whole `signoff run` of the lane, then the chip, with `--record` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
-| `bash scripts/listed_misses.sh` | Runs the bench runs that fail and are listed in `signoff/pending` |
 
 A rebuild from a clean checkout takes about 25 minutes for the lane and 50
 for the chip on 8 threads, and the chip's whole sign-off run about an hour.
