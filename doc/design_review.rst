@@ -151,15 +151,17 @@ outcome of the latest run of the named test.
        frame of one row after a 193-row tile (9/7, 256-row tiles) needs
        1,449 pixel clock cycles of gap, and a one-row last tile (9/7) loses
        its own level-2 stripe whatever the gap. With the 9/7 filter, one
-       level and a last tile of 1, 2, 17, 18, 34 or 66 rows, or two levels
-       and a one-row last tile, a stripe is lost whatever the gap.
+       level and a last tile of 17, 18, 33, 34, 50, 65 or 66 rows (of
+       those tried), the tile's last stripe is lost whatever the gap,
+       because it opens before the bus has sent the stripe two before it.
      - medium
-     - None in the design. The interface guide asks for 1,456 cycles after
-       such a frame and 128 cycles of line blanking before a one-row last
-       tile, and states the loss with fewer levels.
-     - Bench run ``short_tile_gap``, at the gap and below it
-     - passes; open with one or two levels (9/7), where the bench
-       run ``short_tile_levels`` fails and CI runs it as a listed miss
+     - The interface guide asks for 1,456 cycles after such a frame and 256
+       cycles of line blanking before a last tile of one or two rows. The
+       scheduler holds a tile's last pass that would open a stripe on an
+       unsent stripe of the same tile.
+     - Bench runs ``short_tile_gap`` and ``short_tile_levels``, at the gap
+       and blanking and below them
+     - passes
    * - A5
      - Frames under 64 rows with the gap of 512 pixel clock cycles that the
        interface guide asked for lose the last one-row tile's eight chunks.

@@ -305,7 +305,3 @@ as an integrator. ``signoff/pending`` lists every open item with its figure.
    * - Slew and capacitance, 4 and 4 pins
      - Four address pins of one stripe buffer see slow edges at the slow
        corner.
-   * - Frames whose last tile is short, with the 9/7 filter and one or two
-       levels
-     - A stripe can be lost whatever the frame gap. The interface guide
-       (section Pixel bus) gives the cases.

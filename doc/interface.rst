@@ -132,14 +132,11 @@ per row than a full tile, and the closing work and last stripes of a short
 last tile fall into the first rows of the next frame. After a frame whose
 last tile is shorter than the configured height, which includes every frame
 of fewer than 64 rows, keep ``pix_fval`` low for at least 1,456 pixel clock
-cycles. If the last tile of a frame has a single row, also keep ``pix_lval``
-low for at least 128 pixel clock cycles before that row. With less, a stripe
-can be dropped with the output overrun flag. These figures hold at the full
-rates of 90 MHz on ``pix_clk`` and 100 MHz on ``out_clk``, with five levels.
-With the 9/7 filter and fewer levels, a short last tile can lose a stripe
-whatever the gap after it: with one level a last tile of 1, 2, 17, 18, 34 or
-66 rows (of those tried), and with two levels a last tile of one row even
-with the line blanking.
+cycles. If the last tile of a frame has one or two rows, also keep
+``pix_lval`` low for at least 256 pixel clock cycles before its first row.
+With less, a stripe can be dropped with the output overrun flag. These
+figures hold at the full rates of 90 MHz on ``pix_clk`` and 100 MHz on
+``out_clk``, for both filters and one to five levels in every case tried.
 
 Gaps after short tiles
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -202,19 +199,31 @@ takes the buffer of the full tile's second last level-2 stripe, which waits
 behind the full tile's second last level-1 stripe. Sent at once, the single
 row opens its level-2 stripe 3.0 row times after the full tile's last row,
 while that level-2 stripe has left only after 3.6 row times. Half a row time
-of line blanking before the single row is therefore the least, and the
-guide asks for one row time.
+of line blanking before the single row is therefore the least with five
+levels. With one level the single row opens its level-1 stripe at once, in
+the buffer of the full tile's second last level-1 stripe, which is still
+being sent. It needs between 192 and 224 cycles of blanking, two levels
+need between 128 and 192 cycles, and a last tile of two rows with one level
+needs up to 128 cycles. The guide asks for two row times before every last
+tile of one or two rows.
 
-The testbench runs ``short_tile_gap`` and ``short_frame_gap`` send each of
-these cases at the guide's gap, where every stripe arrives, and below its
-own least gap (1,440, 554, 1,200 and 736 cycles, and 64 cycles of blanking),
-where a stripe is dropped with the output overrun flag and ``irq``. The
-times in row times above are taken from these runs with ``+verbose``. The
-cases were found with the testbench's ``case`` run, which takes the gap
-from ``+gap``, over last tiles of 1 to 83 rows (9/7, 128-row tiles), of 8m +
-1 and 8m + 2 rows (5/3, tile heights of 64, 128 and 256) and of 1 to 40
-rows followed by a one-row frame, and over a few larger tiles followed by a
-one-row frame. The search was not exhaustive.
+The testbench runs ``short_tile_gap``, ``short_frame_gap`` and
+``short_tile_levels`` send each of these cases at the guide's gap and
+blanking, where every stripe arrives, and below its own least gap or
+blanking (1,440, 554, 1,200 and 736 cycles of gap, and 64 cycles of blanking
+with five levels and 192 with one), where a stripe is dropped with the
+output overrun flag and ``irq``. ``short_tile_levels`` also sends a one-level
+frame that ends in an 18-row tile. The times in row times above are taken
+from these runs with ``+verbose``. The cases were found with the testbench's
+``case`` run, which takes the gap from ``+gap`` and the blanking before one
+row from ``+pause_row`` and ``+pause``. It was run over last tiles of 1 to 83
+rows (9/7, 128-row tiles), of 8m + 1 and 8m + 2 rows (5/3, tile heights of
+64, 128 and 256) and of 1 to 40 rows followed by a one-row frame, over a few
+larger tiles followed by a one-row frame, over last tiles of 1, 2, 3, 9, 17,
+18, 34 and 66 rows with one, two, three and five levels of either filter, and
+over last tiles of one and two rows with one to five levels of 9/7 at tile
+heights of 64, 128 and 256, with 0, 128, 192 and 256 cycles of blanking. The
+search was not exhaustive.
 
 Configuration words
 -------------------

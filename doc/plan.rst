@@ -527,7 +527,12 @@ tile, the overlapping stripe is dropped, so that no copied LL word is
 overwritten.
 
 A stripe whose buffer is still occupied when it starts is dropped, and the
-output overrun flag is set. An LL stripe is also dropped when the copy falls
+output overrun flag is set. With the 9/7 filter the last row pass and the
+closing passes of a tile emit its last LL rows closer together than its other
+passes do, so the last stripe of a level can start before the bus has sent the
+stripe two before it. To keep that stripe, the scheduler holds such a pass
+while the stripe two before it, of the same tile, is still in its buffer (see
+Scheduling rules). An LL stripe is also dropped when the copy falls
 four rows behind. If some of its chunks have already been sent, the stripe
 ends after the chunk in progress.
 
@@ -566,6 +571,13 @@ the same level started at least 16 cycles before.
   level).
 - Among ready passes, a level-1 row that has waited 32 cycles or more goes
   first, and otherwise the highest level goes first.
+- A tile's last row pass or closing pass that emits the first row of a
+  stripe waits while that level's other stripe buffer holds an unsent stripe
+  of the same tile. ``cb_asm`` gives the scheduler, for each level, whether
+  that buffer is occupied and the tile number of its stripe, from registers.
+  Stripes of other tiles never hold a pass, so a frame sent with less than
+  the interface guide's gap or line blanking still loses a stripe, and the
+  input is never held up by an older frame.
 - A new pass can start in the cycle after the last pair of the previous one.
 
 Level 1 gets its place because its row slot must be read before the pixel

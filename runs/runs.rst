@@ -181,5 +181,14 @@ design area that the placer reports, macros included.
      - n/a
      - 0 (router)
      - 2,346,851
+   * - ``17_short_tile_stripe.rst``
+     - ``runnel``
+     - RTL bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.

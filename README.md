@@ -18,7 +18,7 @@ of the flow or bench that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/14_frame_gaps_and_mutants.rst` | 920a1f5 |
+| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/17_short_tile_stripe.rst` | 32b446d |
 | Core clock 135 MHz at the slow corner with 5% OCV | lane +0.201 ns; chip -0.222 ns on 11 register endpoints | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Hold at every corner, both modes | lane +0.071 ns; chip met in functional mode, -0.102 ns on 3 endpoints in shift mode | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/15_closure_signoff.rst` | 2b8e8f7 |
@@ -32,7 +32,7 @@ of the flow or bench that made it.
 | Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.15%, VSS 0.89%; lane 0.07% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | DRC and LVS clean | chip LVS clean; DRC 415 markers of the least Metal3 area on power-grid via stacks (Pad.dR and the Metal2 density windows of `runs/08` fixed); lane clean | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | About 31,000 cells | 35,180 synthesized cells (top 19,934, each lane 7,623), 13% over the estimate | `runs/08_final_signoff.rst` | 270087d |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 96.7% (control 100%); lane 100%, 100% and 100% with its unit bench | `runs/14_frame_gaps_and_mutants.rst` | 920a1f5 |
+| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 96.7% (control 100%); lane 100%, 100% and 100% with its unit bench | `runs/17_short_tile_stripe.rst` (chip), `runs/14_frame_gaps_and_mutants.rst` (lane) | 32b446d, 920a1f5 |
 
 A scripted ECO stage on the routed chip (`runs/16_eco.rst`) now follows route
 repair. On the chip of `runs/15` it clears the shift-mode hold, slew and
