@@ -144,6 +144,14 @@ lock,design,bench,coverage,mutants -j 4``) gave::
      - 176
      - 176
 
+The fault check (``--only faults``) still sees the capacity run fail with
+the slow-scheduler patch, whose hunk moved by 14 lines::
+
+    PASS  faults       1 of 1 items passed, 90 s
+
+The project's four-state reset simulation (``scripts/checks/reset_sim.py``)
+passes, with no unknown control output in 2,898 samples.
+
 The surviving mutant is mutant 6 of ``14_frame_gaps_and_mutants.rst``, whose
 line moved with the new code.
 
