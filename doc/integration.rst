@@ -278,6 +278,15 @@ sees the shift paths, and at the chip it cuts the 34 output bus ports by a
 false path, since a session of the flow loads both corners at once and cannot
 time the bus. With that file the output bus would not be timed at all.
 
+The mode SDCs source the sign-off tool's port budget script from its install
+folder (``/opt/signoff/sdc.tcl`` on the build machine). That script counts each
+port's input and output delay from the mean clock arrival at the registers of
+the routed layout, not from the clock pad. A tool that does not have it stops
+at the ``source`` line, and with the line removed it reads the delays as plain
+delays from the clock port, which is tighter than the budget. Time the chip in
+your own session from its timing views, which carry the clock latency and the
+port timing of the routed layout.
+
 The kit's extraction rules hold one process corner. The three SPEF files of a
 level hold that one extraction, with its capacitance scaled in the unit line to
 the kit's RC corners (1.12 at slow, 1 at typical and 0.88 at fast), as the
