@@ -388,6 +388,11 @@ product-test:
 	$(BUILD)/product_test/tb | tee $(BUILD)/product_test/run.log
 	grep -q "^PASS hlift_product" $(BUILD)/product_test/run.log
 
+# Bit 1 of the K product's level-3 sum row, forced to 1, against the fields that the scaling stage registers
+.PHONY: row-bit-check
+row-bit-check:
+	bash scripts/row_bit_check.sh
+
 # Scan shift through every chain of the routed lane and chip
 .PHONY: scan-shift
 scan-shift: $(V)/final.odb $(R)/final.odb
