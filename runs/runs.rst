@@ -181,5 +181,14 @@ design area that the placer reports, macros included.
      - n/a
      - 0 (router)
      - 2,346,851
+   * - ``17_scaling_survivor.rst``
+     - ``runnel``
+     - RTL bench and mutants, and an exhaustive check of the scaling product
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
