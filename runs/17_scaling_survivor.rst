@@ -86,7 +86,7 @@ Sign-off lines
 --------------
 
 The function check gave the same lines before this work and after it, since
-the work changes nothing that the check reads but ``signoff/pending``::
+the work changes no file of the design, its bench or its cases::
 
     PASS  mutants      2 of 2 items passed, 582 s
             note: survivor 6 (all): rtl/row_sched.sv:635: u_core.u_row_sched.candidate_has_close is never reset
