@@ -190,5 +190,14 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - n/a
+   * - ``18_scaling_survivor.rst``
+     - ``runnel``
+     - RTL bench and mutants, and an exhaustive check of the scaling product
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
