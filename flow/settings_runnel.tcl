@@ -2,6 +2,11 @@
 
 # Synthesis
 set synth_period_ns 7.407
+
+# Build the chip's adders with Kogge-Stone carry networks
+# The horizontal unit's lifting steps chain three 32-bit adders in one cycle, and with Yosys's default
+# Brent-Kung networks their placed paths missed the core period by 0.8 ns.
+set adder_carry_map kogge-stone
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set has_pads 1
 set hardened_blocks {vlane}

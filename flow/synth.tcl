@@ -54,7 +54,12 @@ delete {t:$print}
 # No clock gates are inferred. The kit's gate without a test enable (sg13g2_lgcp_1) would stop the scan chains,
 # the binding paths are the SRAM reads, which gating does not shorten, and gated branches would spend the skew
 # budget that the SRAM clock taps need.
-synth -top $top -flatten -booth -noabc
+# Build adders with the carry network that a level names, Yosys's Brent-Kung network otherwise
+set synth_args {}
+if {[info exists adder_carry_map]} {
+  lappend synth_args -extra-map +/choices/$adder_carry_map.v
+}
+synth -top $top -flatten -booth -noabc {*}$synth_args
 opt -purge
 
 # Map flops to the reset flop that has a scan twin

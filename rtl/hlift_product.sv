@@ -1,7 +1,8 @@
 // Rounded constant product
 
 module hlift_product #(
-  parameter int COEFFICIENT = 0
+  parameter int COEFFICIENT = 0,
+  parameter bit CARRY_SAVE = 1'b0
 ) (
   input  logic signed [15:0] operand,
   output logic signed [31:0] partial_left,
@@ -78,49 +79,72 @@ module hlift_product #(
 
   assign operand_wide = 32'(operand);
 
-  // Reduce the leaves to two rows with carry-save adders
-  // A tree of whole adders needs three carry chains in series, 6.4 ns of the 7.4 ns period at the slow
-  // corner in sign-off timing, where full adders in rows need one carry chain at the end.
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int ROWS = rows_after(level);
-    logic [31:0] row [ROWS];
+  // Place the shifted operands and the rounding half at the leaves
+  // A negative digit's leaf is the complement of its shifted operand, and the rounding leaf adds back
+  // one for each of them. The sum is the same modulo 2^32 as the serial sum of signed terms.
+  logic signed [31:0] leaves [LEAVES];
+  for (genvar leaf = 0; leaf < LEAVES - 1; leaf++) begin : g_leaf
+    localparam int SHIFT = digit_shift(leaf);
+    if (MINUS_DIGITS[SHIFT]) begin : g_minus
+      assign leaves[leaf] = ~(operand_wide <<< SHIFT);
+    end else begin : g_plus
+      assign leaves[leaf] = operand_wide <<< SHIFT;
+    end
+  end
+  assign leaves[LEAVES-1] = 32'sd8192 + 32'(NEGATIVE_TERMS);
 
-    // Place the shifted operands and the rounding half at the leaves
-    // A negative digit's leaf is the complement of its shifted operand, and the rounding leaf adds back
-    // one for each of them. The sum is the same modulo 2^32 as the serial sum of signed terms.
-    if (level == 0) begin : g_leaves
-      for (genvar leaf = 0; leaf < LEAVES - 1; leaf++) begin : g_leaf
-        localparam int SHIFT = digit_shift(leaf);
-        if (MINUS_DIGITS[SHIFT]) begin : g_minus
-          assign row[leaf] = ~(operand_wide <<< SHIFT);
-        end else begin : g_plus
-          assign row[leaf] = operand_wide <<< SHIFT;
+  // Reduce the leaves to two rows with carry-save adders
+  // The scaling stage registers the two rows, so that its carry chain comes after the register. Full adders
+  // in rows need one carry chain at the end, where a tree of whole adders needs three in series.
+  if (CARRY_SAVE) begin : g_carry_save
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      localparam int ROWS = rows_after(level);
+      logic [31:0] row [ROWS];
+
+      // Take the leaves as the first rows
+      if (level == 0) begin : g_leaves
+        for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+          assign row[leaf] = leaves[leaf];
+        end
+
+      // Add each group of three rows into a sum row and a carry row, and pass the rest down
+      end else begin : g_reduce
+        localparam int ABOVE = rows_after(level - 1);
+        for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
+          logic [31:0] first;
+          logic [31:0] second;
+          logic [31:0] third;
+          assign first = g_level[level-1].row[3*group];
+          assign second = g_level[level-1].row[3*group+1];
+          assign third = g_level[level-1].row[3*group+2];
+          assign row[2*group] = first ^ second ^ third;
+          assign row[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+        for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
+          assign row[2*(ABOVE/3)+rest] = g_level[level-1].row[3*(ABOVE/3)+rest];
         end
       end
-      assign row[LEAVES-1] = 32'sd8192 + 32'(NEGATIVE_TERMS);
-
-    // Add each group of three rows into a sum row and a carry row, and pass the rest down
-    end else begin : g_reduce
-      localparam int ABOVE = rows_after(level - 1);
-      for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
-        logic [31:0] first;
-        logic [31:0] second;
-        logic [31:0] third;
-        assign first = g_level[level-1].row[3*group];
-        assign second = g_level[level-1].row[3*group+1];
-        assign third = g_level[level-1].row[3*group+2];
-        assign row[2*group] = first ^ second ^ third;
-        assign row[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
-      end
-      for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
-        assign row[2*(ABOVE/3)+rest] = g_level[level-1].row[3*(ABOVE/3)+rest];
-      end
     end
+    assign partial_left = g_level[LEVELS].row[0];
+    assign partial_right = g_level[LEVELS].row[1];
+
+  // Add the leaves in a balanced tree
+  // A serial sum of seven terms took 8.2 ns at the slow corner after placement, and the tree needs three
+  // adders in series. The lifting steps register the whole product, and their placed paths were shorter
+  // with this tree than with carry-save rows.
+  end else begin : g_tree
+    logic signed [31:0] node [1:2*LEAVES-1];
+    for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+      assign node[LEAVES + leaf] = leaves[leaf];
+    end
+    for (genvar index = LEAVES - 1; index >= 2; index--) begin : g_node
+      assign node[index] = node[2*index] + node[2*index+1];
+    end
+    assign partial_left = node[2];
+    assign partial_right = node[3];
   end
 
   // Add the last two rows
-  assign partial_left = g_level[LEVELS].row[0];
-  assign partial_right = g_level[LEVELS].row[1];
   assign sum = partial_left + partial_right;
 
   // Drop the fraction

@@ -51,7 +51,8 @@ module hlift_scale #(
 
   // Scale the low sample
   hlift_product #(
-    .COEFFICIENT(LOW_COEFFICIENT)
+    .COEFFICIENT(LOW_COEFFICIENT),
+    .CARRY_SAVE(1'b1)
   ) u_low (
     .operand(in_even),
     .partial_left(low_left),
@@ -61,7 +62,8 @@ module hlift_scale #(
 
   // Scale the high sample
   hlift_product #(
-    .COEFFICIENT(HIGH_COEFFICIENT)
+    .COEFFICIENT(HIGH_COEFFICIENT),
+    .CARRY_SAVE(1'b1)
   ) u_high (
     .operand(in_odd),
     .partial_left(high_left),

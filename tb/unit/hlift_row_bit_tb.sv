@@ -14,7 +14,8 @@ module hlift_row_bit_tb;
 
   // Compare the design's product with a copy whose level-3 sum row takes bit 1 of its second input as 1
   hlift_product #(
-    .COEFFICIENT(COEFFICIENT)
+    .COEFFICIENT(COEFFICIENT),
+    .CARRY_SAVE(1'b1)
   ) u_product (
     .operand(operand),
     .partial_left(left),
@@ -23,7 +24,8 @@ module hlift_row_bit_tb;
   );
 
   hlift_product_forced #(
-    .COEFFICIENT(COEFFICIENT)
+    .COEFFICIENT(COEFFICIENT),
+    .CARRY_SAVE(1'b1)
   ) u_forced (
     .operand(operand),
     .partial_left(forced_left),

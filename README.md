@@ -53,13 +53,13 @@ products in a balanced tree. A later RTL change needs a reason from a report,
 a review or a failing test, named in its commit message. The die outline is
 fixed from the cell area measured at that commit.
 
-Since the freeze, the horizontal unit's constant products sum their terms with
-carry-save adders, and its scaling stage registers the last two rows with the
-carry out of their fraction. Sign-off timing of the routed chip had the scaling
+Since the freeze, the scaling stage of the horizontal unit sums its constant
+products' terms with carry-save adders and registers the last two rows with the
+carry out of their fraction, and the chip's synthesis builds adders with
+Kogge-Stone carry networks. Sign-off timing of the routed chip had the scaling
 stage's add and saturation 0.194 ns short of the period after the ECO stage
-(`runs/16_eco.rst`). At synthesis, without wires, the stage's worst path fell
-from 5.80 to 4.61 ns. The product bench checks every operand of the six
-coefficients, and the latency is unchanged.
+(`runs/16_eco.rst`). The product bench checks every operand of the six
+coefficients in both forms, and the latency is unchanged.
 
 | Outline | Value |
 | --- | --- |
