@@ -1,10 +1,12 @@
-"""Scan shift through every chain of the routed lane and chip, simulated with the kit's cell models."""
+"""Scan shift through every chain of the routed lane and chip, simulated with the kit's cell models and routed delays."""
 import argparse
 import os
 import random
 import re
 import subprocess
 import sys
+import time
+from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -39,6 +41,23 @@ LEVELS = {
 PERIOD_NS = 40
 EXTRA_CYCLES = 300
 
+# Delays of the fast corner, where hold in shift mode is tightest, at sign-off's capacitance scaling for its RC
+# The early (min) figure of each delay is annotated, the one that hold analysis takes on the data paths.
+CORNER = "fast"
+CAPACITANCE_SCALE = 0.88
+DELAY_INDEX = 0
+
+# SRAMs keep their model's own read delay of 1 ns
+# Icarus matches the read path of the two-port model's port A but not that of its port B, and no chain passes
+# through an SRAM.
+SRAM_MODELS = {"RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"}
+
+# Clock pins of the kit's flops and latches
+CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
+
+# Netlist lines that declare rather than instantiate
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+
 
 class CannotRun(Exception):
     pass
@@ -57,6 +76,224 @@ def write_netlist(database, netlist):
     netlist.with_suffix(".log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not netlist.is_file():
         raise CannotRun(f"write_verilog failed on {database}")
+
+
+def plain_name(name):
+    """An escaped name as a simple identifier, since Icarus splits every SDF instance name at its dots."""
+    return re.sub(r"[^A-Za-z0-9_$]", "_", name)
+
+
+def plain_instances(netlist, plain):
+    """Copy a netlist with its escaped instance names made simple; returns {instance: cell type} of the copy."""
+    text = netlist.read_text()
+    instance_line = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s+\()", re.M)
+    instances = {}
+    renamed = 0
+
+    def rename(match):
+        nonlocal renamed
+        cell, name = match.group(2), match.group(4)
+        if cell in KEYWORDS:
+            return match.group(0)
+        if name.startswith("\\"):
+            name = plain_name(name[1:])
+            renamed += 1
+        if name in instances:
+            raise CannotRun(f"two instances of {netlist.name} are named {name} once their escapes are made simple")
+        instances[name] = cell
+        return f"{match.group(1)}{cell}{match.group(3)}{name}{match.group(5)}"
+
+    plain.write_text(instance_line.sub(rename, text))
+    print(f"    {netlist.name}: {len(instances)} instances, {renamed} escaped names made simple", flush=True)
+    return instances
+
+
+def scaled_parasitics(database, level, out):
+    """The extracted parasitics written beside a database, with the capacitance scaled to the corner."""
+    spef = database.with_suffix(".spef")
+    if not spef.is_file():
+        raise CannotRun(f"missing {spef}, the extracted parasitics of {database}")
+    text = spef.read_text()
+    unit = "*C_UNIT 1 PF\n"
+    if text.count(unit) != 1:
+        raise CannotRun(f"{spef} has no capacitance unit of 1 pF to scale")
+    copy = out / f"{level}_{CORNER}.spef"
+    copy.write_text(text.replace(unit, f"*C_UNIT {CAPACITANCE_SCALE} PF\n", 1))
+    return copy
+
+
+def timed_paths():
+    """Names of the kit's models whose specify block holds a path delay."""
+    timed = set()
+    for name in MODELS:
+        for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", (KIT / name).read_text(), re.M | re.S):
+            specify = re.search(r"\bspecify\b(.*?)\bendspecify\b", body, re.S)
+            if specify and re.search(r"[=*]>", specify.group(1)):
+                timed.add(module)
+    return timed
+
+
+def run_sta(level, netlists, parasitics, out):
+    """Write a level's routed delays at the corner with OpenSTA; returns the SDF as written."""
+    sdf = out / f"{level}_{CORNER}_sta.sdf"
+    sdf.unlink(missing_ok=True)
+    environment = dict(os.environ, FLOW=str(ROOT / "flow"), CORNER=CORNER, TOP=LEVELS[level]["top"],
+                       NETLISTS=" ".join(str(path) for path in netlists),
+                       PARASITICS=" ".join(f"{path} {spef}" for path, spef in parasitics),
+                       UNANNOTATED=str(out / "unannotated.txt"), SDF=str(sdf))
+    try:
+        run = subprocess.run(["sta", "-no_splash", "-exit", str(ROOT / "scripts" / "checks" / "scan_sdf.tcl")],
+                             capture_output=True, text=True, timeout=1200, env=environment)
+    except FileNotFoundError:
+        raise CannotRun("sta is not installed")
+    except subprocess.TimeoutExpired:
+        raise CannotRun("writing the SDF ran past 20 minutes")
+    (out / "sdf.log").write_text(run.stdout + run.stderr)
+    count = re.search(r"^UNANNOTATED_DRIVERS (\d+)", run.stdout, re.M)
+    if run.returncode != 0 or not count or not sdf.is_file() or "Error" in run.stdout + run.stderr:
+        raise CannotRun(f"the SDF of {level} was not written, see {out / 'sdf.log'}")
+    if int(count.group(1)):
+        raise CannotRun(f"{count.group(1)} drivers of {level} have loads but no parasitics, see {out / 'sdf.log'}")
+    return sdf
+
+
+def parse_sdf(text):
+    """An SDF file as nested lists of its parenthesized groups."""
+    root = []
+    stack = [root]
+    for token in re.findall(r'\(|\)|"[^"]*"|(?:\\.|[^\s()\\])+', text):
+        if token == "(":
+            group = []
+            stack[-1].append(group)
+            stack.append(group)
+        elif token == ")":
+            stack.pop()
+            if not stack:
+                raise CannotRun("the SDF closes more groups than it opens")
+        else:
+            stack[-1].append(token)
+    if len(stack) != 1 or len(root) != 1 or root[0][:1] != ["DELAYFILE"]:
+        raise CannotRun("the SDF is not one DELAYFILE")
+    return root[0]
+
+
+def plain_path(path):
+    """An SDF instance path with each escaped level made simple, as in the simulated netlist."""
+    parts = [re.sub(r"\\(.)", r"\1", part) for part in re.split(r"(?<!\\)\.", path)]
+    return ".".join(plain_name(part) if re.search(r"[^A-Za-z0-9_$]", part) else part for part in parts)
+
+
+def delay(group):
+    """The annotated figure of one SDF delay, None where it is empty."""
+    if not group:
+        return None
+    figures = group[0].split(":")
+    figure = figures[DELAY_INDEX] if len(figures) == 3 and figures[DELAY_INDEX] else figures[0]
+    return float(figure)
+
+
+def simulation_sdf(written, simulated, timed):
+    """Rewrite OpenSTA's SDF in the form that Icarus reads; returns its counts.
+
+    Icarus reads one figure a delay, no condition in COND and no bit of a bus in a path, and it splits instance names
+    at every dot. Each path therefore keeps its early figure, a conditional path is kept only where the cell has no
+    plain path between the same pins, and the bits of a bus path share its least delay. INTERCONNECT delays would make
+    the simulation many times slower, so each wire delay is added to the paths of its load that start at the pin it
+    reaches. That is exact for gates and buffers, and for a flop's clock-to-output delay, but a flop samples its data
+    without the wire delay to its clock pin, and the wire delays to data pins are left out; the counts give the largest
+    of each. Timing checks are left out, since Icarus performs none."""
+    tree = parse_sdf(written.read_text())
+    counts = defaultdict(int)
+    header = [group for group in tree[1:] if group[0] in ("SDFVERSION", "DESIGN", "DIVIDER", "TIMESCALE")]
+    if [group[1] for group in header if group[0] == "DIVIDER"] != ["."]:
+        raise CannotRun(f"{written} does not divide its levels with a dot")
+    cells = [group for group in tree[1:] if group[0] == "CELL"]
+
+    # Gather the wire delay to each load pin
+    wires = {}
+    for cell in cells:
+        for field in cell[3:]:
+            for block in field[1:] if field[0] == "DELAY" else []:
+                for entry in block[1:]:
+                    if entry[0] != "INTERCONNECT":
+                        continue
+                    figures = [delay(group) or 0.0 for group in entry[3:]]
+                    load, _, pin = entry[2].rpartition(".")
+                    wires[(plain_path(load), re.sub(r"\\(.)", r"\1", pin))] = figures * 2 if len(figures) == 1 \
+                        else figures[:2]
+    counts["interconnect"] = len(wires)
+    used = set()
+    clock_wire = 0.0
+
+    # Keep each cell's paths
+    lines = ["(DELAYFILE"] + [f" ({' '.join(group)})" for group in header]
+    for cell in cells:
+        cell_type = cell[1][1].strip('"')
+        instance = cell[2][1] if len(cell[2]) > 1 else ""
+        if not instance:
+            continue
+        if cell_type not in timed:
+            counts["untimed"] += 1
+            continue
+        if cell_type in SRAM_MODELS:
+            counts["srams"] += 1
+            continue
+        instance = plain_path(instance)
+        sequential = any(field[0] == "TIMINGCHECK" for field in cell[3:])
+        paths = {}
+        for field in cell[3:]:
+            if field[0] == "TIMINGCHECK":
+                counts["timing_checks"] += len(field) - 1
+                continue
+            for block in field[1:]:
+                for entry in block[1:]:
+                    conditional = entry[0] == "COND"
+                    if conditional:
+                        entry = entry[-1]
+                    if entry[0] != "IOPATH":
+                        raise CannotRun(f"{written}: {entry[0]} in {instance} is not a path delay")
+                    source = f"({' '.join(entry[1])})" if isinstance(entry[1], list) else entry[1]
+                    figures = [delay(group) for group in entry[3:]]
+
+                    # Add the wire delay to the path's input pin
+                    pin = entry[1][-1] if isinstance(entry[1], list) else entry[1]
+                    wire = wires.get((instance, pin))
+                    if wire:
+                        figures = [None if figure is None else figure + wire[index % 2]
+                                   for index, figure in enumerate(figures)]
+                        used.add((instance, pin))
+                        if sequential and pin in CLOCK_PINS:
+                            clock_wire = max(clock_wire, *wire)
+
+                    # Keep a plain path before a conditional one, and merge the bits of a bus
+                    key = (re.sub(r"\[\d+\]$", "", source), re.sub(r"\[\d+\]$", "", entry[2]))
+                    if key in paths:
+                        kept_conditional, kept = paths[key]
+                        if conditional != kept_conditional:
+                            counts["conditional_dropped"] += 1
+                            if conditional:
+                                continue
+                        elif key[1] != entry[2]:
+                            figures = [None if a is None or b is None else min(a, b) for a, b in zip(kept, figures)]
+                            counts["bus_bits_merged"] += 1
+                        else:
+                            counts["conditional_dropped" if conditional else "repeated"] += 1
+                            continue
+                    paths[key] = (conditional, figures)
+        if not paths:
+            continue
+        counts["cells"] += 1
+        counts["paths"] += len(paths)
+        lines += [" (CELL", f'  (CELLTYPE "{cell_type}")', f"  (INSTANCE {instance})", "  (DELAY", "   (ABSOLUTE"]
+        for (source, sink), (_, figures) in paths.items():
+            shown = " ".join("()" if figure is None else f"({figure:.4f})" for figure in figures)
+            lines.append(f"    (IOPATH {source} {sink} {shown})")
+        lines += ["   )", "  )", " )"]
+    lines.append(")")
+    simulated.write_text("\n".join(lines) + "\n")
+    counts["clock_wire_ps"] = round(clock_wire * 1000)
+    counts["data_wire_ps"] = round(max([max(wire) for key, wire in wires.items() if key not in used] or [0]) * 1000)
+    return counts
 
 
 def chain_lengths(log):
@@ -80,10 +317,11 @@ def top_ports(netlist, top):
     return ports
 
 
-def write_bench(bench, setting, ports, cycles, pattern, result):
-    """A bench that applies one pattern row a cycle and records the outputs after each rising edge."""
+def write_bench(bench, setting, ports, cycles, pattern, result, sdf):
+    """A bench that applies one pattern row a cycle, records the outputs after each rising edge and times them."""
     chains = setting["chains"]
     clock = setting["clock"]
+    outputs = ", ".join(scan_out for _, scan_out in reversed(chains))
     lines = ["`timescale 1ns/10ps", "", "module scan_shift_tb;"]
     for name, (direction, width) in ports.items():
         vector = f"[{width - 1}:0] " if width > 1 else ""
@@ -91,13 +329,28 @@ def write_bench(bench, setting, ports, cycles, pattern, result):
     lines.append(f"  reg [{len(chains) - 1}:0] pattern [0:{cycles - 1}];")
     lines.append("  integer cycle;")
     lines.append("  integer result;")
+    lines.append("  realtime edge_time;")
+    lines.append("  realtime fastest;")
+    lines.append("  realtime slowest;")
     lines.append("")
     lines.append(f"  {setting['top']} dut ({', '.join(f'.{name}({name})' for name in ports)});")
+    lines.append("")
+    lines.append(f'  initial $sdf_annotate("{sdf}", dut);')
+    lines.append("")
+    lines.append("  // Time each output change from the rising clock edge before it")
+    lines.append(f"  always @(posedge {clock}) edge_time = $realtime;")
+    lines.append(f"  always @({{{outputs}}}) begin")
+    lines.append("    if (cycle > 0 && $realtime - edge_time < fastest) fastest = $realtime - edge_time;")
+    lines.append("    if (cycle > 0 && $realtime - edge_time > slowest) slowest = $realtime - edge_time;")
+    lines.append("  end")
     lines.append("")
     lines.append("  initial begin")
     for name, (direction, width) in ports.items():
         if direction == "input":
             lines.append(f"    {name} = {width}'d{setting['hold'].get(name, 0)};")
+    lines.append("    edge_time = 0;")
+    lines.append(f"    fastest = {PERIOD_NS};")
+    lines.append("    slowest = 0;")
     lines.append(f'    $readmemb("{pattern}", pattern);')
     lines.append(f'    result = $fopen("{result}", "w");')
     lines.append(f"    #{PERIOD_NS};")
@@ -106,10 +359,11 @@ def write_bench(bench, setting, ports, cycles, pattern, result):
         lines.append(f"      {scan_in} = pattern[cycle][{index}];")
     lines.append(f"      #{PERIOD_NS // 2} {clock} = 1;")
     lines.append(f"      #{PERIOD_NS // 4};")
-    lines.append(f'      $fdisplay(result, "%b", {{{", ".join(scan_out for _, scan_out in reversed(chains))}}});')
+    lines.append(f'      $fdisplay(result, "%b", {{{outputs}}});')
     lines.append(f"      #{PERIOD_NS // 4} {clock} = 0;")
     lines.append("    end")
     lines.append("    $fclose(result);")
+    lines.append('    $display("OUTPUT_DELAY %0.3f %0.3f", fastest, slowest);')
     lines.append("    $finish;")
     lines.append("  end")
     lines.append("")
@@ -125,10 +379,21 @@ def first_latency(sent, seen):
     return None
 
 
-def shift_level(level, database, lane_netlist, out, seed):
-    """Shift a random pattern through every chain of one level; returns (misses, text, netlist)."""
-    setting = LEVELS[level]
+def prepare_level(level, database, out):
+    """Write a level's netlist, the copy that is simulated and its parasitics at the corner."""
     out.mkdir(parents=True, exist_ok=True)
+    netlist = out / f"{level}.v"
+    write_netlist(database, netlist)
+    simulated = out / f"{level}_simulated.v"
+    instances = plain_instances(netlist, simulated)
+    spef = scaled_parasitics(database, level, out)
+    return {"netlist": netlist, "simulated": simulated, "instances": instances, "spef": spef}
+
+
+def shift_level(level, database, lane, out, seed, given_sdf, timed):
+    """Shift a random pattern through every chain of one level; returns (misses, text, prepared level)."""
+    setting = LEVELS[level]
+    started = time.monotonic()
     expected = chain_lengths(database.parent / "5_global_place.log")
     if sorted(expected) != list(range(len(setting["chains"]))):
         raise CannotRun(f"the placement log of {database} reports chains {sorted(expected)}, "
@@ -137,22 +402,51 @@ def shift_level(level, database, lane_netlist, out, seed):
     print(f"  {level}: {database}, chains of {min(expected.values())} to {max(expected.values())} flops, "
           f"{cycles} shift cycles", flush=True)
 
-    # Write the netlist and draw a random pattern for every chain
-    netlist = out / f"{level}.v"
-    write_netlist(database, netlist)
+    # Write the netlist and its parasitics
+    prepared = prepare_level(level, database, out)
+    netlist = prepared["netlist"]
+    lane_instances = re.findall(r"^\s*vlane\s+\\?(\S+)\s+\(", netlist.read_text(), re.M)
+    if bool(lane_instances) != bool(lane):
+        raise CannotRun(f"{netlist} has {len(lane_instances)} lane instances")
+
+    # Write the routed delays and rewrite them for Icarus
+    if given_sdf:
+        written = given_sdf
+        print(f"  {level}: delays given in {written}", flush=True)
+    else:
+        print(f"  {level}: writing the {CORNER} corner's delays with OpenSTA", flush=True)
+        netlists = ([lane["netlist"]] if lane else []) + [netlist]
+        parasitics = [("-", prepared["spef"])] + [(name, lane["spef"]) for name in lane_instances]
+        written = run_sta(level, netlists, parasitics, out)
+    sdf = out / f"{level}_{CORNER}.sdf"
+    counts = simulation_sdf(written, sdf, timed)
+    instances = dict(prepared["instances"])
+    for name in lane_instances:
+        instances.update({f"{plain_name(name)}.{inner}": cell for inner, cell in lane["instances"].items()})
+    timed_instances = sum(cell in timed and cell not in SRAM_MODELS for cell in instances.values())
+    if counts["cells"] != timed_instances:
+        raise CannotRun(f"{written} times {counts['cells']} of the {timed_instances} instances whose models have "
+                        f"path delays")
+    print(f"  {level}: {counts['cells']} instances annotated, {counts['paths']} paths, {counts['srams']} SRAMs "
+          f"with their model's delay; "
+          f"left out {counts['timing_checks']} timing checks and {counts['conditional_dropped']} conditional paths; "
+          f"{counts['interconnect']} wire delays added to their loads' paths; flops sample up to "
+          f"{counts['clock_wire_ps']} ps early and data pins miss up to {counts['data_wire_ps']} ps of wire", flush=True)
+
+    # Draw a random pattern for every chain
     generator = random.Random(seed)
     sent = [[generator.randint(0, 1) for _ in setting["chains"]] for _ in range(cycles)]
     pattern = out / "pattern.mem"
     pattern.write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in sent))
 
-    # Compile with the kit's models
+    # Compile with the kit's models and their path delays
     result = out / "result.txt"
     bench = out / "scan_shift_tb.v"
-    write_bench(bench, setting, top_ports(netlist, setting["top"]), cycles, pattern, result)
+    write_bench(bench, setting, top_ports(prepared["simulated"], setting["top"]), cycles, pattern, result, sdf)
     image = out / "scan_shift.vvp"
     image.unlink(missing_ok=True)
-    netlists = [netlist] + ([lane_netlist] if lane_netlist else [])
-    command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(image), str(bench)]
+    netlists = [prepared["simulated"]] + ([lane["simulated"]] if lane else [])
+    command = ["iverilog", "-g2012", "-gspecify", "-s", "scan_shift_tb", "-o", str(image), str(bench)]
     command += [str(path) for path in netlists] + [str(KIT / name) for name in MODELS]
     print(f"  {level}: compiling {', '.join(path.name for path in netlists)} with {len(MODELS)} kit models", flush=True)
     try:
@@ -163,17 +457,29 @@ def shift_level(level, database, lane_netlist, out, seed):
     if run.returncode != 0 or not image.is_file():
         raise CannotRun(f"iverilog exit {run.returncode}, see {out / 'compile.log'}")
 
-    # Shift
+    # Shift with the delays annotated, warnings of the annotation shown
     print(f"  {level}: shifting", flush=True)
     result.unlink(missing_ok=True)
     try:
-        run = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=1800)
+        run = subprocess.run(["vvp", "-n", str(image), "-sdf-warn"], capture_output=True, text=True, timeout=2400)
     except subprocess.TimeoutExpired:
-        raise CannotRun("the simulation ran past 30 minutes")
-    (out / "simulation.log").write_text(run.stdout + run.stderr)
+        raise CannotRun("the simulation ran past 40 minutes")
+    log = out / "simulation.log"
+    log.write_text(run.stdout + run.stderr)
+    errors = re.findall(r"^SDF ERROR.*", run.stdout + run.stderr, re.M)
+    if errors:
+        raise CannotRun(f"{len(errors)} errors annotating {sdf}, the first: {errors[0]}")
     rows = result.read_text().split() if result.is_file() else []
     if run.returncode != 0 or len(rows) != cycles:
         raise CannotRun(f"the simulation stopped after {len(rows)} of {cycles} cycles")
+    timing = re.search(r"^OUTPUT_DELAY (\S+) (\S+)", run.stdout, re.M)
+    if not timing:
+        raise CannotRun(f"the simulation reported no output delay, see {log}")
+    fastest, slowest = float(timing.group(1)), float(timing.group(2))
+    if not 0 < fastest <= slowest:
+        raise CannotRun(f"the outputs change {fastest:.3f} ns after the clock edge, so no delay was annotated")
+    print(f"  {level}: outputs change {fastest:.3f} to {slowest:.3f} ns after the clock edge, "
+          f"{time.monotonic() - started:.0f} s", flush=True)
 
     # Compare each output with its input, delayed by the chain's length
     # A bit entered ahead of a rising edge reaches the last flop of a chain of n flops n - 1 edges later.
@@ -195,9 +501,14 @@ def shift_level(level, database, lane_netlist, out, seed):
                 f"bits lost, the first in cycle {lost[0]}, {unknown} unknown, {follows}")
         print(f"  FAIL: {text}")
         misses.append(text)
+    warnings = re.findall(r"^SDF WARNING.*", run.stdout + run.stderr, re.M)
+    if warnings:
+        text = f"{level}: {len(warnings)} warnings annotating {sdf.name}, the first: {warnings[0]}"
+        print(f"  FAIL: {text}")
+        misses.append(text)
     lengths = sorted(expected.values())
     summary = f"{level} {len(setting['chains'])} chains of {lengths[0]} to {lengths[-1]} flops"
-    return misses, summary, netlist
+    return misses, summary, prepared
 
 
 def main():
@@ -207,37 +518,47 @@ def main():
     parser.add_argument("--levels", nargs="+", choices=sorted(LEVELS), default=["vlane", "runnel"])
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "scan"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sdf", nargs="+", default=[], metavar="LEVEL=FILE",
+                        help="simulate with this SDF, as OpenSTA writes it, instead of writing one")
     arguments = parser.parse_args()
     out = Path(os.path.abspath(arguments.out))
-    print("scan_shift: shift a random pattern through every chain with test_mode and scan_en high", flush=True)
+    given = {}
+    for item in arguments.sdf:
+        level, _, name = item.partition("=")
+        if level not in LEVELS or not Path(name).is_file():
+            raise CannotRun(f"--sdf {item} names no level and SDF file")
+        given[level] = Path(os.path.abspath(name))
+    print(f"scan_shift: shift a random pattern through every chain with test_mode and scan_en high, "
+          f"with the {CORNER} corner's routed delays", flush=True)
 
-    # Shift the lane alone, then the chip with the lane's netlist in both instances
+    # Shift the lane alone, then the chip with the lane's netlist and delays in both instances
+    started = time.monotonic()
     databases = {"runnel": Path(arguments.runnel), "vlane": Path(arguments.vlane)}
     needed = set(arguments.levels) | ({"vlane"} if "runnel" in arguments.levels else set())
     missing = [str(databases[level]) for level in sorted(needed) if not databases[level].is_file()]
     if missing:
         raise CannotRun(f"missing {', '.join(missing)}")
+    timed = timed_paths()
     misses = []
     summaries = []
-    lane_netlist = None
+    lane = None
     if "vlane" not in arguments.levels:
-        lane_netlist = out / "vlane" / "vlane.v"
-        lane_netlist.parent.mkdir(parents=True, exist_ok=True)
-        write_netlist(databases["vlane"], lane_netlist)
+        lane = prepare_level("vlane", databases["vlane"], out / "vlane")
     for level in ["vlane", "runnel"]:
         if level not in arguments.levels:
             continue
-        found, summary, netlist = shift_level(level, databases[level], lane_netlist if level == "runnel" else None,
-                                              out / level, arguments.seed)
+        found, summary, prepared = shift_level(level, databases[level], lane if level == "runnel" else None,
+                                               out / level, arguments.seed, given.get(level), timed)
         misses += found
         summaries.append(summary)
         if level == "vlane":
-            lane_netlist = netlist
+            lane = prepared
+    elapsed = f"{(time.monotonic() - started) / 60:.1f} min"
     if misses:
         total = sum(len(LEVELS[level]["chains"]) for level in arguments.levels)
-        print(f"FAIL scan_shift: {len(misses)} of {total} chains lose bits; first: {misses[0]}")
+        print(f"FAIL scan_shift: {len(misses)} misses in {total} chains ({elapsed}); first: {misses[0]}")
         return 1
-    print(f"PASS scan_shift: {', '.join(summaries)}, no bit lost")
+    print(f"PASS scan_shift: {', '.join(summaries)}, no bit lost with {CORNER} corner delays ({elapsed})")
     return 0
 
 
