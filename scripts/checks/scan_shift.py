@@ -52,9 +52,6 @@ DELAY_INDEX = 0
 # through an SRAM.
 SRAM_MODELS = {"RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"}
 
-# Clock pins of the kit's flops and latches
-CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
-
 # Netlist lines that declare rather than instantiate
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
@@ -106,6 +103,107 @@ def plain_instances(netlist, plain):
     plain.write_text(instance_line.sub(rename, text))
     print(f"    {netlist.name}: {len(instances)} instances, {renamed} escaped names made simple", flush=True)
     return instances
+
+
+def model_outputs():
+    """{model: set of output pins} of the kit's models; a pad's own pin counts as its output where the pad drives it."""
+    outputs = {}
+    for name in MODELS:
+        for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", (KIT / name).read_text(), re.M | re.S):
+            pins = set()
+            for names in re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?([^;]+);", body, re.M):
+                pins.update(pin.strip() for pin in names.split(","))
+            if re.match(r"sg13g2_IOPad(Tri)?(In)?Out", module):
+                pins.add("pad")
+            outputs[module] = pins
+    return outputs
+
+
+def connections(body):
+    """{pin: [net of each bit, most significant first]} of one instance's connection list."""
+    pins = {}
+    for pin, text in re.findall(r"\.(\w+)\s*\((.*?)\)\s*(?=,\s*\.|$)", body.strip(), re.S):
+        pins[pin] = re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+", text)
+    return pins
+
+
+def shift_cone(simulated, outputs, ports, block=None):
+    """Keep only the cells that can reach a chain in shift mode, and hold the scan flops' functional data low.
+
+    With test_mode and scan_en high every scan flop takes its scan data, so a cell whose outputs reach nothing but
+    the functional data pins of scan flops cannot change a chain, and simulating its delayed events made the chip's
+    run several times longer. The cone starts from the level's outputs and every flop pin but a scan flop's D, and
+    for a lane instance from the lane's own inputs that reach its cone (block). The kept copy ties every scan flop's
+    D to 0, so a flop whose scan enable were low would shift zeros and fail. Returns (kept instances, live inputs)."""
+    text = simulated.read_text()
+    statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.M | re.S)
+    instances = []
+    for match in statement.finditer(text):
+        cell, name = match.group(1), match.group(2)
+        if cell in KEYWORDS:
+            continue
+        instances.append((cell, name, connections(match.group(3)), match.span()))
+
+    # Map each net to its driver, and each assigned net to its source
+    aliases = dict(re.findall(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^\s;]+)\s*;", text, re.M))
+    drivers = {}
+    for index, (cell, name, pins, _) in enumerate(instances):
+        driven = block["outputs"] if block and cell == block["top"] else outputs.get(cell)
+        if driven is None:
+            raise CannotRun(f"{simulated.name}: no model gives the outputs of {cell} ({name})")
+        for pin, nets in pins.items():
+            if pin in driven:
+                for net in nets:
+                    drivers[net] = index
+
+    # Walk back from the outputs and every flop pin but a scan flop's D
+    live = set()
+    pending = [f"{name}[{bit}]" if width > 1 else name
+               for name, (direction, width) in ports.items() if direction == "output" for bit in range(width)]
+    kept = set()
+
+    def take(index):
+        if index in kept:
+            return
+        kept.add(index)
+        cell, name, pins, _ = instances[index]
+        for pin, nets in pins.items():
+            if block and cell == block["top"]:
+                width = len(nets)
+                pending.extend(net for bit, net in enumerate(nets)
+                               if (f"{pin}[{width - 1 - bit}]" if width > 1 else pin) in block["live"])
+            elif pin not in outputs[cell] and not ("SCE" in pins and pin == "D"):
+                pending.extend(nets)
+
+    for index, (cell, name, pins, _) in enumerate(instances):
+        if "SCE" in pins or (block and cell == block["top"]):
+            take(index)
+    while pending:
+        net = pending.pop()
+        if net in live:
+            continue
+        live.add(net)
+        if net in drivers:
+            take(drivers[net])
+        if net in aliases:
+            pending.append(aliases[net])
+
+    # Write the kept cells with the scan flops' functional data held low
+    pieces = []
+    position = 0
+    for index, (cell, name, pins, (start, end)) in enumerate(instances):
+        pieces.append(text[position:start])
+        position = end
+        if index in kept:
+            piece = text[start:end]
+            if "SCE" in pins:
+                piece = re.sub(r"\.D\s*\((.*?)\)(?=\s*[,)])", ".D(1'b0)", piece, count=1, flags=re.S)
+            pieces.append(piece)
+    pieces.append(text[position:])
+    simulated.write_text("".join(pieces))
+    names = {instances[index][1]: instances[index][0] for index in kept}
+    print(f"    {simulated.name}: {len(kept)} of {len(instances)} instances reach a chain", flush=True)
+    return names, live
 
 
 def scaled_parasitics(database, level, out):
@@ -192,38 +290,69 @@ def delay(group):
     return float(figure)
 
 
-def simulation_sdf(written, simulated, timed):
+def simulation_sdf(written, simulated, timed, kept):
     """Rewrite OpenSTA's SDF in the form that Icarus reads; returns its counts.
 
     Icarus reads one figure a delay, no condition in COND and no bit of a bus in a path, and it splits instance names
     at every dot. Each path therefore keeps its early figure, a conditional path is kept only where the cell has no
-    plain path between the same pins, and the bits of a bus path share its least delay. INTERCONNECT delays would make
-    the simulation many times slower, so each wire delay is added to the paths of its load that start at the pin it
-    reaches. That is exact for gates and buffers, and for a flop's clock-to-output delay, but a flop samples its data
-    without the wire delay to its clock pin, and the wire delays to data pins are left out; the counts give the largest
-    of each. Timing checks are left out, since Icarus performs none."""
+    plain path between the same pins, and the bits of a bus path share its least delay. An INTERCONNECT delay on
+    every net made the simulation many times slower, so a wire delay into a gate, buffer or pad is added to the
+    paths that start at the pin it reaches, which is exact, and only the wires into flop and latch pins stay
+    INTERCONNECT delays. Timing checks are left out, since Icarus performs none."""
     tree = parse_sdf(written.read_text())
     counts = defaultdict(int)
     header = [group for group in tree[1:] if group[0] in ("SDFVERSION", "DESIGN", "DIVIDER", "TIMESCALE")]
     if [group[1] for group in header if group[0] == "DIVIDER"] != ["."]:
         raise CannotRun(f"{written} does not divide its levels with a dot")
     cells = [group for group in tree[1:] if group[0] == "CELL"]
+    top = [cell[1][1] for cell in cells if len(cell[2]) == 1]
 
-    # Gather the wire delay to each load pin
+    # Gather the wire delay to each load pin, and find the flops and latches by their timing checks
     wires = {}
+    sources = {}
+    sequential = set()
+    scan_flops = set()
     for cell in cells:
         for field in cell[3:]:
+            if field[0] == "TIMINGCHECK" and len(cell[2]) > 1:
+                sequential.add(plain_path(cell[2][1]))
+                if "SCE" in str(field):
+                    scan_flops.add(plain_path(cell[2][1]))
             for block in field[1:] if field[0] == "DELAY" else []:
                 for entry in block[1:]:
                     if entry[0] != "INTERCONNECT":
                         continue
                     figures = [delay(group) or 0.0 for group in entry[3:]]
                     load, _, pin = entry[2].rpartition(".")
-                    wires[(plain_path(load), re.sub(r"\\(.)", r"\1", pin))] = figures * 2 if len(figures) == 1 \
-                        else figures[:2]
-    counts["interconnect"] = len(wires)
+                    key = (plain_path(load), re.sub(r"\\(.)", r"\1", pin))
+                    wires[key] = figures * 2 if len(figures) == 1 else figures[:2]
+                    driver, _, pin = entry[1].rpartition(".")
+                    sources[key] = (plain_path(driver), re.sub(r"\\(.)", r"\1", pin))
+
+    # Place each wire delay into the kept cone: on the driver's paths where it has one kept load, on the load's paths
+    # where the load is a gate, and as INTERCONNECT into a flop pin of the driver's own level
+    # Icarus finds no INTERCONNECT from a port or across a lane's edge, so such a wire is left out and counted.
+    kept_loads = defaultdict(list)
+    for key in wires:
+        if key[0] in kept and not (key[0] in scan_flops and key[1] == "D"):
+            kept_loads[sources[key]].append(key)
+    on_driver = {}
+    on_load = set()
+    interconnect = []
+    left_out = []
+    for driver, loads in kept_loads.items():
+        for key in loads:
+            wire = wires[key]
+            if len(loads) == 1 and driver[0] in kept:
+                on_driver[driver] = wire
+            elif key[0] not in sequential:
+                on_load.add(key)
+            elif driver[0] and driver[0].rpartition(".")[0] == key[0].rpartition(".")[0]:
+                interconnect.append(f"    (INTERCONNECT {'.'.join(driver)} {'.'.join(key)} "
+                                    f"({wire[0]:.4f}) ({wire[1]:.4f}))")
+            else:
+                left_out.append(max(wire))
     used = set()
-    clock_wire = 0.0
 
     # Keep each cell's paths
     lines = ["(DELAYFILE"] + [f" ({' '.join(group)})" for group in header]
@@ -232,14 +361,16 @@ def simulation_sdf(written, simulated, timed):
         instance = cell[2][1] if len(cell[2]) > 1 else ""
         if not instance:
             continue
+        instance = plain_path(instance)
+        if instance not in kept:
+            counts["outside_cone"] += 1
+            continue
         if cell_type not in timed:
             counts["untimed"] += 1
             continue
         if cell_type in SRAM_MODELS:
             counts["srams"] += 1
             continue
-        instance = plain_path(instance)
-        sequential = any(field[0] == "TIMINGCHECK" for field in cell[3:])
         paths = {}
         for field in cell[3:]:
             if field[0] == "TIMINGCHECK":
@@ -255,26 +386,27 @@ def simulation_sdf(written, simulated, timed):
                     source = f"({' '.join(entry[1])})" if isinstance(entry[1], list) else entry[1]
                     figures = [delay(group) for group in entry[3:]]
 
-                    # Add the wire delay to the path's input pin
+                    # Add the wire delays placed on this path's pins
                     pin = entry[1][-1] if isinstance(entry[1], list) else entry[1]
-                    wire = wires.get((instance, pin))
-                    if wire:
+                    for wire in [wires[(instance, pin)]] if (instance, pin) in on_load else []:
                         figures = [None if figure is None else figure + wire[index % 2]
                                    for index, figure in enumerate(figures)]
                         used.add((instance, pin))
-                        if sequential and pin in CLOCK_PINS:
-                            clock_wire = max(clock_wire, *wire)
+                    for wire in [on_driver[(instance, entry[2])]] if (instance, entry[2]) in on_driver else []:
+                        figures = [None if figure is None else figure + wire[index % 2]
+                                   for index, figure in enumerate(figures)]
+                        used.add((instance, entry[2]))
 
                     # Keep a plain path before a conditional one, and merge the bits of a bus
                     key = (re.sub(r"\[\d+\]$", "", source), re.sub(r"\[\d+\]$", "", entry[2]))
                     if key in paths:
-                        kept_conditional, kept = paths[key]
-                        if conditional != kept_conditional:
+                        earlier_conditional, earlier = paths[key]
+                        if conditional != earlier_conditional:
                             counts["conditional_dropped"] += 1
                             if conditional:
                                 continue
                         elif key[1] != entry[2]:
-                            figures = [None if a is None or b is None else min(a, b) for a, b in zip(kept, figures)]
+                            figures = [None if a is None or b is None else min(a, b) for a, b in zip(earlier, figures)]
                             counts["bus_bits_merged"] += 1
                         else:
                             counts["conditional_dropped" if conditional else "repeated"] += 1
@@ -289,10 +421,20 @@ def simulation_sdf(written, simulated, timed):
             shown = " ".join("()" if figure is None else f"({figure:.4f})" for figure in figures)
             lines.append(f"    (IOPATH {source} {sink} {shown})")
         lines += ["   )", "  )", " )"]
+
+    # Count the placed wires that found no path to join
+    missed = [key for key in on_load if key not in used] + [driver for driver in on_driver if driver not in used]
+    left_out += [max(wires[key]) if key in wires else max(on_driver[key]) for key in missed]
+    if len(top) != 1:
+        raise CannotRun(f"{written} has {len(top)} cells for the level itself, not 1")
+    lines[len(header) + 1:len(header) + 1] = [" (CELL", f"  (CELLTYPE {top[0]})", "  (INSTANCE)", "  (DELAY",
+                                              "   (ABSOLUTE"] + interconnect + ["   )", "  )", " )"]
     lines.append(")")
     simulated.write_text("\n".join(lines) + "\n")
-    counts["clock_wire_ps"] = round(clock_wire * 1000)
-    counts["data_wire_ps"] = round(max([max(wire) for key, wire in wires.items() if key not in used] or [0]) * 1000)
+    counts["wires_on_paths"] = len(on_driver) + len(on_load) - len(missed)
+    counts["wires_interconnect"] = len(interconnect)
+    counts["wires_left_out"] = len(left_out)
+    counts["left_out_ps"] = round(max(left_out or [0]) * 1000)
     return counts
 
 
@@ -379,18 +521,27 @@ def first_latency(sent, seen):
     return None
 
 
-def prepare_level(level, database, out):
+def prepare_level(level, database, out, outputs, lane):
     """Write a level's netlist, the copy that is simulated and its parasitics at the corner."""
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / f"{level}.v"
     write_netlist(database, netlist)
     simulated = out / f"{level}_simulated.v"
-    instances = plain_instances(netlist, simulated)
+    plain_instances(netlist, simulated)
+    ports = top_ports(simulated, LEVELS[level]["top"])
+    block = None
+    if lane:
+        block = {"top": LEVELS["vlane"]["top"], "live": lane["live_inputs"],
+                 "outputs": {name for name, (direction, _) in lane["ports"].items() if direction == "output"}}
+    kept, live = shift_cone(simulated, outputs, ports, block)
+    live_inputs = {net for net in live if re.sub(r"\[\d+\]$", "", net) in ports
+                   and ports[re.sub(r"\[\d+\]$", "", net)][0] == "input"}
     spef = scaled_parasitics(database, level, out)
-    return {"netlist": netlist, "simulated": simulated, "instances": instances, "spef": spef}
+    return {"netlist": netlist, "simulated": simulated, "instances": kept, "ports": ports,
+            "live_inputs": live_inputs, "spef": spef}
 
 
-def shift_level(level, database, lane, out, seed, given_sdf, timed):
+def shift_level(level, database, lane, out, seed, given_sdf, timed, outputs):
     """Shift a random pattern through every chain of one level; returns (misses, text, prepared level)."""
     setting = LEVELS[level]
     started = time.monotonic()
@@ -403,7 +554,7 @@ def shift_level(level, database, lane, out, seed, given_sdf, timed):
           f"{cycles} shift cycles", flush=True)
 
     # Write the netlist and its parasitics
-    prepared = prepare_level(level, database, out)
+    prepared = prepare_level(level, database, out, outputs, lane)
     netlist = prepared["netlist"]
     lane_instances = re.findall(r"^\s*vlane\s+\\?(\S+)\s+\(", netlist.read_text(), re.M)
     if bool(lane_instances) != bool(lane):
@@ -419,19 +570,19 @@ def shift_level(level, database, lane, out, seed, given_sdf, timed):
         parasitics = [("-", prepared["spef"])] + [(name, lane["spef"]) for name in lane_instances]
         written = run_sta(level, netlists, parasitics, out)
     sdf = out / f"{level}_{CORNER}.sdf"
-    counts = simulation_sdf(written, sdf, timed)
     instances = dict(prepared["instances"])
     for name in lane_instances:
         instances.update({f"{plain_name(name)}.{inner}": cell for inner, cell in lane["instances"].items()})
+    counts = simulation_sdf(written, sdf, timed, instances)
     timed_instances = sum(cell in timed and cell not in SRAM_MODELS for cell in instances.values())
     if counts["cells"] != timed_instances:
         raise CannotRun(f"{written} times {counts['cells']} of the {timed_instances} instances whose models have "
                         f"path delays")
-    print(f"  {level}: {counts['cells']} instances annotated, {counts['paths']} paths, {counts['srams']} SRAMs "
-          f"with their model's delay; "
+    print(f"  {level}: {counts['cells']} instances annotated, {counts['paths']} paths, {counts['outside_cone']} outside "
+          f"the chains' cone, {counts['srams']} SRAMs with their model's delay; "
           f"left out {counts['timing_checks']} timing checks and {counts['conditional_dropped']} conditional paths; "
-          f"{counts['interconnect']} wire delays added to their loads' paths; flops sample up to "
-          f"{counts['clock_wire_ps']} ps early and data pins miss up to {counts['data_wire_ps']} ps of wire", flush=True)
+          f"{counts['wires_on_paths']} wire delays added to paths, {counts['wires_interconnect']} kept as "
+          f"INTERCONNECT, {counts['wires_left_out']} left out (largest {counts['left_out_ps']} ps)", flush=True)
 
     # Draw a random pattern for every chain
     generator = random.Random(seed)
@@ -442,11 +593,11 @@ def shift_level(level, database, lane, out, seed, given_sdf, timed):
     # Compile with the kit's models and their path delays
     result = out / "result.txt"
     bench = out / "scan_shift_tb.v"
-    write_bench(bench, setting, top_ports(prepared["simulated"], setting["top"]), cycles, pattern, result, sdf)
+    write_bench(bench, setting, prepared["ports"], cycles, pattern, result, sdf)
     image = out / "scan_shift.vvp"
     image.unlink(missing_ok=True)
     netlists = [prepared["simulated"]] + ([lane["simulated"]] if lane else [])
-    command = ["iverilog", "-g2012", "-gspecify", "-s", "scan_shift_tb", "-o", str(image), str(bench)]
+    command = ["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-s", "scan_shift_tb", "-o", str(image), str(bench)]
     command += [str(path) for path in netlists] + [str(KIT / name) for name in MODELS]
     print(f"  {level}: compiling {', '.join(path.name for path in netlists)} with {len(MODELS)} kit models", flush=True)
     try:
@@ -456,6 +607,10 @@ def shift_level(level, database, lane, out, seed, given_sdf, timed):
     (out / "compile.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or not image.is_file():
         raise CannotRun(f"iverilog exit {run.returncode}, see {out / 'compile.log'}")
+    unsupported = re.findall(r"sorry: (.*)", run.stdout + run.stderr)
+    for reason in sorted(set(unsupported)):
+        print(f"  {level}: Icarus leaves out {unsupported.count(reason)} paths of the kit's models: {reason}",
+              flush=True)
 
     # Shift with the delays annotated, warnings of the annotation shown
     print(f"  {level}: shifting", flush=True)
@@ -539,16 +694,17 @@ def main():
     if missing:
         raise CannotRun(f"missing {', '.join(missing)}")
     timed = timed_paths()
+    outputs = model_outputs()
     misses = []
     summaries = []
     lane = None
     if "vlane" not in arguments.levels:
-        lane = prepare_level("vlane", databases["vlane"], out / "vlane")
+        lane = prepare_level("vlane", databases["vlane"], out / "vlane", outputs, None)
     for level in ["vlane", "runnel"]:
         if level not in arguments.levels:
             continue
         found, summary, prepared = shift_level(level, databases[level], lane if level == "runnel" else None,
-                                               out / level, arguments.seed, given.get(level), timed)
+                                               out / level, arguments.seed, given.get(level), timed, outputs)
         misses += found
         summaries.append(summary)
         if level == "vlane":
