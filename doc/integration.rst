@@ -300,8 +300,8 @@ as an integrator. ``signoff/pending`` lists every open item with its figure.
      - The core is not guaranteed at 135 MHz at the slow corner. The pads'
        timing is met.
    * - Hold in scan shift mode, 3 endpoints by up to 0.102 ns
-     - Scan shift is not guaranteed on those paths, and the shift simulation
-       loses one stage of chain 4.
+     - Scan shift is not guaranteed on those paths. The shift simulation with
+       the routed delays of the fast corner passes on every chain.
    * - Slew and capacitance, 4 and 4 pins
      - Four address pins of one stripe buffer see slow edges at the slow
        corner.

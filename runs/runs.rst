@@ -183,3 +183,5 @@ design area that the placer reports, macros included.
      - 2,346,851
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
+The scan shift check's simulation with routed delays is recorded in
+``17_scan_shift_delays.rst``.

@@ -296,9 +296,10 @@ def simulation_sdf(written, simulated, timed, kept):
     Icarus reads one figure a delay, no condition in COND and no bit of a bus in a path, and it splits instance names
     at every dot. Each path therefore keeps its early figure, a conditional path is kept only where the cell has no
     plain path between the same pins, and the bits of a bus path share its least delay. An INTERCONNECT delay on
-    every net made the simulation many times slower, so a wire delay into a gate, buffer or pad is added to the
-    paths that start at the pin it reaches, which is exact, and only the wires into flop and latch pins stay
-    INTERCONNECT delays. Timing checks are left out, since Icarus performs none."""
+    every net made the simulation many times slower, so a wire delay is added to its driver's paths where the driver
+    has one load in the simulated copy, else to the paths of a gate, buffer or pad that start at the pin it reaches,
+    which is exact either way, and only the wires into flop and latch pins stay INTERCONNECT delays. Timing checks
+    are left out, since Icarus performs none."""
     tree = parse_sdf(written.read_text())
     counts = defaultdict(int)
     header = [group for group in tree[1:] if group[0] in ("SDFVERSION", "DESIGN", "DIVIDER", "TIMESCALE")]

@@ -12,7 +12,8 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS. The chip
 is **not signed off**. Its latest whole run (`runs/15_closure_signoff.rst`)
 misses the items that `signoff/pending` lists, each with its figure, and two of
-the project's own checks fail. The table gives each target of the
+the project's own checks fail there. One of them, the scan shift check, now
+simulates with the routed delays and passes (`runs/17_scan_shift_delays.rst`). The table gives each target of the
 specification against the latest measured figure, with the run and the commit
 of the flow or bench that made it.
 
@@ -26,7 +27,7 @@ of the flow or bench that made it.
 | Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/14_frame_gaps_and_mutants.rst` | 920a1f5 |
 | Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.247 ns, skew 0.517 ns (slow, own check) | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Hold buffers under 8% of cell area | 2.47% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 999 to 1,000 flops; chain 4 loses one stage in the shift simulation | `runs/15_closure_signoff.rst` | 2b8e8f7 |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 999 to 1,000 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/17_scan_shift_delays.rst` | 7e16b27 |
 | Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned | `runs/15_closure_signoff.rst` | 2b8e8f7 |
 | Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.15%, VSS 0.89%; lane 0.07% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
