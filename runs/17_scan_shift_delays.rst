@@ -58,6 +58,17 @@ minutes::
     runnel: chain 4 pix_data[4] to out_data[4], 999 flops: 302 bits, none lost
     PASS scan_shift: vlane 2 chains of 949 to 949 flops, runnel 8 chains of 999 to 1000 flops, no bit lost with fast corner delays (6.2 min)
 
+An OpenSTA session on the same netlists, Liberty and scaled parasitics, with
+``constraints/runnel_shift.sdc``, gives the hold of the register that lost its
+stage without delays. Its clock passes ``output_clock_delay_70`` to ``_73``,
+and its neighbour's bit still arrives after the edge::
+
+    Startpoint: _33359_ (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: _33360_ (rising edge-triggered flip-flop clocked by core_clk)
+               1.456   data required time
+              -1.586   data arrival time
+               0.130   slack (MET)
+
 On the route repair database, whose shift-mode hold the ECO stage had not yet
 repaired, the chip's eight chains also shift without a lost bit::
 
