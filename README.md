@@ -13,9 +13,9 @@ The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS. The chip
 is **not signed off**. Its latest whole run (`runs/15_closure_signoff.rst`)
 misses the items that `signoff/pending` lists, each with its figure, and two of
 the project's own checks fail there. One of them, the scan shift check, now
-simulates with the routed delays and passes (`runs/17_scan_shift_delays.rst`). The table gives each target of the
-specification against the latest measured figure, with the run and the commit
-of the flow or bench that made it.
+simulates with the routed delays and passes (`runs/17_scan_shift_delays.rst`).
+The table gives each target of the specification against the latest measured
+figure, with the run and the commit of the flow or bench that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
