@@ -201,3 +201,5 @@ design area that the placer reports, macros included.
      - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
+The scan shift check's simulation with routed delays is recorded in
+``19_scan_shift_delays.rst``.
