@@ -31,8 +31,12 @@ proc block_clock_latency {master_name} {
 # The tree builder gives SRAMs and hardened blocks a short tree of their own, over 1 ns ahead of the flops on
 # a large die, and takes no account of a block's own latency. Each such macro gets a buffer of its own, fed
 # from the register tree's net whose arrival, plus the buffer and the wire, best meets the flop mean less the
-# macro's own latency. Buffers of the short tree that are left without loads are removed.
-proc tap_macro_clocks {limit_ns buffer_master buffer_delay_ns wire_delay_ns_per_mm {tap_attempts 4}} {
+# macro's own latency. Buffers of the short tree that are left without loads are removed. Each macro takes the
+# first try within the aim of its target (by default the limit), else the closest.
+proc tap_macro_clocks {limit_ns buffer_master buffer_delay_ns wire_delay_ns_per_mm {tap_attempts 4} {aim_ns ""}} {
+  if {$aim_ns eq ""} {
+    set aim_ns $limit_ns
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set moved 0
@@ -122,7 +126,7 @@ proc tap_macro_clocks {limit_ns buffer_master buffer_delay_ns wire_delay_ns_per_
           set closest $best
           set closest_error [expr {abs($arrival - $target)}]
         }
-        if {abs($arrival - $target) <= $limit_ns} break
+        if {abs($arrival - $target) <= $aim_ns} break
         set correction [expr {$correction + $arrival - $best_estimate}]
       }
 
@@ -137,14 +141,21 @@ proc tap_macro_clocks {limit_ns buffer_master buffer_delay_ns wire_delay_ns_per_
   }
 
   # Remove the buffers that no longer drive anything, from the leaves up
+  # Besides the tree builder's buffers, these include the long-wire buffers (wire*) that clock net repair put
+  # on the short tree, told from signal buffers of that name by their clock input.
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+      set name [$inst getName]
+      if {![string match clkbuf_* $name] && ![string match delaybuf_* $name] && ![string match wire* $name]} continue
       set output [$inst findITerm X]
       if {$output eq "NULL"} continue
+      if {[string match wire* $name]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+      }
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
       odb::dbInst_destroy $inst

@@ -44,12 +44,28 @@ if {[info exists clock_trunk] && $clock_trunk} {
   clock_tree_synthesis {*}$tree_options
 }
 set_propagated_clock [all_clocks]
+
+# Buffer long wires between the clock pins and the tree builder's roots
+# A scripted trunk is buffered by its own script, and this repair strings slow buffers along it: on the chip
+# it took the flop mean from 3.1 to 5.0 ns and the spread to 1.6 ns. It runs before the macro taps are judged,
+# because it delays the register tree's root more than the macros' (on the lane by 0.33 and 0.17 ns), which
+# left the lane's SRAMs 0.23 ns early when it ran after them.
+if {!([info exists clock_trunk] && $clock_trunk)} {
+  set clock_max_wire_um 200
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $clock_max_wire_um
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
 estimate_parasitics -placement
 report_clock_taps "built tree"
 
 # Hang macro clock pins that miss the flop mean by over 0.1 ns on the register tree (design review R7)
-# A buffer adds about 0.13 ns at the slow corner and its wire about 0.25 ns a millimetre.
-tap_macro_clocks 0.1 $clock_root_buffer 0.13 0.25
+# A buffer adds about 0.13 ns at the slow corner and its wire about 0.25 ns a millimetre. A level may ask for
+# each retapped pin to come nearer the mean than the limit, to leave room for the routed wires.
+set macro_clock_aim [expr {[info exists macro_clock_aim_ns] ? $macro_clock_aim_ns : 0.1}]
+tap_macro_clocks 0.1 $clock_root_buffer 0.13 0.25 4 $macro_clock_aim
 
 # Split any clock net that still drives more than the fanout limit
 estimate_parasitics -placement
@@ -113,18 +129,6 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-# Buffer long wires between the clock pins and the tree builder's roots
-# A scripted trunk is buffered by its own script, and this repair strings slow buffers along it: on the chip
-# it took the flop mean from 3.1 to 5.0 ns and the spread to 1.6 ns.
-if {!([info exists clock_trunk] && $clock_trunk)} {
-  set clock_max_wire_um 200
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $clock_max_wire_um
-  global_connect
-  detailed_placement
-  check_placement -verbose
-}
 
 # Report the clocks and the timing at both corners on placed wires
 estimate_parasitics -placement
