@@ -124,7 +124,8 @@ $(V)/8_route_spef.stamp: $(V)/8_route.odb $(VLANE_OPEN) $(FLOW)/extract.tcl FORC
 	$(stamp)
 $(V)/8_route.spef: $(V)/8_route_spef.stamp
 	$(call stage,vlane,vlane,extract,INPUT_DB=$(V)/8_route.odb SPEF=$@,8_route_extract)
-$(V)/9_route_repair.stamp: $(V)/8_route.odb $(V)/8_route.spef $(VLANE_OPEN) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl FORCE
+$(V)/9_route_repair.stamp: $(V)/8_route.odb $(V)/8_route.spef $(VLANE_OPEN) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/clock_report.tcl \
+  $(FLOW)/routed_edit.tcl FORCE
 	$(stamp)
 $(V)/9_route_repair.odb: $(V)/9_route_repair.stamp
 	$(call stage,vlane,vlane,route_repair,INPUT_DB=$(V)/8_route.odb SPEF=$(V)/8_route.spef CORNERS="slow fast",9_route_repair)

@@ -453,3 +453,117 @@ proc balance_routed_clock_taps {buffer_delays sram_lead_ns {most_added 4}} {
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
 }
+
+# Put delay buffers of the given sizes between a tap buffer and its loads, beside the tap
+# The tap keeps its routed feed, whose extracted wire is the part that the timer cannot yet see for a new net.
+proc add_tap_delays {tap master_names} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $tap]
+  set output [$buffer findITerm X]
+  set count [llength [tap_load_delays $tap]]
+  foreach master_name $master_names {
+    set loads [$output getNet]
+    set name ${tap}_routed_delay_$count
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $loads
+    set output [$delay findITerm X]
+    incr count
+  }
+}
+
+# Return the delay buffers between a tap buffer and its loads, the one nearest the tap first
+proc tap_load_delays {tap} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $tap] findITerm X] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp "^${tap}_routed_delay_\\d+\$" [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} break
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $chain
+}
+
+# Take every delay buffer off a tap, joining the tap to its loads again
+proc remove_tap_delays {tap} {
+  set output [[[ord::get_db_block] findInst $tap] findITerm X]
+  foreach delay [tap_load_delays $tap] {
+    set net [$output getNet]
+    set loads [[$delay findITerm X] getNet]
+    $output disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $output connect $loads
+  }
+}
+
+# Balance the retapped macros' clocks again on the routed and extracted wires
+# A macro's tap buffer is fed from a register tree net that can lie far off, and that routed feed carries less
+# resistance than its estimate at the clock tree stage, so a long feed arrives early once routed (on the lane
+# 0.06 ns more than at placement). Each tap that misses the flop mean by more than the aim gets the delay
+# buffers after it that bring it nearest the mean, each choice timed in place. Buffers put before the tap
+# instead were timed 0.05 ns short, because the feed's extracted wire then no longer reached a known pin.
+proc balance_routed_macro_taps {master_names aim_ns {most_added 3}} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^macro_clock_tap_\d+$} [$inst getName]]} {
+      lappend taps [$inst getName]
+    }
+  }
+  if {[llength $taps] == 0} {
+    puts "No retapped macro clock to balance on the routed wires"
+    return
+  }
+
+  # List the choices of delay buffers, each a number of the first size and of the last
+  set choices {}
+  for {set first 0} {$first <= $most_added} {incr first} {
+    for {set second 0} {$first + $second <= $most_added} {incr second} {
+      if {$first + $second == 0} continue
+      lappend choices [concat [lrepeat $first [lindex $master_names 0]] [lrepeat $second [lindex $master_names end]]]
+    }
+  }
+
+  # Time each tap against the flops of its clock, the new short nets without parasitics
+  # Each buffer must gain 10 ps, so that no tap takes a buffer for a few picoseconds.
+  set change_cost_ns 0.01
+  set added 0
+  foreach tap $taps {
+    set clock [get_name [lindex [get_property [get_pins $tap/X] clocks] 0]]
+    set target [mean_of [lmap entry [clock_flop_arrivals $clock] {lindex $entry 1}]]
+    set offset [expr {[routed_tap_mean $tap] - $target}]
+    set best {}
+    set best_cost [expr {abs($offset)}]
+    if {abs($offset) > $aim_ns} {
+      foreach choice $choices {
+        add_tap_delays $tap $choice
+        set trial [expr {[routed_tap_mean $tap] - $target}]
+        remove_tap_delays $tap
+        set cost [expr {abs($trial) + $change_cost_ns * [llength $choice]}]
+        if {$cost < $best_cost} {
+          set best $choice
+          set best_cost $cost
+        }
+      }
+      add_tap_delays $tap $best
+      incr added [llength $best]
+    }
+    puts [format "Macro tap %s at %+.3f ns from the %s flop mean: added %s, now %+.3f ns" $tap $offset $clock \
+      [expr {[llength $best] ? $best : "none"}] [expr {[routed_tap_mean $tap] - $target}]]
+  }
+  puts "Balanced [llength $taps] macro clock taps on the routed wires with $added delay buffers"
+}

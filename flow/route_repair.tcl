@@ -42,9 +42,15 @@ remove_fillers
 global_route -start_incremental
 
 # Balance the core clock's taps again on the routed wires, ahead of the repairs that depend on the clock
+# Without a scripted trunk, only the taps of the macros that the clock tree stage hung on the register tree are
+# balanced.
 if {[info exists clock_trunk] && $clock_trunk} {
   source $::env(FLOW)/clock_taps.tcl
   balance_routed_clock_taps $clock_tap_delay_buffers $clock_sram_lead_ns
+} elseif {[info exists macro_clock_delay_buffers]} {
+  source $::env(FLOW)/clock_report.tcl
+  source $::env(FLOW)/clock_taps.tcl
+  balance_routed_macro_taps $macro_clock_delay_buffers $macro_clock_aim_ns
 }
 
 # Give the far loads of a shared tie cell a tie of their own

@@ -31,9 +31,12 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter_um 50
 set clock_buffer_distance_um 100
-# Retapped SRAM clock pins aim within this of the flop mean, well inside the limit of 0.1 ns, since the flops on
-# each SRAM's own data paths lie a few tens of picoseconds off the mean of all flops
+# Retapped SRAM clock pins aim within this of the flop mean, at placement and again on the routed wires, well
+# inside the limit of 0.1 ns, since the flops on each SRAM's own data paths lie a few tens of picoseconds off
+# the mean of all flops
 set macro_clock_aim_ns 0.03
+# Buffers that delay a retapped SRAM's clock on the routed wires
+set macro_clock_delay_buffers {sg13g2_buf_4 sg13g2_buf_16}
 
 # No output pad register is clocked early at this level
 set early_port_pads {}
