@@ -72,9 +72,10 @@ outcome of the latest run of the named test.
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
      - skew 0.517 ns and the chip's SRAM pins within 0.095 ns of the flop
-       mean at the slow corner; open for the lanes' SRAM pins, which the
-       lane's own tree clocks 0.21 to 0.23 ns early
-       (``runs/15_closure_signoff.rst``)
+       mean at the slow corner (``runs/15_closure_signoff.rst``); the lane's
+       SRAM pins within 0.017 ns of their flops' mean at both corners on the
+       rebuilt lane (*Lane SRAM clock taps*), open until the chip is rebuilt
+       on that lane
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window

@@ -181,5 +181,15 @@ design area that the placer reports, macros included.
      - n/a
      - 0 (router)
      - 2,346,851
+   * - *Lane SRAM clock taps*
+     - ``vlane``
+     - GDS and whole sign-off, from the detailed placement of the last lane
+       build
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 402,412
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
