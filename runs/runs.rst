@@ -199,6 +199,16 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - n/a
+   * - ``20_lane_sram_clock.rst``
+     - ``vlane``
+     - GDS and whole sign-off, from the detailed placement of the last lane
+       build
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 402,412
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
