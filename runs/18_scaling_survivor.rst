@@ -118,3 +118,19 @@ own proof does not finish at the chip's size, so mutant 8 stays a survivor in
 every function check, and the figures above stay below those of ``14``. The
 check covers this one bit. Other bits of the carry-save rows were not
 searched for mutants of the same kind.
+
+Later change
+------------
+
+Commit ffe7582 put the adder tree back into the lifting steps and kept the
+carry-save rows in the scaling stage alone. The mutant draw follows the
+netlist, so it changed with that commit. The function check on that RTL
+(``--only lock,design,bench,coverage,mutants,faults -j 4``) leaves one
+survivor, and this mutant is no longer drawn::
+
+    PASS  mutants      2 of 2 items passed, 546 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/row_sched.sv:649: u_core.u_row_sched.candidate_has_close is never reset
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The row-bit check still runs in CI on the scaling stage's carry-save rows.
