@@ -52,10 +52,15 @@ proc add_block_diodes {diode_master} {
   }
   puts "Placed $count diodes at hardened block pins"
 }
+# Leave a site free on each side of every diode
+# Placed against the loads' cells, one diode left the detailed router with a net that it could not join in its
+# first optimization iteration (DRT-0206, checkConnectivity) at 6, 7 and 8 threads and with seeded repairs.
 if {[llength $hardened_blocks]} {
   add_block_diodes $antenna_cell
   global_connect
+  set_placement_padding -masters $antenna_cell -left 1 -right 1
   detailed_placement
+  set_placement_padding -masters $antenna_cell -left 0 -right 0
   check_placement -verbose
 }
 
