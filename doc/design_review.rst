@@ -81,11 +81,12 @@ it is.
      - medium
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
-     - skew 0.517 ns and the chip's SRAM pins within 0.095 ns of the flop
-       mean at the slow corner (``runs/15_closure_signoff.rst``); the lane's
+     - skew 0.483 ns and the chip's SRAM pins within 0.060 ns of the flop
+       mean at the slow corner in the release build, whose lanes' SRAM pins
+       are 0.21 to 0.23 ns early (``runs/21_release_1_0.rst``); the lane's
        SRAM pins within 0.017 ns of their flops' mean at both corners on the
-       rebuilt lane (``runs/20_lane_sram_clock.rst``), open until the chip is rebuilt
-       on that lane
+       rebuilt lane (``runs/20_lane_sram_clock.rst``), open until the chip is
+       rebuilt on that lane
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window
@@ -292,12 +293,14 @@ it is.
        timed against it. In reset the output registers clear while
        ``out_clk_fwd`` runs. The output clock's balance buffers delay the
        output registers' clocks against their scan neighbours, which is the
-       structural cause of the scan shift miss of chain 4.
+       structural cause of chain 4's lost stage in the zero-delay shift
+       simulation.
      - low
      - The interface guide says that only ``out_valid`` marks a word, and
        what ``out_clk_fwd`` carries in reset and in test mode
      - Own check ``scan_shift``
-     - fixed in the documents; the scan shift miss stays listed
+     - fixed in the documents; the shift simulation with routed delays
+       passes on every chain (``runs/21_release_1_0.rst``)
    * - C11
      - Simultaneous switching and pad adjacency were not analysed. Up to 34
        outputs of 30 mA switch on one edge, and the ``out_clk`` input pad

@@ -209,6 +209,24 @@ design area that the placer reports, macros included.
      - 0
      - 0
      - 402,412
+   * - ``21_release_1_0.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.309
+     - 0.00
+     - +0.071 (fast)
+     - n/a
+     - 0 (sign-off)
+     - 402,546
+   * - ``21_release_1_0.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - -0.013 (sign-off)
+     - -0.020 (sign-off)
+     - +0.072 (fast, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,352,197
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
