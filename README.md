@@ -10,42 +10,43 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
 The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS. The chip
-is **not signed off**. Its latest whole run (`runs/15_closure_signoff.rst`)
-misses the items that `signoff/pending` lists, each with its figure, and two of
-the project's own checks fail there. One of them, the scan shift check, now
-simulates with the routed delays and passes (`runs/19_scan_shift_delays.rst`).
-The table gives each target of the specification against the latest measured
-figure, with the run and the commit of the flow or bench that made it.
+is **not signed off**. Its whole run on the release build
+(`runs/21_release_1_0.rst`) misses one item, functional setup at the
+slow corner by 0.013 ns on 2 register endpoints, and its DRC, LVS, IR drop,
+clock and electrical checks pass. `signoff/pending` lists what is still open,
+each with its figure. The table gives each target of the specification
+against the latest measured figure, with the run and the commit that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/17_short_tile_stripe.rst` | 32b446d |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.201 ns; chip -0.222 ns on 11 register endpoints | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Hold at every corner, both modes | lane +0.071 ns; chip met in functional mode, -0.102 ns on 3 endpoints in shift mode | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner, +0.395 ns setup and +0.110 ns hold at slow on the database before the ECO stage, and +0.392 and +0.109 ns after it (`runs/16_eco.rst`) | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/14_frame_gaps_and_mutants.rst` | 920a1f5 |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.247 ns, skew 0.517 ns (slow, own check) | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Hold buffers under 8% of cell area | 2.47% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 999 to 1,000 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/19_scan_shift_delays.rst` | 7e16b27 |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.15%, VSS 0.89%; lane 0.07% | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| DRC and LVS clean | chip LVS clean; DRC 415 markers of the least Metal3 area on power-grid via stacks (Pad.dR and the Metal2 density windows of `runs/08` fixed); lane clean | `runs/15_closure_signoff.rst` | 2b8e8f7 |
-| About 31,000 cells | 35,180 synthesized cells (top 19,934, each lane 7,623), 13% over the estimate | `runs/08_final_signoff.rst` | 270087d |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 96.7% (control 100%); lane 100%, 100% and 100% with its unit bench | `runs/17_short_tile_stripe.rst` (chip), `runs/14_frame_gaps_and_mutants.rst` (lane) | 32b446d, 920a1f5 |
+| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/21_release_1_0.rst` | ffee308 |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.309 ns; chip -0.013 ns on 2 register endpoints | `runs/21_release_1_0.rst` | ffee308 |
+| Hold at every corner, both modes | lane +0.071 ns; chip +0.072 ns (fast corner, both modes) | `runs/21_release_1_0.rst` | ffee308 |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/21_release_1_0.rst` | ffee308 |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner, +0.016 ns setup and +0.396 ns hold at slow | `runs/21_release_1_0.rst` | ffee308 |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/21_release_1_0.rst` | ffee308 |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.257 ns, skew 0.483 ns (slow, own check) | `runs/21_release_1_0.rst` | ffee308 |
+| Hold buffers under 8% of cell area | 2.38% | `runs/21_release_1_0.rst` | ffee308 |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,010 to 1,011 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/21_release_1_0.rst` | ffee308 |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/21_release_1_0.rst` | ffee308 |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned, with Metal3 landings in the grid's via stacks that the floorplan check counts as supply wires | `runs/21_release_1_0.rst` | ffee308 |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.19%, VSS 0.85%; lane 0.07% | `runs/21_release_1_0.rst` | ffee308 |
+| DRC and LVS clean | chip and lane clean | `runs/21_release_1_0.rst` | ffee308 |
+| About 31,000 cells | 36,181 synthesized cells (top 20,935, each lane 7,623), 17% over the estimate | `runs/21_release_1_0.rst` | ffee308 |
+| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/21_release_1_0.rst` | ffee308 |
 
-A scripted ECO stage on the routed chip (`runs/16_eco.rst`) now follows route
-repair. On the chip of `runs/15` it clears the shift-mode hold, slew and
-capacitance misses in sign-off's timing and electrical checks, and leaves
-setup at -0.194 ns on 2 endpoints of the horizontal unit's deepest path. The
-whole run with it has not been made, so the table keeps the figures of
-`runs/15`.
+## Release 1.0
 
-The chip's figures come from the flow at commit 2b8e8f7, on the chip placed at
-ad06d8a with the same placement scripts, and on the lane of `runs/08` with
-timing views written again at 2b8e8f7. The lane's own figures come from its
-database of `runs/08`.
+Release 1.0 is commit ffee308. A clean checkout of a334be4 ran `make
+signoff`, which built and signed off the lane and stopped in the chip's
+detailed routing. Commit ffee308 changes only the chip's global route stage,
+and the same checkout went on at ffee308 from that stage through the chip's
+whole sign-off. `signoff run signoff/vlane.toml --release` and `signoff run
+signoff/runnel.toml --release` followed (`runs/21_release_1_0.rst`). The lane passes its release run. The
+chip does not: its release run fails on the 13 ps setup miss, and on the DRC
+and electrical rows that the release commit still lists after both checks
+came clean. The hand-off views are those of `make handoff`
+on that build. The chip is **not signed off** in this release.
 
 ## RTL freeze
 
@@ -60,7 +61,10 @@ carry out of their fraction, and the chip's synthesis builds adders with
 Kogge-Stone carry networks. Sign-off timing of the routed chip had the scaling
 stage's add and saturation 0.194 ns short of the period after the ECO stage
 (`runs/16_eco.rst`). The product bench checks every operand of the six
-coefficients in both forms, and the latency is unchanged.
+coefficients in both forms, and the latency is unchanged. The scheduler also
+holds a tile's closing pass that would open a stripe on an unsent stripe of the
+same tile, after the bench run `short_tile_levels` and design review A4
+(`runs/17_short_tile_stripe.rst`).
 
 | Outline | Value |
 | --- | --- |
@@ -92,12 +96,13 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make ci` | The checks of every landing (the test command) |
 | `make vectors` | Regenerates the testbench cases from the reference model |
 | `make gds-vlane abstract-vlane`, `make gds-runnel` | Flow of each level to GDS, the lane first |
-| `make signoff` | Whole `signoff run` of the lane, then the chip, with `--record` |
+| `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip, with `--record` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout takes about 25 minutes for the lane and 50
-for the chip on 8 threads, and the chip's whole sign-off run about an hour.
+A rebuild from a clean checkout took about 20 minutes for the lane and 2 hours
+for the chip on 8 threads, and the chip's whole sign-off run 50 minutes
+(`runs/21_release_1_0.rst`).
 Build results go to `build/`, which you can make a link to a cache folder.
 The project's own checks stand in `scripts/checks/` and are described in its
 README.
