@@ -44,7 +44,9 @@ set_input_delay -clock pix_clk -min 1.5 $pixel_inputs
 
 # Output bus, within 1.5 ns of out_clk_fwd at the pads
 # The data and its forwarded clock leave on the same out_clk edge, so setup is checked on that edge
-# (multicycle 0) and hold on it too (multicycle -1), as a window of 1.5 ns either side.
+# (multicycle 0) and hold on it too (multicycle -1), as a window of 1.5 ns either side. The design
+# specification, section Output timing check, shows that this is the receiver's check and is tighter than the
+# default.
 set link_outputs [get_ports {out_data[*] out_valid out_start}]
 set_output_delay -clock out_clk_fwd -max -1.5 $link_outputs
 set_output_delay -clock out_clk_fwd -min 1.5 $link_outputs

@@ -732,6 +732,33 @@ for the forwarded clock, or a scan chain's or hold feedback's wire on a
 register's output would each take most of that margin, so none of them is
 allowed.
 
+Output timing check
+~~~~~~~~~~~~~~~~~~~
+
+The constraints check the bus against the edge of ``out_clk_fwd`` that the
+same ``out_clk`` edge launches, for setup and for hold. Call that edge ``k``
+and its time at the pad ``F(k)``. The output delays of -1.5 ns (maximum) and
+1.5 ns (minimum) then require every bus line launched at edge ``k`` to change
+at its pad no earlier than ``F(k) - 1.5`` ns and no later than
+``F(k) + 1.5`` ns. In the SDC this is a setup multicycle of 0, which moves the
+setup check from edge ``k + 1`` to edge ``k``, and a hold multicycle of -1,
+which keeps the hold check on edge ``k`` as well.
+
+This is the check that the receiver needs. It captures word ``k`` inside the
+valid window from ``F(k) + 1.5`` to ``F(k + 1) - 1.5`` ns (interface guide,
+section Output timing). Word ``k`` is stable over that window exactly when it
+has changed by ``F(k) + 1.5``, which is the setup check at edge ``k``, and word
+``k + 1`` has not begun to change before ``F(k + 1) - 1.5``, which is the hold
+check at edge ``k + 1``. Both checks apply at every edge, so every word is
+covered, and the proof needs nothing of the duty cycle or of the phase between
+``out_clk`` and ``out_clk_fwd``.
+
+The check is tighter than the default. Without the multicycles, setup is
+checked on edge ``k + 1`` and would accept a change up to ``F(k) + 11.5`` ns,
+anywhere in the next word's valid window, while hold stays on edge ``k``.
+The multicycles therefore tighten setup by one period and leave hold as the
+default has it, so no path that fails the default check passes this one.
+
 Output clock as built
 ~~~~~~~~~~~~~~~~~~~~~
 
