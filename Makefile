@@ -398,6 +398,11 @@ product-test:
 row-bit-check:
 	bash scripts/row_bit_check.sh
 
+# Row scheduler with its candidate close flag never reset, proved equal to the design from reset
+.PHONY: row-sched-proof
+row-sched-proof:
+	$(PYTHON_EXE) scripts/row_sched_proof.py
+
 # Scan shift through every chain of the routed lane and chip
 .PHONY: scan-shift
 scan-shift: $(V)/final.odb $(R)/final.odb
