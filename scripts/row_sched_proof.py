@@ -19,8 +19,8 @@ SECONDS = 600
 UNCOMPARED = ["candidate_has_close", "ibuf_data"]
 
 
+# Drop a register's reset and clock it in a block of its own, as the mutant check does
 def move_to_plain_flop(text, register, next_value):
-    """Drop the register's reset and clock it in a block of its own, as the mutant check does."""
     reset_line = f"      {register} <= 1'b0;\n"
     next_line = f"      {register} <= {next_value};\n"
     if text.count(reset_line) != 1 or text.count(next_line) != 1:
@@ -31,6 +31,7 @@ def move_to_plain_flop(text, register, next_value):
     return text[:end] + block + text[end:]
 
 
+# Reset a register to 1
 def reset_to_one(text, register, next_value):
     reset_line = f"      {register} <= 1'b0;\n"
     if text.count(reset_line) != 1:
@@ -38,15 +39,16 @@ def reset_to_one(text, register, next_value):
     return text.replace(reset_line, f"      {register} <= 1'b1;\n")
 
 
-# Cases: the change, and whether the copies must prove equal
+# Changes, each with its description
 CASES = {
     "lost_reset": ("candidate_has_close never reset (mutant 6)",
-                   lambda text: move_to_plain_flop(text, "candidate_has_close", "describe_has_close"), True),
+                   lambda text: move_to_plain_flop(text, "candidate_has_close", "describe_has_close")),
     "valid_reset_one": ("candidate_valid reset to 1",
-                        lambda text: reset_to_one(text, "candidate_valid", "select_valid"), False),
+                        lambda text: reset_to_one(text, "candidate_valid", "select_valid")),
 }
 
 
+# Write a SymbiYosys job that compares the design with the changed copy
 def sby_file(mode, depth, expose):
     reads = " ".join(pathlib.Path(name).name for name in RTL)
     lines = [
@@ -80,6 +82,7 @@ def sby_file(mode, depth, expose):
     return "\n".join(lines) + "\n"
 
 
+# Run a job and give its verdict
 def run_sby(folder, name, text):
     path = folder / f"{name}.sby"
     path.write_text(text)
@@ -98,8 +101,8 @@ def run_sby(folder, name, text):
     return (done.group(1) if done else "NO VERDICT"), output
 
 
+# Find the first step of the search's trace at which outputs differ, and their names
 def differing_outputs(folder):
-    """Read the search's trace and give the first step at which outputs differ, with their names."""
     traces = sorted((folder / "search").glob("engine_*/trace.vcd"))
     if not traces:
         return None, []
@@ -147,7 +150,7 @@ def main():
 
     source = (ROOT / "rtl/row_sched.sv").read_text()
     failures = []
-    for name, (change, patch, _) in CASES.items():
+    for name, (change, patch) in CASES.items():
         must_equal = name in arguments.equal
         folder = ROOT / arguments.out / name
         folder.mkdir(parents=True, exist_ok=True)
