@@ -403,6 +403,11 @@ row-bit-check:
 row-sched-proof:
 	$(PYTHON_EXE) scripts/row_sched_proof.py
 
+# Lane control mutants that only the lane's unit bench kills, proved equal at the pins as the chip reads them
+.PHONY: vlane-proof
+vlane-proof:
+	$(PYTHON_EXE) scripts/vlane_proof.py
+
 # Scan shift through every chain of the routed lane and chip
 .PHONY: scan-shift
 scan-shift: $(V)/final.odb $(R)/final.odb
