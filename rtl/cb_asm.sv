@@ -526,92 +526,146 @@ module cb_asm (
   // up the LL copy goes first, because the copy must finish before the LL buffer ring wraps. Then comes a
   // stripe whose level has started filling its other buffer, because that level needs this buffer back
   // within one stripe time, and then any other stripe, the lowest level first within each group.
+  // The pick is one-hot over the slots, and every field of the offer is formed in each slot from its own
+  // registers, so that the pick selects finished fields instead of indexing the slots with an encoded number.
+  logic [9:0] slot_pick;
+  logic [9:0] slot_offer;
+  logic [4:0] level_found;
+  logic [4:0] level_urgent;
+  logic [4:0] level_region;
+  logic [4:0] level_group;
+  logic [4:0] level_select;
   logic       any_found;
-  logic [3:0] any_slot;
   logic       urgent_found;
-  logic [3:0] urgent_slot;
   logic       region_found;
-  logic [3:0] region_slot;
-  logic [3:0] select_slot;
+  logic [9:0] select_slots;
 
+  // Offer the older stripe of each level, or the other one while the older slot is free
   always_comb begin
-    logic [3:0] older_slot;
-    logic [3:0] pick_slot;
-    any_found = 1'b0;
-    any_slot = 4'd0;
-    urgent_found = 1'b0;
-    urgent_slot = 4'd0;
-    region_found = 1'b0;
-    region_slot = 4'd0;
-    for (int level = 4; level >= 0; level--) begin
-      older_slot = {3'(level), level_older[level]};
-      pick_slot = slot_occupied[older_slot] ? older_slot : (older_slot ^ 4'd1);
-      if ((slot_state[pick_slot] == SLOT_COMPLETE)
-          && ((slot_subband[pick_slot] != SUBBAND_LL) || slot_copy_done[pick_slot] || slot_skip[pick_slot])) begin
-        any_found = 1'b1;
-        any_slot = pick_slot;
-        if (slot_occupied[pick_slot ^ 4'd1]) begin
-          urgent_found = 1'b1;
-          urgent_slot = pick_slot;
-        end
-        if (copy_region_wait && (pick_slot[0] == copy_region_buffer) && (3'(level) >= copy_region_level)) begin
-          region_found = 1'b1;
-          region_slot = pick_slot;
-        end
-      end
-    end
-    if (region_found) begin
-      select_slot = region_slot;
-    end else if (urgent_found) begin
-      select_slot = urgent_slot;
-    end else begin
-      select_slot = any_slot;
+    for (int i = 0; i < 10; i++) begin
+      slot_pick[i] = (32'(level_older[i / 2]) == (i % 2)) ? slot_occupied[i] : !slot_occupied[i ^ 1];
     end
   end
 
-  // Form the chunk header and the step after the chunk
-  logic [2:0] select_level;
-  logic [1:0] select_subband;
-  logic [1:0] select_chunk;
-  logic       select_low;
-  logic [1:0] select_rows;
-  logic       select_last;
-  logic       select_chunk_end;
-  logic [1:0] select_next_subband;
-  logic       select_next_exists;
-
-  assign select_level = select_slot[3:1] + 3'd1;
-  assign select_subband = slot_subband[select_slot];
-  assign select_chunk = slot_chunk[select_slot];
-  assign select_low = (select_subband == SUBBAND_HL) || (select_subband == SUBBAND_LL);
-  assign select_rows = select_low ? slot_low_rows[select_slot] : 2'(slot_high_rows[select_slot] - 3'd1);
-  assign select_last = select_low ? slot_low_last[select_slot] : slot_high_last[select_slot];
-  assign select_chunk_end = select_chunk == last_chunk(select_level);
-
-  // Follow HL with LH and HH when the stripe has high rows, and end with LL at the last level
+  // Offer a complete stripe whose LL chunks, if it is at them, have been copied or are skipped
   always_comb begin
-    select_next_subband = SUBBAND_LL;
-    select_next_exists = 1'b0;
-    case (select_subband)
-      SUBBAND_HL: begin
-        if (slot_high_rows[select_slot] != 3'd0) begin
-          select_next_subband = SUBBAND_LH;
-          select_next_exists = 1'b1;
-        end else begin
-          select_next_exists = slot_has_ll[select_slot];
+    for (int i = 0; i < 10; i++) begin
+      slot_offer[i] = slot_pick[i] && (slot_state[i] == SLOT_COMPLETE)
+                      && ((slot_subband[i] != SUBBAND_LL) || slot_copy_done[i] || slot_skip[i]);
+    end
+  end
+
+  // Sort each level's offer into the three groups
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      level_found[k] = slot_offer[2 * k] || slot_offer[2 * k + 1];
+      level_urgent[k] = (slot_offer[2 * k] && slot_occupied[2 * k + 1]) || (slot_offer[2 * k + 1] && slot_occupied[2 * k]);
+      level_region[k] = copy_region_wait && (3'(k) >= copy_region_level)
+                        && (copy_region_buffer ? slot_offer[2 * k + 1] : slot_offer[2 * k]);
+    end
+  end
+
+  assign any_found = level_found != 5'd0;
+  assign urgent_found = level_urgent != 5'd0;
+  assign region_found = level_region != 5'd0;
+
+  // Take the first group that has an offer, and its lowest level
+  always_comb begin
+    if (region_found) begin
+      level_group = level_region;
+    end else if (urgent_found) begin
+      level_group = level_urgent;
+    end else begin
+      level_group = level_found;
+    end
+  end
+
+  assign level_select = level_group & ~(level_group - 5'd1);
+
+  // Select slot 0 when nothing is offered, so that exactly one slot is selected in every cycle
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      select_slots[i] = level_select[i / 2] && slot_pick[i];
+    end
+    select_slots[0] = select_slots[0] || !any_found;
+  end
+
+  // Form the chunk header and the step after the chunk in every slot
+  logic [28:0] slot_header [10];
+  logic [9:0]  slot_final;
+  logic [1:0]  slot_next_subband [10];
+  logic [1:0]  slot_next_chunk [10];
+
+  always_comb begin
+    logic [2:0] level;
+    logic       low;
+    logic [1:0] rows;
+    logic       last;
+    logic       chunk_end;
+    logic [1:0] next_subband;
+    logic       next_exists;
+    for (int i = 0; i < 10; i++) begin
+      level = 3'(i / 2) + 3'd1;
+      low = (slot_subband[i] == SUBBAND_HL) || (slot_subband[i] == SUBBAND_LL);
+      rows = low ? slot_low_rows[i] : 2'(slot_high_rows[i] - 3'd1);
+      last = low ? slot_low_last[i] : slot_high_last[i];
+      chunk_end = slot_chunk[i] == last_chunk(level);
+
+      // Follow HL with LH and HH when the stripe has high rows, and end with LL at the last level
+      next_subband = SUBBAND_LL;
+      next_exists = 1'b0;
+      case (slot_subband[i])
+        SUBBAND_HL: begin
+          if (slot_high_rows[i] != 3'd0) begin
+            next_subband = SUBBAND_LH;
+            next_exists = 1'b1;
+          end else begin
+            next_exists = slot_has_ll[i];
+          end
         end
-      end
-      SUBBAND_LH: begin
-        select_next_subband = SUBBAND_HH;
-        select_next_exists = 1'b1;
-      end
-      SUBBAND_HH: begin
-        select_next_exists = slot_has_ll[select_slot];
-      end
-      default: begin
-        select_next_exists = 1'b0;
-      end
-    endcase
+        SUBBAND_LH: begin
+          next_subband = SUBBAND_HH;
+          next_exists = 1'b1;
+        end
+        SUBBAND_HH: begin
+          next_exists = slot_has_ll[i];
+        end
+        default: begin
+          next_exists = 1'b0;
+        end
+      endcase
+
+      slot_header[i] = {4'hA, slot_tile[i], slot_filter[i], level, slot_subband[i], slot_index[i], slot_chunk[i], rows,
+                        last};
+      slot_final[i] = (chunk_end && !next_exists) || slot_skip[i];
+      slot_next_subband[i] = chunk_end ? next_subband : slot_subband[i];
+      slot_next_chunk[i] = chunk_end ? 2'd0 : slot_chunk[i] + 2'd1;
+    end
+  end
+
+  // Select the picked slot's fields by an AND-OR over the one-hot pick
+  logic [3:0]  select_slot;
+  logic [28:0] select_header;
+  logic        select_final;
+  logic        select_skip;
+  logic [1:0]  select_next_subband;
+  logic [1:0]  select_next_chunk;
+
+  always_comb begin
+    select_slot = 4'd0;
+    select_header = '0;
+    select_final = 1'b0;
+    select_skip = 1'b0;
+    select_next_subband = 2'd0;
+    select_next_chunk = 2'd0;
+    for (int i = 0; i < 10; i++) begin
+      select_slot = select_slot | (4'(i) & {4{select_slots[i]}});
+      select_header = select_header | (slot_header[i] & {29{select_slots[i]}});
+      select_final = select_final | (slot_final[i] & select_slots[i]);
+      select_skip = select_skip | (slot_skip[i] & select_slots[i]);
+      select_next_subband = select_next_subband | (slot_next_subband[i] & {2{select_slots[i]}});
+      select_next_chunk = select_next_chunk | (slot_next_chunk[i] & {2{select_slots[i]}});
+    end
   end
 
   // Register the offer, and withdraw it for a cycle after a take while the slot steps on
@@ -626,12 +680,11 @@ module cb_asm (
   always_ff @(posedge clk) begin
     offer_slot <= select_slot;
     chunk_buffer <= select_slot[0];
-    chunk_header <= {4'hA, slot_tile[select_slot], slot_filter[select_slot], select_level, select_subband,
-                     slot_index[select_slot], select_chunk, select_rows, select_last};
-    chunk_final <= (select_chunk_end && !select_next_exists) || slot_skip[select_slot];
-    chunk_skip <= slot_skip[select_slot];
-    offer_next_subband <= select_chunk_end ? select_next_subband : select_subband;
-    offer_next_chunk <= select_chunk_end ? 2'd0 : select_chunk + 2'd1;
+    chunk_header <= select_header;
+    chunk_final <= select_final;
+    chunk_skip <= select_skip;
+    offer_next_subband <= select_next_subband;
+    offer_next_chunk <= select_next_chunk;
   end
 
   assign chunk_ready = offer_valid;
