@@ -90,7 +90,7 @@ module out_link (
   logic        group_full;
   logic [63:0] group_row [4];
   logic        word_valid;
-  logic [2:0]  word_index;
+  logic [7:0]  word_select;
   logic [63:0] word_row [4];
   logic        header_valid;
   logic [4:0]  fifo_free;
@@ -112,7 +112,7 @@ module out_link (
   assign fifo_space = fifo_free != 5'd0;
   assign word_send = word_valid && fifo_space;
   assign header_send = header_valid && !word_valid && fifo_space;
-  assign word_done = !word_valid || (word_send && (word_index == 3'd7));
+  assign word_done = !word_valid || (word_send && word_select[7]);
   assign header_done = !header_valid || header_send;
 
   // Move a full group on once the words and the header ahead of it have gone
@@ -285,30 +285,33 @@ module out_link (
   end
 
   // Send each column of a group as rows 1 and 0, then rows 3 and 2
-  logic [1:0]  word_column;
-  logic        word_upper;
+  // A one-hot select steps through the eight words and picks each by an AND-OR, so that no encoded index bit
+  // selects every data bit of the word.
   logic [31:0] group_word;
 
-  assign word_column = word_index[2:1];
-  assign word_upper = word_index[0];
-  assign group_word = word_upper ? {word_row[3][16 * word_column +: 16], word_row[2][16 * word_column +: 16]}
-                                 : {word_row[1][16 * word_column +: 16], word_row[0][16 * word_column +: 16]};
+  always_comb begin
+    group_word = '0;
+    for (int c = 0; c < 4; c++) begin
+      group_word = group_word | ({word_row[1][16 * c +: 16], word_row[0][16 * c +: 16]} & {32{word_select[2 * c]}});
+      group_word = group_word | ({word_row[3][16 * c +: 16], word_row[2][16 * c +: 16]} & {32{word_select[2 * c + 1]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_index <= 3'd0;
+      word_select <= 8'd1;
       header_valid <= 1'b0;
     end else begin
       if (word_send) begin
-        word_index <= word_index + 3'd1;
-        if (word_index == 3'd7) begin
+        word_select <= {word_select[6:0], word_select[7]};
+        if (word_select[7]) begin
           word_valid <= 1'b0;
         end
       end
       if (transfer) begin
         word_valid <= 1'b1;
-        word_index <= 3'd0;
+        word_select <= 8'd1;
       end
       if (header_send) begin
         header_valid <= 1'b0;
