@@ -36,6 +36,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_pointer_next;
   logic [DEPTH_LOG2:0] read_gray;
   logic [DEPTH_LOG2:0] write_gray_synced;
+  logic [DEPTH-1:0]    read_select;
 
   // Write side
 
@@ -76,16 +77,26 @@ module async_fifo #(
   );
 
   assign read_empty = read_gray == write_gray_synced;
-  assign read_data = storage[read_pointer[DEPTH_LOG2-1:0]];
   assign read_pointer_next = read_pointer + {{DEPTH_LOG2{1'b0}}, read_enable && !read_empty};
 
+  // Keep the read address one-hot beside the pointer and read the word by an AND-OR, so that no pointer bit
+  // selects every bit of a wide multiplexer
   always_ff @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_pointer <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
     end else begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_select <= DEPTH'(1) << read_pointer_next[DEPTH_LOG2-1:0];
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_data = read_data | (storage[i] & {WIDTH{read_select[i]}});
     end
   end
 
@@ -102,6 +113,21 @@ module async_fifo #(
     if (checks_armed && write_reset_n) begin
       assert (!(write_enable && (write_free == '0)))
         else $error("async_fifo: write into a full FIFO");
+    end
+  end
+
+  // Check that the one-hot read address follows the pointer
+  logic read_checks_armed = 1'b0;
+
+  always @(posedge read_clock) begin
+    if (!read_reset_n)
+      read_checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (read_checks_armed && read_reset_n) begin
+      assert (read_select == (DEPTH'(1) << read_pointer[DEPTH_LOG2-1:0]))
+        else $error("async_fifo: read select %h does not match read pointer %0d", read_select, read_pointer);
     end
   end
 
