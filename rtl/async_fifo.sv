@@ -30,6 +30,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] write_pointer_next;
   logic [DEPTH_LOG2:0] write_gray;
+  logic [DEPTH-1:0]    write_select;
   logic [DEPTH_LOG2:0] read_gray_synced;
   logic [DEPTH_LOG2:0] read_pointer_seen;
   logic [DEPTH_LOG2:0] read_pointer;
@@ -47,17 +48,23 @@ module async_fifo #(
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
+      write_select <= DEPTH'(1);
       write_free <= (DEPTH_LOG2 + 1)'(DEPTH);
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_select <= DEPTH'(1) << write_pointer_next[DEPTH_LOG2-1:0];
       write_free <= (DEPTH_LOG2 + 1)'(DEPTH) - (write_pointer_next - read_pointer_seen);
     end
   end
 
+  // Keep the write address one-hot beside the pointer too, so that no pointer decode stands between the
+  // write enable and the words
   always_ff @(posedge write_clock) begin
-    if (write_enable) begin
-      storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_enable && write_select[i]) begin
+        storage[i] <= write_data;
+      end
     end
   end
 
@@ -108,11 +115,13 @@ module async_fifo #(
       checks_armed <= 1'b1;
   end
 
-  // Check that the writer never overfills the FIFO
+  // Check that the writer never overfills the FIFO, and that the one-hot write address follows the pointer
   always_ff @(posedge write_clock) begin
     if (checks_armed && write_reset_n) begin
       assert (!(write_enable && (write_free == '0)))
         else $error("async_fifo: write into a full FIFO");
+      assert (write_select == (DEPTH'(1) << write_pointer[DEPTH_LOG2-1:0]))
+        else $error("async_fifo: write select %h does not match write pointer %0d", write_select, write_pointer);
     end
   end
 
