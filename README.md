@@ -69,8 +69,8 @@ same tile, after the bench run `short_tile_levels` and design review A4
 The code-block assembler now chooses the slot whose chunk it offers by a
 one-hot pick, and each slot forms its own chunk header, final flag and next
 step, so that no encoded slot number indexes the slot registers. The output link picks
-each word of a group by a one-hot select, and the output FIFO reads through a
-one-hot select kept beside its read pointer. The flat timing report of `make
+each word of a group by a one-hot select, and the output FIFO reads and writes
+through one-hot selects kept beside its pointers. The flat timing report of `make
 checks` (functional mode, slow corner) had its worst path from the assembler's
 slot state to `chunk_final` at -0.168 ns, and its next paths from the output
 link's word index and from the FIFO's read pointer to the output registers.
