@@ -96,20 +96,21 @@ cts-vlane: $(V)/7_cts.odb
 route-vlane: $(V)/final.odb
 gds-vlane: $(V)/final.gds
 
-$(V)/7_cts.stamp: $(V)/6_detail_place.odb $(VLANE_OPEN) $(FLOW)/clock_tree.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl FORCE
+$(V)/7_cts.stamp: $(V)/6_detail_place.odb $(VLANE_OPEN) $(FLOW)/clock_tree.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl \
+  $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/7_cts.odb: $(V)/7_cts.stamp
 	$(call stage,vlane,vlane,clock_tree,INPUT_DB=$(V)/6_detail_place.odb CORNERS="slow fast",7_cts)
 
 # Hold repair in scan shift mode
-$(V)/7_shift_hold.stamp: $(V)/7_cts.odb $(VLANE_OPEN) constraints/vlane_shift.sdc $(FLOW)/shift_hold.tcl FORCE
+$(V)/7_shift_hold.stamp: $(V)/7_cts.odb $(VLANE_OPEN) constraints/vlane_shift.sdc $(FLOW)/shift_hold.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/7_shift_hold.odb: $(V)/7_shift_hold.stamp
 	LEVEL=vlane TOP=vlane OUT=$(@D) SDC=constraints/vlane_shift.sdc INPUT_DB=$(V)/7_cts.odb CORNERS="slow fast" \
 	  $(OPENROAD) -log $(@D)/7_shift_hold.log $(FLOW)/shift_hold.tcl
 
 # Routing
-$(V)/8_global_route.stamp: $(V)/7_shift_hold.odb $(VLANE_OPEN) $(FLOW)/global_route.tcl FORCE
+$(V)/8_global_route.stamp: $(V)/7_shift_hold.odb $(VLANE_OPEN) $(FLOW)/global_route.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/8_global_route.odb: $(V)/8_global_route.stamp
 	$(call stage,vlane,vlane,global_route,INPUT_DB=$(V)/7_shift_hold.odb CORNERS="slow fast",8_global_route)
@@ -125,7 +126,7 @@ $(V)/8_route_spef.stamp: $(V)/8_route.odb $(VLANE_OPEN) $(FLOW)/extract.tcl FORC
 $(V)/8_route.spef: $(V)/8_route_spef.stamp
 	$(call stage,vlane,vlane,extract,INPUT_DB=$(V)/8_route.odb SPEF=$@,8_route_extract)
 $(V)/9_route_repair.stamp: $(V)/8_route.odb $(V)/8_route.spef $(VLANE_OPEN) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/clock_report.tcl \
-  $(FLOW)/routed_edit.tcl FORCE
+  $(FLOW)/routed_edit.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/9_route_repair.odb: $(V)/9_route_repair.stamp
 	$(call stage,vlane,vlane,route_repair,INPUT_DB=$(V)/8_route.odb SPEF=$(V)/8_route.spef CORNERS="slow fast",9_route_repair)
@@ -199,20 +200,21 @@ gds-runnel: $(R)/final.gds
 RUNNEL_CORNERS := $(RUNNEL_OPEN) $(V)/vlane_fast.lib
 
 $(R)/7_cts.stamp: $(R)/6_detail_place.odb $(RUNNEL_CORNERS) $(FLOW)/clock_tree.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl \
-  $(FLOW)/output_clock.tcl $(FLOW)/buffer_chains.tcl FORCE
+  $(FLOW)/output_clock.tcl $(FLOW)/buffer_chains.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/7_cts.odb: $(R)/7_cts.stamp
 	$(call stage,runnel,runnel_chip,clock_tree,INPUT_DB=$(R)/6_detail_place.odb CORNERS="slow fast",7_cts)
 
 # Hold repair in scan shift mode
-$(R)/7_shift_hold.stamp: $(R)/7_cts.odb $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/shift_hold.tcl FORCE
+$(R)/7_shift_hold.stamp: $(R)/7_cts.odb $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/shift_hold.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/7_shift_hold.odb: $(R)/7_shift_hold.stamp
 	LEVEL=runnel TOP=runnel_chip OUT=$(@D) SDC=constraints/runnel_shift.sdc INPUT_DB=$(R)/7_cts.odb CORNERS="slow fast" \
 	  $(OPENROAD) -log $(@D)/7_shift_hold.log $(FLOW)/shift_hold.tcl
 
 # Routing
-$(R)/8_global_route.stamp: $(R)/7_shift_hold.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl $(FLOW)/buffer_chains.tcl FORCE
+$(R)/8_global_route.stamp: $(R)/7_shift_hold.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl $(FLOW)/buffer_chains.tcl \
+  $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/8_global_route.odb: $(R)/8_global_route.stamp
 	$(call stage,runnel,runnel_chip,global_route,INPUT_DB=$(R)/7_shift_hold.odb CORNERS="slow fast",8_global_route)
@@ -227,7 +229,8 @@ $(R)/8_route_spef.stamp: $(R)/8_route.odb $(RUNNEL_CORNERS) $(FLOW)/extract.tcl 
 	$(stamp)
 $(R)/8_route.spef: $(R)/8_route_spef.stamp
 	$(call stage,runnel,runnel_chip,extract,INPUT_DB=$(R)/8_route.odb SPEF=$@,8_route_extract)
-$(R)/9_route_repair.stamp: $(R)/8_route.odb $(R)/8_route.spef $(RUNNEL_CORNERS) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl FORCE
+$(R)/9_route_repair.stamp: $(R)/8_route.odb $(R)/8_route.spef $(RUNNEL_CORNERS) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl \
+  $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
 	$(call stage,runnel,runnel_chip,route_repair,INPUT_DB=$(R)/8_route.odb SPEF=$(R)/8_route.spef CORNERS="slow fast",9_route_repair)
@@ -235,11 +238,13 @@ $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
 # Timing ECO on the routed wires, a round for the functional mode and then one for scan shift hold
 $(R)/9_route_repair.spef: $(R)/9_route_repair.odb
 $(R)/10_eco_func.spef: $(R)/10_eco_func.odb
-$(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNEL_CORNERS) $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl FORCE
+$(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNEL_CORNERS) $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl \
+  $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco_func.odb: $(R)/10_eco_func.stamp
 	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/9_route_repair.odb SPEF=$(R)/9_route_repair.spef MODE=func STAGE=10_eco_func CORNERS="slow fast",10_eco_func)
-$(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl FORCE
+$(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl \
+  $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco.odb: $(R)/10_eco.stamp
 	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/10_eco_func.odb SPEF=$(R)/10_eco_func.spef SDC=constraints/runnel_shift.sdc MODE=shift STAGE=10_eco CORNERS="slow fast",10_eco)

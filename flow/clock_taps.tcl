@@ -418,12 +418,7 @@ proc balance_routed_clock_taps {buffer_delays sram_lead_ns {most_added 4}} {
     set buffer [$block findInst $tap]
     set input [$buffer findITerm A]
     foreach delay [lrange $chain 0 [expr {$cut - 1}]] {
-      set net [$input getNet]
-      set feed [[$delay findITerm A] getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $net
-      $input connect $feed
+      remove_delay_buffer $input $delay A
       incr removed
     }
 
@@ -501,12 +496,7 @@ proc tap_load_delays {tap} {
 proc remove_tap_delays {tap} {
   set output [[[ord::get_db_block] findInst $tap] findITerm X]
   foreach delay [tap_load_delays $tap] {
-    set net [$output getNet]
-    set loads [[$delay findITerm X] getNet]
-    $output disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $net
-    $output connect $loads
+    remove_delay_buffer $output $delay X
   }
 }
 

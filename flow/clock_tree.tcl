@@ -98,32 +98,10 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 apply_flow_constraints
 
-# Repair slew, capacitance and fanout, then setup, on placed wires at both corners
+# Repair slew, capacitance, fanout and setup, then hold, on placed wires at both corners
+# Setup repair's cells are legalized before hold is repaired.
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
-
-# Take out the chains of buffers that setup repair strung on side paths, and repair those paths by sizing
-if {[info exists buffer_chain_length]} {
-  source $::env(FLOW)/buffer_chains.tcl
-  if {[remove_buffer_chains $buffer_chain_length] > 0} {
-    repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_buffering
-  }
-}
-global_connect
-detailed_placement
-
-# Repair hold with delay cells, keeping a small margin
-# Delay cells are barred from synthesis and setup repair, and serve here alone.
-estimate_parasitics -placement
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ns
-set_dont_use $hold_cells
-
-# Buffer the delay cells' loads where they break a slew limit
-# A delay cell's own output slew is close to the SRAM inputs' limit of 0.595 ns, so its wire gets a buffer.
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-global_connect
+repair_paths -setup_margin $setup_margin_ns -buffer_chains -legalize
 
 # Legalize the tree and the repair cells
 detailed_placement

@@ -130,13 +130,7 @@ proc balance_clock_taps {buffer_delays rounds} {
       if {$early < 0.0 && [dict exists $chains $tap]} {
         lassign [lindex [dict get $chains $tap] end] delay_name master_name
         if {abs($early + [dict get $buffer_delays $master_name]) < abs($early)} {
-          set delay [$block findInst $delay_name]
-          set net [$input getNet]
-          set feed [[$delay findITerm A] getNet]
-          $input disconnect
-          odb::dbInst_destroy $delay
-          odb::dbNet_destroy $net
-          $input connect $feed
+          remove_delay_buffer $input [$block findInst $delay_name] A
           dict set chains $tap [lrange [dict get $chains $tap] 0 end-1]
           if {[llength [dict get $chains $tap]] == 0} {
             dict unset chains $tap

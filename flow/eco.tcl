@@ -136,14 +136,10 @@ if {$mode eq "func"} {
   foreach net [electrical_misses $out/${stage}_electrical.rpt] {
     split_net $net [incr index]
   }
-  repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+  repair_paths -setup_margin $setup_margin_ns
+} else {
+  repair_paths
 }
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ns
-set_dont_use $hold_cells
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-global_connect
 
 # Legalize the new and resized cells, holding every other cell where it is
 legalize_changed_cells $cells_before

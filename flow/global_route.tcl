@@ -77,22 +77,7 @@ global_route -congestion_iterations 50 -critical_nets_percentage 0 \
 # so setup is repaired here with 0.3 ns more margin.
 set route_setup_margin_ns [expr {$setup_margin_ns + 0.3}]
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-repair_timing -setup -setup_margin $route_setup_margin_ns -repair_tns 100
-if {[info exists buffer_chain_length]} {
-  source $::env(FLOW)/buffer_chains.tcl
-  if {[remove_buffer_chains $buffer_chain_length] > 0} {
-    repair_timing -setup -setup_margin $route_setup_margin_ns -repair_tns 100 -skip_buffering
-  }
-}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ns
-set_dont_use $hold_cells
-
-# Buffer the delay cells' loads where they break a slew limit
-# A delay cell's own output slew is close to the SRAM inputs' limit of 0.595 ns, so its wire gets a buffer.
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-global_connect
+repair_paths -setup_margin $route_setup_margin_ns -buffer_chains
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repair.rpt

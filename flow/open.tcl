@@ -93,3 +93,6 @@ proc save_stage {name} {
   report_design_area
   puts "Saved $db"
 }
+
+# Read the shared repair steps
+source $::env(FLOW)/repair.tcl

@@ -119,13 +119,7 @@ if {[info exists tie_reach_um]} {
   puts "Gave far tie loads $split new tie cells, reach $tie_reach_um um"
 }
 
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ns
-set_dont_use $hold_cells
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-global_connect
+repair_paths -setup_margin $setup_margin_ns
 
 # Legalize, moving only the new and resized cells
 legalize_changed_cells $before

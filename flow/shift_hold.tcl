@@ -10,11 +10,7 @@ source $::env(FLOW)/open.tcl
 # Repair hold at both corners on placed wires
 estimate_parasitics -placement
 puts [format "Shift mode worst hold slack %.3f ns before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ns
-set_dont_use $hold_cells
-repair_design -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
-global_connect
+repair_paths
 
 # Legalize the new delay cells
 detailed_placement

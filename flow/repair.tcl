@@ -1,0 +1,70 @@
+# Timing repair and delay buffer removal
+
+# Repair slew, capacitance and setup, then hold, and buffer the delay cells' loads
+# With no -setup_margin only hold is repaired. -buffer_chains takes out setup repair's buffer chains where the
+# level sets a chain length, and -legalize places the setup repair's cells before hold is repaired.
+proc repair_paths {args} {
+  set setup_margin ""
+  set buffer_chains 0
+  set legalize 0
+  while {[llength $args]} {
+    set args [lassign $args option]
+    switch -- $option {
+      -setup_margin {
+        set args [lassign $args setup_margin]
+      }
+      -buffer_chains {
+        set buffer_chains 1
+      }
+      -legalize {
+        set legalize 1
+      }
+      default {
+        error "repair_paths: unknown option $option"
+      }
+    }
+  }
+
+  # Repair slew, capacitance and fanout, then setup
+  if {$setup_margin ne ""} {
+    repair_design -slew_margin $::repair_margin_percent -cap_margin $::repair_margin_percent
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+    # Take out the chains of buffers that setup repair strung on side paths, and repair those paths by sizing
+    if {$buffer_chains && [info exists ::buffer_chain_length]} {
+      source $::env(FLOW)/buffer_chains.tcl
+      if {[remove_buffer_chains $::buffer_chain_length] > 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+      }
+    }
+
+    # Legalize the setup repair's cells and estimate their wires again
+    if {$legalize} {
+      global_connect
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+
+  # Repair hold with delay cells, keeping a small margin
+  # Delay cells are barred from synthesis and setup repair, and serve here alone.
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin_ns
+  set_dont_use $::hold_cells
+
+  # Buffer the delay cells' loads where they break a slew limit
+  # A delay cell's own output slew is close to the SRAM inputs' limit of 0.595 ns, so its wire gets a buffer.
+  repair_design -slew_margin $::repair_margin_percent -cap_margin $::repair_margin_percent
+  global_connect
+}
+
+# Take a delay buffer out of a clock path, joining the pin on one of its nets to its net on the other side
+# The pin's own net goes with the buffer, and kept_pin names the buffer's pin whose net the pin joins.
+proc remove_delay_buffer {iterm delay kept_pin} {
+  set net [$iterm getNet]
+  set kept [[$delay findITerm $kept_pin] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $iterm connect $kept
+}
