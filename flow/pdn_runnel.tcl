@@ -125,7 +125,8 @@ foreach net_name {VDD VSS} {
     }
 
     # Widen the stack's Metal3 landing, whose 0.70 by 0.20 um is under the kit's least Metal3 area of 0.144 um2
-    odb::dbSBox_create $swire $metal3 [expr {$x - 370}] [expr {$y - 100}] [expr {$x + 370}] [expr {$y + 100}] STRIPE
+    # It is written as a plain shape, because it belongs to the stack and is no strap.
+    odb::dbSBox_create $swire $metal3 [expr {$x - 370}] [expr {$y - 100}] [expr {$x + 370}] [expr {$y + 100}] NONE
     incr count
   }
   puts "$net_name: $count via stacks added from the rails under Metal5 straps to $strap_layer"

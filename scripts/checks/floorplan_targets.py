@@ -32,6 +32,8 @@ SNAP_ALLOWANCE_UM = 10.0
 SIGNAL_TOP = {"runnel": "TopMetal1", "vlane": "Metal5"}
 GRID_LAYERS = ["Metal5", "TopMetal1"]
 RING_LAYER = "TopMetal2"
+# A supply shape shorter than this each way that covers a via of its stack is the via's landing
+LANDING_MAX_UM = 2.0
 
 # Pad groups: ports, and the count of each group's pads on each side
 PIXEL = re.compile(r"pix_(clk|data\[\d+\]|fval|lval|cfg)$")
@@ -263,6 +265,52 @@ def wire_layers(wire):
     return layers
 
 
+def via_stacks(block, wires):
+    """The net's vias, each as its box and layers, grouped into stacks by centre and bucketed by place."""
+    stacks = {}
+    for wire in wires:
+        if not wire.isVia():
+            continue
+        via = wire.getBlockVia() or wire.getTechVia()
+        if via is None:
+            continue
+        centre = ((wire.xMin() + wire.xMax()) // 2, (wire.yMin() + wire.yMax()) // 2)
+        stacks.setdefault(centre, []).append(((wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()),
+                                              {via.getBottomLayer().getName(), via.getTopLayer().getName()}))
+    bucket = block.getDbUnitsPerMicron() * LANDING_MAX_UM
+    buckets = {}
+    for centre, vias in stacks.items():
+        buckets.setdefault((centre[0] // bucket, centre[1] // bucket), []).append((centre, vias))
+    return bucket, buckets
+
+
+def is_landing(block, wire, layer, stacks):
+    """A shape under 2 um each way that covers the centre of a via of its net on its layer, and whose own centre
+    lies within the footprint of that via's stack, is a via landing. Anything longer is a wire, and so is a shape
+    off every via. The grid generator's minimum-area patches stand 10 nm beyond their stack on each side, so the
+    footprint holds the shape's centre and not the whole shape."""
+    limit = block.getDbUnitsPerMicron() * LANDING_MAX_UM
+    if wire.getDX() >= limit or wire.getDY() >= limit:
+        return False
+    bucket, buckets = stacks
+    for bx in range(int(wire.xMin() // bucket), int(wire.xMax() // bucket) + 1):
+        for by in range(int(wire.yMin() // bucket), int(wire.yMax() // bucket) + 1):
+            for (x, y), vias in buckets.get((bx, by), []):
+                if not (wire.xMin() <= x <= wire.xMax() and wire.yMin() <= y <= wire.yMax()):
+                    continue
+                if not any(layer in layers for _, layers in vias):
+                    continue
+                x0 = min(box[0] for box, _ in vias)
+                y0 = min(box[1] for box, _ in vias)
+                x1 = max(box[2] for box, _ in vias)
+                y1 = max(box[3] for box, _ in vias)
+                centre_x = (wire.xMin() + wire.xMax()) // 2
+                centre_y = (wire.yMin() + wire.yMax()) // 2
+                if x0 <= centre_x <= x1 and y0 <= centre_y <= y1:
+                    return True
+    return False
+
+
 def check_layers(checker, level, database, block):
     tech = database.getTech()
     top = SIGNAL_TOP[level]
@@ -295,16 +343,26 @@ def check_layers(checker, level, database, block):
                        f"{level}: signal pins on {', '.join(sorted(pin_layers, key=LAYERS.index))}, limit {top}")
 
     # Supply wires: Metal1 rails, Metal5 and TopMetal1 straps, the ring and its pad feeds on TopMetal2
+    # A via landing belongs to its via stack and is no supply wire, whatever its shape type.
     core = block.getCoreArea()
     shapes = []
+    landings = {}
     for net in block.getNets():
         if not net.isSpecial() or net.getSigType() not in ("POWER", "GROUND"):
             continue
-        for swire in net.getSWires():
-            for wire in swire.getWires():
-                # Skip the minimum-area patches inside the grid's via stacks, which belong to the vias
-                if not wire.isVia() and wire.getWireShapeType() != "DRCFILL":
-                    shapes.append((net.getName(), wire.getTechLayer().getName(), wire.getWireShapeType(), wire))
+        wires = [wire for swire in net.getSWires() for wire in swire.getWires()]
+        stacks = via_stacks(block, wires)
+        for wire in wires:
+            if wire.isVia():
+                continue
+            layer = wire.getTechLayer().getName()
+            if is_landing(block, wire, layer, stacks):
+                landings[layer] = landings.get(layer, 0) + 1
+            else:
+                shapes.append((net.getName(), layer, wire.getWireShapeType(), wire))
+    print(f"  {level}: via landings left out of the supply wires: "
+          + (", ".join(f"{count} on {layer}" for layer, count in sorted(landings.items(), key=lambda item:
+                                                                          LAYERS.index(item[0]))) or "none"))
     straps = {layer for _, layer, shape, _ in shapes if shape == "STRIPE" and layer in GRID_LAYERS}
     checker.report(straps == set(GRID_LAYERS), f"{level}: grid straps on {', '.join(sorted(straps, key=LAYERS.index))}"
                    f", planned {', '.join(GRID_LAYERS)}")
