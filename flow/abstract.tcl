@@ -3,10 +3,67 @@ set timing_view 1
 set clock_tree_built 1
 source $::env(FLOW)/open.tcl
 
-# Write the abstract, with the supply straps as pins
+# Read the largest gate and diffusion area that a kit LEF gives each cell pin
+# The antenna checker also takes the largest figure of a pin over its layers.
+proc cell_antenna_areas {lef_files} {
+  set areas [dict create]
+  foreach file $lef_files {
+    set handle [open $file]
+    set master ""
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+        set pin ""
+      } elseif {$pin eq ""} {
+        regexp {^\s*PIN\s+(\S+)} $line -> pin
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+        set key [list $master $pin $kind]
+        if {![dict exists $areas $key] || $value > [dict get $areas $key]} {
+          dict set areas $key $value
+        }
+      }
+    }
+    close $handle
+  }
+  return $areas
+}
+
+# Sum the figures of the cell pins on each lane pin's net
+# Inputs carry gate area and diodes and drivers diffusion area, so an input pin gets the gate area of the cells
+# that it reaches and the diffusion area of any diode that the lane placed on it, and an output pin its
+# driver's diffusion area.
+proc lane_pin_antennas {areas} {
+  set figures [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $areas [list $master $pin GATE]]} {
+        set gate [expr {$gate + [dict get $areas [list $master $pin GATE]]}]
+      }
+      if {[dict exists $areas [list $master $pin DIFF]]} {
+        set diffusion [expr {$diffusion + [dict get $areas [list $master $pin DIFF]]}]
+      }
+    }
+    dict set figures [$bterm getName] [list $gate $diffusion]
+  }
+  return $figures
+}
+
+# Write the abstract, with the supply straps as pins and the antenna figures of the signal pins
 # The lane's TopMetal1 holds only its strap pins, so its obstruction on that layer is dropped: the chip's straps
 # then run over the pins, and nothing else of the chip's may use the layer there but between the straps.
+# The abstract writer gives the pins no antenna figures, so without them the chip's antenna check would see no
+# gate behind a lane input.
 if {$::env(VIEW) eq "lef"} {
+  set areas [cell_antenna_areas [concat [list $stdcell_lef] [lmap name $sram_masters {sram_lef $name}]]]
+  set figures [lane_pin_antennas $areas]
   write_abstract_lef -bloat_occupied_layers $out/$level.lef.full
   set in [open $out/$level.lef.full]
   set lines [split [read $in] "\n"]
@@ -14,6 +71,9 @@ if {$::env(VIEW) eq "lef"} {
   set kept {}
   set in_obstruction 0
   set skipping 0
+  set pin ""
+  set gate_pins 0
+  set diffusion_pins 0
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set in_obstruction 1
@@ -22,11 +82,29 @@ if {$::env(VIEW) eq "lef"} {
     } elseif {$in_obstruction && [string trim $line] eq "END"} {
       set in_obstruction 0
       set skipping 0
+    } elseif {!$in_obstruction && [regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin [string map {\\ ""} $name]
+    } elseif {$pin ne "" && [regexp {^(\s*)PORT} $line -> indent]} {
+
+      # Put the pin's figures ahead of its first port
+      if {[dict exists $figures $pin]} {
+        lassign [dict get $figures $pin] gate diffusion
+        if {$diffusion > 0} {
+          lappend kept [format "%sANTENNADIFFAREA %.4f ;" $indent $diffusion]
+          incr diffusion_pins
+        }
+        if {$gate > 0} {
+          lappend kept "${indent}ANTENNAMODEL OXIDE1 ;" [format "%s  ANTENNAGATEAREA %.4f ;" $indent $gate]
+          incr gate_pins
+        }
+      }
+      set pin ""
     }
     if {!$skipping} {
       lappend kept $line
     }
   }
+  puts "Gave $gate_pins lane pins a gate area and $diffusion_pins a diffusion area, of [dict size $figures] signal pins"
   set handle [open $out/$level.lef w]
   puts -nonewline $handle [join $kept "\n"]
   close $handle
