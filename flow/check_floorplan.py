@@ -402,6 +402,20 @@ class Checker:
                 places.append(box.xMin() if axis == 0 else box.yMin())
             self.report(places == sorted(places), f"{len(names)} pads on the {side} side in the planned order")
 
+    # Each clock's multiplexer beside its pad (design review C3)
+    def check_clock_muxes(self):
+        limit = float(self.settings["clock_mux_pad_distance_um"])
+        for mux_name, pad_name in self.settings["pad_clock_muxes"]:
+            mux, pad = self.block.findInst(mux_name), self.block.findInst(pad_name)
+            if mux is None or pad is None:
+                self.report(False, f"clock multiplexer {mux_name} or its pad {pad_name} is missing")
+                continue
+            box, pad_box = mux.getBBox(), pad.getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+            distance = self.um(max(0, pad_box.xMin() - x, x - pad_box.xMax()) + max(0, pad_box.yMin() - y, y - pad_box.yMax()))
+            self.report(distance <= limit, f"{mux_name} stands {distance:.1f} um from {pad_name}, limit {limit:.0f} um"
+                        f" ({mux.getPlacementStatus()} at {self.um(x):.1f}, {self.um(y):.1f})")
+
     def run(self):
         self.check_utilization()
         self.check_keepouts()
@@ -411,6 +425,8 @@ class Checker:
             self.check_pads()
         else:
             self.check_pin_sides()
+        if "pad_clock_muxes" in self.settings:
+            self.check_clock_muxes()
         self.check_layers()
         if self.settings.get("scan_chain_ports"):
             self.check_chains()

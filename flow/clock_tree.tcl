@@ -3,9 +3,11 @@ source $::env(FLOW)/open.tcl
 source $::env(FLOW)/clock_report.tcl
 source $::env(FLOW)/clock_taps.tcl
 
-# Take the forwarded clock's launch cell off the output clock until the registers' tree is built
+# Fix the clocks' multiplexers beside their pads, and take the forwarded clock's launch cell off the output
+# clock until the registers' tree is built
 if {[info exists forwarded_clock_cell]} {
   source $::env(FLOW)/output_clock.tcl
+  fix_clock_muxes $pad_clock_muxes
   detach_forwarded_clock $forwarded_clock_cell
 }
 

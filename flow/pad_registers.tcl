@@ -81,7 +81,7 @@ proc tap_register_output {cells pad_name} {
   return $tap_net
 }
 
-# Move the launching cells of each listed pad beside it, and the output clock's multiplexer beside its pad
+# Move the launching cells of each listed pad beside it, and each clock's multiplexer beside its pad
 # The output bus is timed against its forwarded clock at the pads, so its registers and the forwarded clock's
 # launch cell sit at their pads, where only the pads differ. Each register's other loads are tapped off its
 # output, and ::pad_launch_taps keeps the tap's net for the scan stitcher.
@@ -102,9 +102,31 @@ proc place_pad_registers {pad_names} {
   }
   puts "Moved $moved cells beside [llength $pad_names] output pads, and tapped [dict size $::pad_launch_taps]\
     registers' other loads off their outputs"
-  if {[info exists ::output_clock_mux]} {
-    lassign $::output_clock_mux mux_name pad_name
+  if {[info exists ::pad_clock_muxes]} {
+    foreach entry $::pad_clock_muxes {
+      lassign $entry mux_name pad_name
+      place_beside_pad [$block findInst $mux_name] $pad_name
+      puts "Moved $mux_name beside $pad_name"
+    }
+  }
+}
+
+# Fix each clock's multiplexer on a legal site beside its pad
+# From the clock tree stage on, legalization had moved the output clock's multiplexer 840 um from its pad, whose
+# wire then took 0.43 ns of slew (design review C3). Fixed before the tree is built, it stays in every stage.
+proc fix_clock_muxes {muxes} {
+  set block [ord::get_db_block]
+  foreach entry $muxes {
+    lassign $entry mux_name pad_name
     place_beside_pad [$block findInst $mux_name] $pad_name
-    puts "Moved $mux_name beside $pad_name"
+  }
+  detailed_placement
+  foreach entry $muxes {
+    lassign $entry mux_name pad_name
+    set mux [$block findInst $mux_name]
+    $mux setPlacementStatus FIRM
+    lassign [$mux getLocation] x y
+    puts [format "Fixed %s at (%.1f, %.1f) um beside %s" $mux_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      $pad_name]
   }
 }

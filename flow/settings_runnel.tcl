@@ -97,7 +97,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend forwarded_bus_pads u_pad_out_data_$bit
 }
 set pad_register_pads [concat u_pad_out_clk_fwd u_pad_irq $forwarded_bus_pads]
-set output_clock_mux {u_core.u_out_clock_mux.u_mux u_pad_out_clk}
+# Test-mode clock multiplexers, each beside its clock's pad, the output clock's first, and the farthest from its
+# pad that the floorplan check allows
+set pad_clock_muxes {{u_core.u_out_clock_mux.u_mux u_pad_out_clk} {u_core.u_pix_clock_mux.u_mux u_pad_pix_clk}}
+set clock_mux_pad_distance_um 100.0
 # Static input repaired with its case analysis lifted, low in functional mode
 set static_repair_ports {test_mode}
 set min_routing_layer Metal2
