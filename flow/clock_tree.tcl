@@ -3,12 +3,14 @@ source $::env(FLOW)/open.tcl
 source $::env(FLOW)/clock_report.tcl
 source $::env(FLOW)/clock_taps.tcl
 
-# Fix the clocks' multiplexers beside their pads, and take the forwarded clock's launch cell off the output
-# clock until the registers' tree is built
+# Fix the clocks' multiplexers beside their pads, and give the output bus its own clock branch
+# The bus registers and the forwarded clock's launch hang on a scripted branch from the output clock's
+# multiplexer, and the rest of that domain on a net of its own that the tree builder is given.
 if {[info exists forwarded_clock_cell]} {
   source $::env(FLOW)/output_clock.tcl
   fix_clock_muxes $pad_clock_muxes
-  detach_forwarded_clock $forwarded_clock_cell
+  set output_clock_mux [lindex $pad_clock_muxes 0 0]
+  set output_fifo_net [build_output_clock_branches $output_clock_mux $forwarded_bus_pads $forwarded_clock_cell]
 }
 
 # Build the trees of every clock
@@ -29,10 +31,12 @@ if {[info exists clock_trunk] && $clock_trunk} {
   # sink, so that warning is held back here.
   set local_nets {}
   foreach mux $local_clock_muxes {
-    lappend local_nets [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]
+    set net [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]
+    lappend local_nets [expr {[info exists output_clock_mux] && $mux eq $output_clock_mux ? $output_fifo_net \
+      : [$net getName]}]
   }
   suppress_message CTS 179
-  clock_tree_synthesis {*}$tree_options -clk_nets [concat $tap_nets [lmap net $local_nets {$net getName}]]
+  clock_tree_synthesis {*}$tree_options -clk_nets [concat $tap_nets $local_nets]
   unsuppress_message CTS 179
 
   # Split what drives too many loads, legalize, and delay the early taps
@@ -76,15 +80,9 @@ global_connect
 detailed_placement
 report_clock_taps "macros tapped"
 
-# Give the output clock's leaves a last level, and launch the forwarded clock from that level
+# Balance the output clock's branches, and report the bus
 if {[info exists forwarded_clock_cell]} {
-  split_output_leaves out_clk $output_clock_group_span_um $output_clock_group_size $output_clock_group_master
-  launch_forwarded_clock $forwarded_clock_cell $forwarded_bus_pads $forwarded_clock_pad $forwarded_clock_masters \
-    $forwarded_clock_leaves $output_clock_group_master
-  balance_output_groups $output_clock_groups $output_clock_delay_master $output_clock_delay_step_ns \
-    $output_clock_tolerance_ns $output_clock_balance_rounds
-  match_forwarded_clock $forwarded_clock_cell $forwarded_bus_pads $forwarded_clock_pad $forwarded_clock_masters \
-    forwarded_clock_group $output_clock_delay_master $output_clock_delay_step_ns
+  balance_output_clock_branches $forwarded_bus_pads $output_clock_delay_master $output_clock_delay_step_ns
   report_output_bus $forwarded_bus_pads $forwarded_clock_pad
 }
 estimate_parasitics -placement
@@ -137,6 +135,7 @@ estimate_parasitics -placement
 report_clock_taps "after repair"
 if {[info exists forwarded_clock_cell]} {
   report_output_bus $forwarded_bus_pads $forwarded_clock_pad
+  report_output_branch_paths $forwarded_bus_pads
 }
 report_clock_skew
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3

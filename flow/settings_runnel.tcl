@@ -138,25 +138,22 @@ set clock_sram_lead_ns 0.0
 # Late derate of the constraints, given to a lane's clock latency from its timing view where taps are balanced
 set clock_block_latency_derate 1.05
 
-# Last level of the output clock's tree, a buffer for every few registers within a short span
-set output_clock_group_span_um 100.0
-set output_clock_group_size 4
-set output_clock_group_master sg13g2_buf_8
-# Buffers that delay the early groups, until all lie within the tolerance of the latest, each adding about
-# 0.1 ns at the slow corner
+# Output bus clock, a branch of its own from the output clock's multiplexer along the output channel
+# The bus registers and the forwarded clock's launch are split into a power of two of groups of up to this
+# many loads, and every wire at one depth of the branch gets the repeaters that its longest wire needs.
+set bus_clock_group_size 8
+set bus_clock_group_master sg13g2_buf_8
+set bus_clock_node_master sg13g2_buf_16
+set bus_clock_repeater_um 400.0
+# Root of the rest of the output clock's domain, which the tree builder grows
+set fifo_clock_root_master sg13g2_buf_16
+# Buffers that delay the earlier of the two branches, each adding about 0.1 ns at the slow corner
 set output_clock_delay_master sg13g2_buf_2
 set output_clock_delay_step_ns 0.1
-set output_clock_tolerance_ns 0.1
-set output_clock_balance_rounds 10
 
-# Forwarded clock, launched from the last level of the output registers' tree
-# The launch cell's group buffer is joined to one of the leaves nearest it, and the cell is sized from the
-# buffers listed and then delayed, whichever brings the clock to its pad closest to the mean data arrival at the
-# bus's pads.
+# Forwarded clock, launched from the bus branch
 set forwarded_clock_cell u_core.u_out_clock_forward.u_buffer
 set forwarded_clock_pad u_pad_out_clk_fwd
-set forwarded_clock_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set forwarded_clock_leaves 4
 
 # Timing repair after the tree, at the slow and fast corners
 set setup_margin_ns 0.05
