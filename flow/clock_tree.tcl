@@ -9,6 +9,7 @@ source $::env(FLOW)/clock_taps.tcl
 if {[info exists forwarded_clock_cell]} {
   source $::env(FLOW)/output_clock.tcl
   fix_clock_muxes $pad_clock_muxes
+  keep_pad_paths [concat $forwarded_bus_pads $forwarded_clock_pad]
   set output_clock_mux [lindex $pad_clock_muxes 0 0]
   set output_fifo_net [build_output_clock_branches $output_clock_mux $forwarded_bus_pads $forwarded_clock_cell]
 }

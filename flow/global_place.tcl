@@ -25,6 +25,11 @@ if {[llength $scan_chain_ports]} {
   stitch_scan_chains $scan_chain_ports $scan_flop_cell sg13g2_buf_1
 }
 
+# Clear the output bus's and forwarded clock's paths to their pads, once the ties and chains are joined
+if {[info exists forwarded_clock_pad]} {
+  keep_pad_paths [concat $forwarded_bus_pads $forwarded_clock_pad]
+}
+
 # Join the supply pins of the cells added in this stage
 global_connect
 

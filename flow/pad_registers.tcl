@@ -81,6 +81,40 @@ proc tap_register_output {cells pad_name} {
   return $tap_net
 }
 
+# Take the buffers off each listed pad's path from its register, and keep repair off that path's nets
+# A data bit and the forwarded clock reach their pads through the same cell types, the scan multiplexer's and
+# the pad's, so a buffer on one path alone would spend the bus's window (design review C4). A buffer that
+# drives other loads as well leaves them on its input net, where the register's tap takes them. Only the nets
+# are kept from repair, since the tie and scan edits of later stages reconnect the cells' other pins.
+proc keep_pad_paths {pad_names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach pad_name $pad_names {
+    foreach inst [lrange [pad_launch_cells $pad_name] 0 end-1] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed
+    }
+    set cells [pad_launch_cells $pad_name]
+    set net [[[$block findInst $pad_name] findITerm c2p] getNet]
+    foreach inst $cells {
+      $net setDoNotTouch 1
+      if {$inst eq [lindex $cells end]} break
+      set input [$inst findITerm A0]
+      set net [[expr {$input eq "NULL" ? [$inst findITerm A] : $input}] getNet]
+    }
+  }
+  puts "Took $removed buffers off the paths to [llength $pad_names] output pads and kept repair off those paths"
+}
+
 # Move the launching cells of each listed pad beside it, and each clock's multiplexer beside its pad
 # The output bus is timed against its forwarded clock at the pads, so its registers and the forwarded clock's
 # launch cell sit at their pads, where only the pads differ. Each register's other loads are tapped off its

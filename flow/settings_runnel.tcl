@@ -151,7 +151,7 @@ set fifo_clock_root_master sg13g2_buf_16
 set output_clock_delay_master sg13g2_buf_2
 set output_clock_delay_step_ns 0.1
 
-# Forwarded clock, launched from the bus branch
+# Forwarded clock, launched from the bus branch through the cell type of the data's scan multiplexer
 set forwarded_clock_cell u_core.u_out_clock_forward.u_buffer
 set forwarded_clock_pad u_pad_out_clk_fwd
 
