@@ -192,17 +192,29 @@ $(R)/6_detail_place.stamp: $(R)/5_global_place.odb $(RUNNEL_OPEN) $(FLOW)/detail
 $(R)/6_detail_place.odb: $(R)/6_detail_place.stamp
 	$(call stage,runnel,runnel_chip,detail_place,INPUT_DB=$(R)/5_global_place.odb,6_detail_place)
 
+# Output bus against its forwarded clock after each stage from the clock tree on, one corner a session
+# A failing stage's output is renamed, so that the next make runs the stage again.
+# $(call bus_timing,DATABASE,SPEF)
+BUS_TIMING := $(FLOW)/bus_timing.tcl $(FLOW)/output_clock.tcl $(FLOW)/pad_registers.tcl $(FLOW)/clock_report.tcl
+define bus_timing
+	for corner in slow fast typ; do \
+	  LEVEL=runnel TOP=runnel_chip OUT=$(R) SDC=constraints/runnel_func.sdc INPUT_DB=$(1) CORNER=$$corner $(if $(2),SPEF=$(2)) \
+	    $(OPENROAD) -log $(basename $@)_bus_$$corner.log $(FLOW)/bus_timing.tcl || { mv $@ $@.bus_failed; exit 1; }; \
+	done
+endef
+
 # Clock tree, repaired at both corners
 cts-runnel: $(R)/7_cts.odb
 route-runnel: $(R)/final.odb
 gds-runnel: $(R)/final.gds
-RUNNEL_CORNERS := $(RUNNEL_OPEN) $(V)/vlane_fast.lib
+RUNNEL_CORNERS := $(RUNNEL_OPEN) $(V)/vlane_fast.lib $(V)/vlane_typ.lib $(BUS_TIMING)
 
 $(R)/7_cts.stamp: $(R)/6_detail_place.odb $(RUNNEL_CORNERS) $(FLOW)/clock_tree.tcl $(FLOW)/clock_trunk.tcl $(FLOW)/clock_report.tcl $(FLOW)/clock_taps.tcl \
-  $(FLOW)/output_clock.tcl $(FLOW)/buffer_chains.tcl FORCE
+  $(FLOW)/output_clock.tcl $(FLOW)/pad_registers.tcl $(FLOW)/buffer_chains.tcl FORCE
 	$(stamp)
 $(R)/7_cts.odb: $(R)/7_cts.stamp
 	$(call stage,runnel,runnel_chip,clock_tree,INPUT_DB=$(R)/6_detail_place.odb CORNERS="slow fast",7_cts)
+	$(call bus_timing,$@)
 
 # Hold repair in scan shift mode
 $(R)/7_shift_hold.stamp: $(R)/7_cts.odb $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/shift_hold.tcl FORCE
@@ -210,12 +222,14 @@ $(R)/7_shift_hold.stamp: $(R)/7_cts.odb $(RUNNEL_CORNERS) constraints/runnel_shi
 $(R)/7_shift_hold.odb: $(R)/7_shift_hold.stamp
 	LEVEL=runnel TOP=runnel_chip OUT=$(@D) SDC=constraints/runnel_shift.sdc INPUT_DB=$(R)/7_cts.odb CORNERS="slow fast" \
 	  $(OPENROAD) -log $(@D)/7_shift_hold.log $(FLOW)/shift_hold.tcl
+	$(call bus_timing,$@)
 
 # Routing
 $(R)/8_global_route.stamp: $(R)/7_shift_hold.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl $(FLOW)/buffer_chains.tcl FORCE
 	$(stamp)
 $(R)/8_global_route.odb: $(R)/8_global_route.stamp
 	$(call stage,runnel,runnel_chip,global_route,INPUT_DB=$(R)/7_shift_hold.odb CORNERS="slow fast",8_global_route)
+	$(call bus_timing,$@)
 
 $(R)/8_route.stamp: $(R)/8_global_route.odb $(RUNNEL_CORNERS) $(FLOW)/detail_route.tcl FORCE
 	$(stamp)
@@ -227,10 +241,12 @@ $(R)/8_route_spef.stamp: $(R)/8_route.odb $(RUNNEL_CORNERS) $(FLOW)/extract.tcl 
 	$(stamp)
 $(R)/8_route.spef: $(R)/8_route_spef.stamp
 	$(call stage,runnel,runnel_chip,extract,INPUT_DB=$(R)/8_route.odb SPEF=$@,8_route_extract)
+	$(call bus_timing,$(R)/8_route.odb,$@)
 $(R)/9_route_repair.stamp: $(R)/8_route.odb $(R)/8_route.spef $(RUNNEL_CORNERS) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl FORCE
 	$(stamp)
 $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
 	$(call stage,runnel,runnel_chip,route_repair,INPUT_DB=$(R)/8_route.odb SPEF=$(R)/8_route.spef CORNERS="slow fast",9_route_repair)
+	$(call bus_timing,$@,$(R)/9_route_repair.spef)
 
 # Timing ECO on the routed wires, a round for the functional mode and then one for scan shift hold
 $(R)/9_route_repair.spef: $(R)/9_route_repair.odb
@@ -239,16 +255,19 @@ $(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNE
 	$(stamp)
 $(R)/10_eco_func.odb: $(R)/10_eco_func.stamp
 	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/9_route_repair.odb SPEF=$(R)/9_route_repair.spef MODE=func STAGE=10_eco_func CORNERS="slow fast",10_eco_func)
+	$(call bus_timing,$@,$(R)/10_eco_func.spef)
 $(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl FORCE
 	$(stamp)
 $(R)/10_eco.odb: $(R)/10_eco.stamp
 	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/10_eco_func.odb SPEF=$(R)/10_eco_func.spef SDC=constraints/runnel_shift.sdc MODE=shift STAGE=10_eco CORNERS="slow fast",10_eco)
+	$(call bus_timing,$@,$(R)/10_eco.spef)
 
 # Final database, DEF, netlist and parasitics
 $(R)/final.stamp: $(R)/10_eco.odb $(RUNNEL_CORNERS) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl FORCE
 	$(stamp)
 $(R)/final.odb: $(R)/final.stamp
 	$(call stage,runnel,runnel_chip,final,INPUT_DB=$(R)/10_eco.odb CORNERS="slow fast",final)
+	$(call bus_timing,$@,$(R)/final.spef)
 
 # Layout with the kit's cells, memories and pads and the routed lanes, then the seal ring, bond pads and fill
 $(R)/gds.stamp: $(R)/final.odb $(V)/final.gds $(V)/vlane.lef $(V)/vlane_typ.lib $(FLOW)/gds.py $(FLOW)/finish_gds.py \
