@@ -1,0 +1,133 @@
+Output clock rebuilt as a matched structure
+===========================================
+
+The release build met the output bus window with +0.016 ns of setup and
++0.396 ns of hold at the slow corner (``21_release_1_0.rst``), and the design
+review's cases C2 to C7 stood open against its output clock. The bus
+registers hung on the tree builder's ``out_clk`` tree, whose leaves stood
+where the stripe buffers left room, behind 193 balance buffers that were
+balanced only on estimated wires. The forwarded clock shared nothing with the
+data below the tree's root buffer, reached its launch cell over a feed of its
+own, and left through an ``sg13g2_buf_1``, while eight data bits passed a scan
+multiplexer and a repair buffer. The ``out_clk`` multiplexer stood 840 um from
+its pad from the clock tree stage on, and no stage after the tree timed the
+bus.
+
+Changes
+-------
+
+The clock tree stage first fixes both test-mode clock multiplexers on legal
+sites beside their pads (FIRM), and the floorplan check fails a multiplexer
+more than 100 um from its pad. It then takes every buffer off the paths from
+the bus registers and from the forwarded clock's launch to their pads (17 on
+this database) and marks those nets dont-touch, which global placement also
+does from now on.
+
+The 34 bus registers and the launch get a branch of their own from a root
+buffer at the multiplexer. The branch is a binary tree laid along the output
+channel, each parent midway between its children, with eight groups of four
+or five loads at one depth, and every wire at a depth gets the repeaters that
+the longest wire there needs, so that every load passes the same eight buffers::
+
+    Fixed u_core.u_out_clock_mux.u_mux at (2241.6, 1300.3) um beside u_pad_out_clk
+    Fixed u_core.u_pix_clock_mux.u_mux at (352.3, 1901.3) um beside u_pad_pix_clk
+    Took 17 buffers off the paths to 35 output pads and kept repair off those paths
+    Laid the output bus clock: 35 loads in 8 groups, 0/2/1/0 repeaters at depths 0/1/2/3
+    Moved 23 other loads of u_core.out_clock to output_clock_fifo_root_net for the tree builder
+
+The other 23 registers of the domain hang on a second root buffer, whose net
+the tree builder grows. Both roots are fixed before the tree builder runs,
+because a trial showed that it moves the driver of a net that it is given
+toward the middle of the sinks, about 900 um here. The earlier branch is then
+delayed to the other's mean arrival::
+
+    Output clock branches: bus registers at 1.997 ns, the other 23 registers at 1.691 ns
+    Output clock branches: bus registers at 1.937 ns, the other 23 registers at 1.900 ns
+    Added 2 buffers to balance the output clock's branches
+
+The forwarded clock now leaves through an ``sg13g2_mux2_1`` with both data
+inputs on the clock and its select tied low, the cell type of the scan
+multiplexers, behind an ``sg13g2_buf_1`` that stands in for the registers'
+clock-to-output. Without that buffer the slow corner kept +0.337 ns of setup
+against +0.640 ns of hold in a trial on the same database, and with it
++0.440 and +0.518 ns. ``flow/bus_timing.tcl`` opens a stage's database with
+one corner loaded a session, slow, fast and then typical, and fails the stage
+on a negative slack of the bus or between the two branches. Make runs it
+after every stage from the clock tree on.
+
+Results
+-------
+
+The chip was not synthesized again. The baseline's detailed placement was
+edited by a script that is not part of the flow to hold the new forwarded
+clock cells of ``rtl/clock_buffer.sv``, and the clock tree stage, the shift
+mode hold stage and the global route stage ran on it with 4 threads. The
+"before" column is the baseline build's own clock tree stage. Figures are
+``flow/bus_timing.tcl``'s, one corner a session, on wires estimated from
+placement, so they are estimates. Neither database was routed in detail,
+extracted or judged by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the clock tree stage (ns)
+     - Before
+     - This run
+   * - Bus setup / hold, slow
+     - +0.368 (``out_data[1]``) / +0.357
+     - +0.441 (``out_data[5]``) / +0.514
+   * - Bus setup / hold, typical
+     - +0.782 / +0.400
+     - +0.754 / +0.646
+   * - Bus setup / hold, fast
+     - +0.899 / +0.466
+     - +0.913 / +0.770
+   * - Worst setup bit, slow: register clock, pad pin
+     - 3.361, 8.467
+     - 1.915, 7.143
+   * - Forwarded clock, slow: launch cell output, pad pin
+     - 3.360, 7.377
+     - 2.125, 6.137
+   * - Worst setup bit, fast: register clock, pad pin
+     - 1.812, 4.017
+     - 0.902, 3.182
+   * - Forwarded clock, fast: launch cell output, pad pin
+     - 1.735, 3.499
+     - 0.978, 2.741
+   * - Common path credit, worst setup bit, slow and fast
+     - 0.178, 0.136
+     - 0.166, 0.075
+   * - ``out_clk`` registers after repair, slow: mean and spread
+     - 3.292, 0.195
+     - 1.924, 0.126
+   * - Cells added to ``out_clk`` by the stage
+     - 193 balance buffers and the tree builder's
+     - 25 on the bus branch and the two roots, 2 balance buffers, and the tree builder's for 23 registers
+   * - Worst setup / hold of the stage, two corners
+     - +0.051 / +0.023
+     - +0.034 / +0.042
+   * - Shift mode hold after its stage
+     - -0.002
+     - -0.017
+
+Between the branches the worst hold into the bus registers is +0.088 ns at the
+fast corner after the stage's hold repair, and the same path read -0.055 ns at
+the fast corner and -0.059 ns at the typical corner in a trial session before
+repair, where ``flow/bus_timing.tcl`` failed the database as it should. The
+floorplan check failed a copy of this stage's database with the output
+clock's multiplexer moved to (1402.6, 1292.8) um, 883.8 um from its pad, and
+passed both multiplexers at 44.8 and 45.0 um on the database itself.
+
+What was not run
+----------------
+
+Detailed routing, extraction, route repair, the ECO stages and sign-off were
+not run, so the window on routed wires, where the release build lost most of
+its setup margin, is not known. ``flow/bus_timing.tcl`` reads a stage's SPEF
+from routing on, and that path has not been exercised. Global placement was
+not run with the new scripts, so the pixel clock's multiplexer beside its
+pad and the stripped pad paths come from the clock tree stage alone on this
+database. The testbench, gate simulation, mutants and equivalence were not
+run on the changed ``rtl/clock_buffer.sv``. The floorplan check also fails
+on the baseline's own synthesis (cells and SRAMs fill 0.530 of the core
+against a target of 0.53), which this work does not touch.
