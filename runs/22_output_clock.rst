@@ -60,74 +60,101 @@ Results
 
 The chip was not synthesized again. The baseline's detailed placement was
 edited by a script that is not part of the flow to hold the new forwarded
-clock cells of ``rtl/clock_buffer.sv``, and the clock tree stage, the shift
-mode hold stage and the global route stage ran on it with 4 threads. The
-"before" column is the baseline build's own clock tree stage. Figures are
-``flow/bus_timing.tcl``'s, one corner a session, on wires estimated from
-placement, so they are estimates. Neither database was routed in detail,
-extracted or judged by sign-off.
+clock cells of ``rtl/clock_buffer.sv``, and the clock tree, shift mode hold,
+global route and detailed route stages and the extraction ran on it with
+4 threads. The "before" column is the baseline build's own stages.
+Figures are ``flow/bus_timing.tcl``'s, one corner a session, on the flow's
+extraction of the detailed route scaled to each corner's RC, or on wires
+estimated from placement where the row says so. Sign-off was not run on
+either database.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, after the clock tree stage (ns)
+   * - Figure (ns)
      - Before
      - This run
-   * - Bus setup / hold, slow
-     - +0.368 (``out_data[1]``) / +0.357
-     - +0.441 (``out_data[5]``) / +0.514
-   * - Bus setup / hold, typical
-     - +0.782 / +0.400
-     - +0.754 / +0.646
-   * - Bus setup / hold, fast
-     - +0.899 / +0.466
-     - +0.913 / +0.770
-   * - Worst setup bit, slow: register clock, pad pin
-     - 3.361, 8.467
-     - 1.915, 7.143
-   * - Forwarded clock, slow: launch cell output, pad pin
-     - 3.360, 7.377
-     - 2.125, 6.137
-   * - Worst setup bit, fast: register clock, pad pin
-     - 1.812, 4.017
-     - 0.902, 3.182
-   * - Forwarded clock, fast: launch cell output, pad pin
-     - 1.735, 3.499
-     - 0.978, 2.741
-   * - Common path credit, worst setup bit, slow and fast
-     - 0.178, 0.136
-     - 0.166, 0.075
-   * - ``out_clk`` registers after repair, slow: mean and spread
+   * - Bus setup / hold, slow, detailed route
+     - +0.147 (``out_data[2]``) / +0.361 (``out_data[27]``)
+     - +0.356 (``out_data[2]``) / +0.593 (``out_data[8]``)
+   * - Bus setup / hold, typical, detailed route
+     - +0.655 / +0.514
+     - +0.705 / +0.712
+   * - Bus setup / hold, fast, detailed route
+     - +0.894 / +0.647
+     - +0.886 / +0.826
+   * - Worst setup bit, slow, detailed route: register clock, pad pin
+     - 3.389, 8.482
+     - 1.860, 7.084
+   * - Forwarded clock, slow, detailed route: launch cell output, pad pin
+     - 3.172, 7.171
+     - 1.997, 5.996
+   * - Worst setup bit, fast, detailed route: register clock, pad pin
+     - 1.422, 3.645
+     - 0.795, 3.063
+   * - Forwarded clock, fast, detailed route: launch cell output, pad pin
+     - 1.429, 3.187
+     - 0.841, 2.599
+   * - Common path credit, worst setup bit, slow and fast, detailed route
+     - 0.178, 0.072
+     - 0.164, 0.070
+   * - Setup into the bus registers from the other ``out_clk`` registers,
+       slow, detailed route
+     - -1.005 (``_36834_``)
+     - +0.551 (``_36834_``)
+   * - Bus setup / hold after the clock tree stage, placed wires, slow,
+       typical, fast
+     - +0.368 / +0.357, +0.782 / +0.400, +0.899 / +0.466
+     - +0.441 / +0.514, +0.754 / +0.646, +0.913 / +0.770
+   * - ``out_clk`` registers after the clock tree stage, slow: mean and spread
      - 3.292, 0.195
      - 1.924, 0.126
-   * - Cells added to ``out_clk`` by the stage
+   * - ``pix_clk`` registers after the clock tree stage, slow: mean and spread
+     - 1.528, 0.053
+     - 1.596, 0.061
+   * - Cells added to ``out_clk`` by the clock tree stage
      - 193 balance buffers and the tree builder's
-     - 25 on the bus branch and the two roots, 2 balance buffers, and the tree builder's for 23 registers
-   * - Worst setup / hold of the stage, two corners
+     - 25 on the bus branch and the two roots, 2 balance buffers, and the
+       tree builder's for 23 registers
+   * - Worst setup / hold of the clock tree stage, two corners
      - +0.051 / +0.023
      - +0.034 / +0.042
    * - Shift mode hold after its stage
      - -0.002
      - -0.017
+   * - Worst setup / hold after global route, two corners
+     - +0.336 / +0.038
+     - +0.349 / +0.047
+
+The worst bus setup stays on a bit behind a scan multiplexer at every corner.
+The setup path into the bus registers from ``_36834_`` runs through nine
+placement buffers of its fan-out to the 34 registers and four hold delay
+cells, and it is the closest of the paths between the two branches.
 
 Between the branches the worst hold into the bus registers is +0.088 ns at the
-fast corner after the stage's hold repair, and the same path read -0.055 ns at
-the fast corner and -0.059 ns at the typical corner in a trial session before
-repair, where ``flow/bus_timing.tcl`` failed the database as it should. The
-floorplan check failed a copy of this stage's database with the output
-clock's multiplexer moved to (1402.6, 1292.8) um, 883.8 um from its pad, and
-passed both multiplexers at 44.8 and 45.0 um on the database itself.
+fast corner after the clock tree stage's hold repair, and the same path read
+-0.055 ns at the fast corner and -0.059 ns at the typical corner in a trial
+session before repair, and ``flow/bus_timing.tcl`` failed that database. The
+script also failed a copy of the clock tree stage's database with ten buffers
+in front of the forwarded clock's launch (hold -0.481 ns on ``out_start`` at
+the slow corner). The floorplan check failed a copy of that database with the
+output clock's multiplexer moved to (1402.6, 1292.8) um, 883.8 um from its
+pad, and passed both multiplexers at 44.8 and 45.0 um on the database itself.
 
 What was not run
 ----------------
 
-Detailed routing, extraction, route repair, the ECO stages and sign-off were
-not run, so the window on routed wires, where the release build lost most of
-its setup margin, is not known. ``flow/bus_timing.tcl`` reads a stage's SPEF
-from routing on, and that path has not been exercised. Global placement was
-not run with the new scripts, so the pixel clock's multiplexer beside its
-pad and the stripped pad paths come from the clock tree stage alone on this
-database. The testbench, gate simulation, mutants and equivalence were not
-run on the changed ``rtl/clock_buffer.sv``. The floorplan check also fails
-on the baseline's own synthesis (cells and SRAMs fill 0.530 of the core
-against a target of 0.53), which this work does not touch.
+Route repair, the ECO stages, the final stage and sign-off were not run, so
+the bus was not judged by sign-off's extraction and the route repair and ECO
+stages' edits are not in these figures. Make's calls of
+``flow/bus_timing.tcl`` were checked only by a dry run of make, and the
+script itself ran on each stage's database by hand, on the SPEF for the
+detailed route. Global placement was not run with the new scripts, so the
+pixel clock's multiplexer beside its pad and the stripped pad paths come from
+the clock tree stage alone on this database. The changed
+``rtl/clock_buffer.sv`` passed sign-off's design and bench checks; gate
+simulation, coverage, mutants and equivalence were not run. The detailed
+route left 16 nets with antenna violations for the later stages (the
+baseline's left 22). The floorplan check also fails on the baseline's own synthesis
+(cells and SRAMs fill 0.530 of the core against a target of 0.53), which
+this work does not touch.
