@@ -393,6 +393,59 @@ product-test:
 	$(BUILD)/product_test/tb | tee $(BUILD)/product_test/run.log
 	grep -q "^PASS hlift_product" $(BUILD)/product_test/run.log
 
+# Unit benches of the assembler and output link, the pixel input and scheduler, and the horizontal unit,
+# each test with a PASS or FAIL line
+.PHONY: unit-benches
+UNIT := $(BUILD)/unit
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
+BACK_UNIT_FILES := tb/unit/back_unit_tb.sv rtl/vlane_pkg.sv rtl/sync_bits.sv rtl/async_fifo.sv rtl/ll_copy.sv \
+  rtl/cb_asm.sv rtl/mem_1p_256x64.sv rtl/out_link.sv $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+FRONT_UNIT_FILES := tb/unit/front_unit_tb.sv rtl/vlane_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/row_release.sv \
+  rtl/pix_in.sv rtl/row_sched.sv rtl/ll_buf.sv rtl/error_flags.sv rtl/flag_events.sv rtl/mem_2p_256x32.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+HLIFT_UNIT_FILES := tb/unit/hlift_unit_tb.sv rtl/vlane_pkg.sv rtl/hlift_product.sv rtl/hlift_predict.sv \
+  rtl/hlift_update.sv rtl/hlift_scale.sv rtl/hlift.sv
+BACK_UNIT_TESTS := one_level five_levels five_levels_64 level_change change_5_2 change_3_1 change_2_1 \
+  change_5_1_h128 long_hold hold_decrease hold_increase hold_copy out_reset
+HLIFT_UNIT_CASES := lengths extremes closing idle mixed shortest reset
+
+# Build one bench with Verilator on two threads
+$(UNIT)/%/tb:
+	@echo "unit-benches: build $*_unit_tb"
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module $*_unit_tb -Mdir $(@D) -o tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }
+
+$(UNIT)/back/tb: $(BACK_UNIT_FILES)
+$(UNIT)/front/tb: $(FRONT_UNIT_FILES)
+$(UNIT)/hlift/tb: $(HLIFT_UNIT_FILES)
+
+# Write the horizontal unit's cases from the reference model
+$(UNIT)/hlift/vectors/lengths.count.hex: tb/unit/gen_hlift_vectors.py model/lifting.py
+	@echo "unit-benches: write the horizontal unit's cases"
+	python3 tb/unit/gen_hlift_vectors.py --out $(@D)
+
+# Run one test and print its line. A test passes when the bench exits cleanly and prints BENCH PASS with no
+# BENCH FAIL or Verilator error, which is the rule that sign-off applies to its bench runs.
+# $(call unit_test,BENCH,TEST,PLUSARGS)
+define unit_test
+log=$(UNIT)/$(1)/$(2).log; \
+if $(UNIT)/$(1)/tb $(3) > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+  echo "PASS $(1) $(2)"; \
+else \
+  echo "FAIL $(1) $(2), see $$log"; failed=$$((failed + 1)); \
+fi;
+endef
+
+unit-benches: $(UNIT)/back/tb $(UNIT)/front/tb $(UNIT)/hlift/tb $(UNIT)/hlift/vectors/lengths.count.hex
+	@failed=0; \
+	$(foreach test,$(BACK_UNIT_TESTS),$(call unit_test,back,$(test),+test=$(test))) \
+	$(call unit_test,front,phases,) \
+	$(foreach case,$(HLIFT_UNIT_CASES),$(call unit_test,hlift,$(case),+vectors=$(UNIT)/hlift/vectors/$(case))) \
+	echo "unit-benches: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Bit 1 of the K product's level-3 sum row, forced to 1, against the fields that the scaling stage registers
 .PHONY: row-bit-check
 row-bit-check:
