@@ -610,10 +610,26 @@ module back_unit_tb;
     end
   endtask
 
+  // Tell whether a stripe may be dropped without a long hold. The interface guide (section Output hold) lets
+  // the last stripes of a tile and the first stripes of a following tile with fewer levels outrun the bus
+  // together, so that a stripe of either can be dropped even with out_hold low. Each level has two stripe
+  // buffers, so only the last two stripes of each level of the older tile can still wait when the newer tile
+  // starts. The guide bounds the newer tile's stripes by no count, so any of them may be the one dropped.
+  function automatic bit level_drop_allowed(int key);
+    int tile = key / 512;
+    int level = (key / 64) % 8;
+    int stripe = key % 64;
+    int stripes = ((level_height(tile, level) + 1) / 2 + 3) / 4;
+    bit newer = (tile > 0) && (tile_levels[tile] < tile_levels[tile - 1]);
+    bit older = (tile + 1 < tile_count) && (tile_levels[tile + 1] < tile_levels[tile]);
+    return newer || (older && (stripe >= stripes - 2));
+  endfunction
+
   // Wait until every expected stripe is sent or dropped
   task automatic finish_run(bit drops_expected);
     int complete = 0;
     int missing = 0;
+    int unexplained = 0;
     int partial = 0;
     int idle = 0;
     while (!lanes_done) @(posedge clk);
@@ -625,7 +641,11 @@ module back_unit_tb;
       if (expected[key].chunks_seen == expected[key].chunks_total) complete++;
       else if (expected[key].chunks_seen == 0) begin
         missing++;
-        if (missing <= 10) $display("[%0t] dropped: tile %0d level %0d stripe %0d", $time, key / 512, (key / 64) % 8, key % 64);
+        if (!level_drop_allowed(key)) unexplained++;
+        if (missing <= 10) begin
+          string place = level_drop_allowed(key) ? ", at a level count decrease" : "";
+          $display("[%0t] dropped: tile %0d level %0d stripe %0d%s", $time, key / 512, (key / 64) % 8, key % 64, place);
+        end
       end
       else begin
         partial++;
@@ -638,9 +658,9 @@ module back_unit_tb;
     $display("[%0t] stripes: %0d expected, %0d sent, %0d dropped, %0d partial; drop events %0d; %0d words, %0d chunks; %0d hold checks",
              $time, expected.size(), complete, missing, partial, drop_events, words_seen, chunks_seen, hold_checks);
     if (missing != drop_events) fail($sformatf("%0d stripes missing but %0d drop events", missing, drop_events));
-    if (!drops_expected && missing != 0) fail("stripes dropped without a long hold");
+    if (!drops_expected && unexplained != 0) fail($sformatf("%0d stripes dropped without a long hold or a level count decrease", unexplained));
     if (drops_expected && missing == 0) fail("a long hold dropped no stripe");
-    if (drops_expected && headers_with_overrun == 0) fail("no header carries the output overrun flag");
+    if (missing != 0 && headers_with_overrun == 0) fail("no header carries the output overrun flag");
     if (words_left != 0) fail("the stream ends inside a chunk");
 
     // The link may idle only briefly while a chunk waits, because the stream needs 91.5% of the bus
