@@ -187,7 +187,7 @@ $(R)/5_global_place.stamp: $(R)/4_power_grid.odb $(RUNNEL_OPEN) $(FLOW)/global_p
 $(R)/5_global_place.odb: $(R)/5_global_place.stamp
 	$(call stage,runnel,runnel_chip,global_place,INPUT_DB=$(R)/4_power_grid.odb,5_global_place)
 
-$(R)/6_detail_place.stamp: $(R)/5_global_place.odb $(RUNNEL_OPEN) $(FLOW)/detail_place.tcl FORCE
+$(R)/6_detail_place.stamp: $(R)/5_global_place.odb $(RUNNEL_OPEN) $(FLOW)/detail_place.tcl $(FLOW)/pad_registers.tcl $(FLOW)/pad_nets.tcl FORCE
 	$(stamp)
 $(R)/6_detail_place.odb: $(R)/6_detail_place.stamp
 	$(call stage,runnel,runnel_chip,detail_place,INPUT_DB=$(R)/5_global_place.odb,6_detail_place)

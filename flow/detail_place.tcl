@@ -1,6 +1,13 @@
 # Detailed placement
 source $::env(FLOW)/open.tcl
 
+# Drive the far loads of the input pads from buffers beside them
+if {$has_pads} {
+  source $::env(FLOW)/pad_registers.tcl
+  source $::env(FLOW)/pad_nets.tcl
+  buffer_pad_feeds $pad_feed_reach_um $pad_feed_buffer
+}
+
 # Repair slew, capacitance and fanout on the placed wires, and join the new buffers' supply pins
 # Case analysis hides a static input's net from repair, so it is lifted while repair runs. The test-mode pad
 # drives the clock and scan multiplexers across the whole die.
@@ -19,6 +26,11 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Report every pad's core net as placed
+if {$has_pads} {
+  report_pad_nets
+}
 
 # Check that every placed cell reaches the grid
 # The chip's supplies enter through pad cells, which carry no block terminal.

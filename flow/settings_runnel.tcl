@@ -98,6 +98,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set pad_register_pads [concat u_pad_out_clk_fwd u_pad_irq $forwarded_bus_pads]
 set output_clock_mux {u_core.u_out_clock_mux.u_mux u_pad_out_clk}
+# Loads of an input pad farther than this from its core pin are driven by a buffer beside the pad
+set pad_feed_reach_um 100.0
+set pad_feed_buffer sg13g2_buf_4
 # Static input repaired with its case analysis lifted, low in functional mode
 set static_repair_ports {test_mode}
 set min_routing_layer Metal2
