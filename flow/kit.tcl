@@ -48,21 +48,3 @@ set wire_resistance_kohm_per_um 1.0e-3
 set wire_capacitance_pf_per_um 1.7e-4
 set clock_wire_resistance_kohm_per_um 2.0e-3
 set clock_wire_capacitance_pf_per_um 1.55e-4
-
-# Global-route estimates per layer, resistance in kohm and capacitance in pF a micron
-# Fitted by least squares to the kit's extraction of the lane's routed wires, over the lengths that the global
-# router itself gives each layer. Those run longer than the routed wires on Metal2, where the router reaches
-# the pins, so Metal2 reads less per micron than it extracts. The technology LEF's figures (0.515 ohm and
-# 0.093 fF on Metal2 to Metal5) put global route 0.32 ns of setup slack ahead of the extracted lane. Metal1 and
-# TopMetal1 carry too little signal wire to fit and keep the LEF's figures.
-set layer_rc {
-  Metal1 0.84e-3 0.69e-4
-  Metal2 0.42e-3 0.94e-4
-  Metal3 0.40e-3 1.59e-4
-  Metal4 0.50e-3 1.31e-4
-  Metal5 0.50e-3 1.48e-4
-  TopMetal1 0.0128e-3 1.11e-4
-}
-set via_rc {Via1 15.4e-3 Via2 15.4e-3 Via3 15.4e-3 Via4 15.4e-3 TopVia1 4.0e-3}
-# Capacitance scale of each corner, as sign-off reads the extracted wires
-set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -80,15 +80,17 @@ set_wire_rc -signal -resistance $wire_resistance_kohm_per_um -capacitance $wire_
 set_wire_rc -clock -resistance $clock_wire_resistance_kohm_per_um -capacitance $clock_wire_capacitance_pf_per_um
 
 # Estimate global routes by layer at each corner's capacitance
-foreach name [expr {[info exists ::env(CORNERS)] ? $corners : [list $corner]}] {
-  set corner_option [expr {[info exists ::env(CORNERS)] ? [list -corner $name] : {}}]
-  set scale [dict get $corner_capacitance_scale $name]
-  foreach {layer_name resistance capacitance} $layer_rc {
-    set_layer_rc {*}$corner_option -layer $layer_name -resistance $resistance \
-      -capacitance [expr {$capacitance * $scale}]
-  }
-  foreach {via_name resistance} $via_rc {
-    set_layer_rc {*}$corner_option -via $via_name -resistance $resistance
+if {[info exists layer_rc]} {
+  foreach name [expr {[info exists ::env(CORNERS)] ? $corners : [list $corner]}] {
+    set corner_option [expr {[info exists ::env(CORNERS)] ? [list -corner $name] : {}}]
+    set scale [dict get $corner_capacitance_scale $name]
+    foreach {layer_name resistance capacitance} $layer_rc {
+      set_layer_rc {*}$corner_option -layer $layer_name -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via_name resistance} $via_rc {
+      set_layer_rc {*}$corner_option -via $via_name -resistance $resistance
+    }
   }
 }
 if {[info exists ::env(INPUT_DB)]} {

@@ -173,6 +173,22 @@ set forwarded_outputs {out_data[*] out_valid out_start}
 # Routing
 # Metal2 and Metal3 carry most cell pins, so they keep more spare capacity for the detailed router.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global-route estimates per layer, resistance in kohm and capacitance in pF a micron
+# Fitted by least squares to the kit's extraction of a routed chip, over the lengths that the global router
+# itself gives each layer. Those run longer than the routed wires on Metal2, where the router reaches the pins.
+# The technology LEF's figures (0.515 ohm and 0.093 fF on Metal2 to Metal5) read setup 1.3 ns better at global
+# route than on the extracted wires. Metal1 carries too little wire to fit and keeps the LEF's figures.
+set layer_rc {
+  Metal1 0.84e-3 0.69e-4
+  Metal2 0.45e-3 1.33e-4
+  Metal3 0.43e-3 1.54e-4
+  Metal4 0.47e-3 1.69e-4
+  Metal5 0.46e-3 1.74e-4
+  TopMetal1 0.0128e-3 1.17e-4
+}
+set via_rc {Via1 15.5e-3 Via2 15.5e-3 Via3 15.5e-3 Via4 15.5e-3 TopVia1 4.0e-3}
+# Capacitance scale of each corner, as sign-off reads the extracted wires
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set antenna_cell sg13g2_antennanp
 # Loads farther than this from their shared tie cell get a tie of their own after routing
 set tie_reach_um 100
