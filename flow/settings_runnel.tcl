@@ -177,7 +177,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # Fitted by least squares to the kit's extraction of a routed chip, over the lengths that the global router
 # itself gives each layer. Those run longer than the routed wires on Metal2, where the router reaches the pins.
 # The technology LEF's figures (0.515 ohm and 0.093 fF on Metal2 to Metal5) read setup 1.3 ns better at global
-# route than on the extracted wires. Metal1 carries too little wire to fit and keeps the LEF's figures.
+# route than on the extracted wires. Too little wire runs on Metal1 to fit it, so it keeps the LEF's figures,
+# and so does the resistance of TopMetal1.
 set layer_rc {
   Metal1 0.84e-3 0.69e-4
   Metal2 0.45e-3 1.33e-4

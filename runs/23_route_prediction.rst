@@ -1,0 +1,204 @@
+Pad feeds and route prediction
+==============================
+
+This record covers two faults of the chip's last clean build. Sign-off's
+electrical check failed on ``u_pad_pix_data_1/p2c`` with 1.356 ns of slew
+against the pad's limit of 1.2 ns, and global route read setup 1.3 ns better
+than the routed and extracted wires. Both were traced on a copy of the databases of
+a baseline build of the main branch, whose stage inputs match commit e0d9cdf,
+and each changed stage was run again in a scratch folder at 1 to 3 threads. The changes are:
+
+* ``flow/pad_nets.tcl`` (new) buffers the far loads of every input pad and
+  reports every pad's core net, called from ``flow/detail_place.tcl``.
+* ``flow/settings_runnel.tcl`` gives the chip's global-route RC by layer,
+  and ``flow/open.tcl`` applies it at each corner's capacitance scale.
+
+Pad feeds
+---------
+
+An input pad drives its core pin about as weakly as the smallest buffer.
+The pixel capture flops sit near the ``pix_clk`` pad, up to 1.3 mm from the
+low data pads, and ``pix_data[0]`` to ``pix_data[3]`` also reach the lanes'
+scan inputs. Placement estimated these wires well inside the limit, so
+repair left them, and the routed wires broke it. Repair does buffer a pad's
+net when its estimate is over the margin: a trial with a margin of 50% on the
+baseline's detailed placement buffered ``pix_data_p2c[1]``. Lines from the
+baseline, at the slow corner::
+
+    u_pad_pix_data_1   p2c   pix_data_p2c\[1\]   u_pad_pix_data_1/p2c   2   1767   1289  _35230_/D
+    u_pad_pix_data_1/p2c ^ 0.36:0.87 v 0.37:0.80          (placed estimate, 0.312 pF)
+    u_pad_pix_data_1/p2c                    1.20    1.36   -0.16 (VIOLATED)   (routed, 0.496 pF)
+
+Repair does not mend it later. On the global routes of the re-run below,
+``repair_design`` left ``pix_data[0]`` at 1.09 ns against its target of
+0.96 ns, also with the placement wire figure raised to 0.26 fF a micron. The
+fix is therefore made in placement.
+
+Detailed placement now moves every load farther than 100 um from an input
+pad's core pin onto a new net, driven by an ``sg13g2_buf_4`` placed at the
+core edge beside the pad, and repair then treats that net like any other.
+Clock pads are left to the tree. The stage ends with a table of every pad's
+core net: its driver, its pins' half perimeter and its farthest load. On the
+baseline's global placement 31 pad nets took a buffer. Where an SRAM or a
+lane stands at the core edge, the legalizer put the buffer past it, so the
+longest pad net that remains is 392 um (``pix_data[6]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner, placed estimate)
+     - Baseline
+     - This change
+   * - Longest input pad net, half perimeter
+     - 1,857 um
+     - 392 um
+   * - Worst input pad slew (``p2c``)
+     - 0.91 ns (``pix_data[0]``)
+     - 0.29 ns
+   * - Pixel input setup slack before the tree
+     - +0.660 ns
+     - +0.607 ns
+   * - Placed worst setup slack
+     - -0.545 ns
+     - -0.544 ns
+
+Route prediction
+----------------
+
+Global route estimates wires with each layer's resistance and capacitance.
+The flow set none, so the estimate took the technology LEF's (0.515 ohm and
+0.093 fF a micron on Metal2 to Metal5) and applied no corner scale, while
+route repair reads the kit's extraction with its capacitance scaled by 1.12
+at the slow corner. On the routed baseline the extracted wires give 0.44 ohm
+and 0.149, 0.162, 0.172 and 0.176 fF a micron on Metal2 to Metal5, and 20
+ohm a via. Over every net the estimate held 0.58 of the extracted
+capacitance.
+
+The fix gives global route per-layer figures fitted by least squares to the
+extracted nets over the lengths that the global router gives each layer,
+with the corner's scale on capacitance. Those lengths read longer than the
+routed wires on Metal2, where the router reaches the pins, so the fit gives
+Metal2 less per micron than it extracts. The lane's routes fit lower figures
+(0.094 to 0.159 fF a micron), so the two levels differ. The chip takes its
+own fit, and the lane keeps the LEF's figures, since it is signed off.
+
+Every estimate below times the baseline's one global route database, so the
+netlist is the one that was routed::
+
+    GR flow RC worst setup slack 0.336 ns, worst hold slack 0.038 ns, tns 0.000     (LEF figures)
+    GR new RC worst setup slack -1.128 ns, worst hold slack 0.026 ns, tns -86.431   (chip fit)
+    Routed SPEF worst setup slack -1.005 ns, worst hold slack 0.014 ns, tns -61.124
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (baseline global routes, slow corner)
+     - LEF figures
+     - Lane fit
+     - Chip fit
+     - Extracted
+   * - Worst setup slack
+     - +0.336 ns
+     - -0.508 ns
+     - -1.128 ns
+     - -1.005 ns
+   * - Total negative slack
+     - 0.000 ns
+     - -7.711 ns
+     - -86.431 ns
+     - -61.124 ns
+   * - Capacitance, estimate over extracted, every net
+     - 0.577
+     - 0.914
+     - 1.078
+     - 1
+   * - The same, 796 nets of the 50 worst paths
+     - 0.566
+     - 0.892
+     - 1.073
+     - 1
+   * - Resistance, every net
+     - 1.303
+     - 1.027
+     - 1.036
+     - 1
+
+The worst path under every estimate and on the extracted wires runs from the
+output FIFO's read pointer (``_36834_``) through placement buffers and four
+hold delay cells to an output register (``_35093_``). Its first buffer,
+``place15103`` (``sg13g2_buf_1``), drives 0.236 pF extracted against 0.196
+pF in the lane fit's estimate, and the path's cells take 0.5 ns more once
+routed. The next paths start at ``_36442_`` in both the chip fit (-0.686 to
+-0.693 ns) and the extracted wires (-0.615 to -0.645 ns).
+
+The chip fit is within 3% of the extracted capacitance on nets over 200 um
+and reads 1.4 to 1.6 times too much on nets under 50 um, so a path of many
+short nets reads pessimistic. The nets that differ most are long bus wires
+on Metal4, such as ``net14297`` from ``place14298``: 1,604 um of global
+route, 1,591 um routed, 299 fF estimated and 415 fF extracted. Their global
+routes are as long as their routed wires, so detours round the SRAMs are
+already in the estimate. What is missing is the coupling of dense parallel
+wires, up to 0.23 fF a micron on that net, which a per-layer figure cannot
+carry.
+
+With the fit, global route was run again from the baseline's hold-repaired
+clock tree database. Its repair started from -1.147 ns on 570 endpoints,
+upsized 328 cells, added 146 buffers and left 27 endpoints::
+
+    Global route worst setup slack 0.336 ns, worst hold slack 0.038 ns        (baseline)
+    Global route worst setup slack -0.305 ns, worst hold slack 0.008 ns       (chip fit)
+
+The lane's global routes read the same way: +0.284 ns with the LEF's figures,
+-0.152 ns with the lane's own fit and -0.033 ns extracted.
+
+This branch's flow
+------------------
+
+Both changes together ran from the baseline's global placement through the
+clock tree, shift hold repair and global route at 2 threads, with the
+lane's fit in place of the chip's, since the chip's fit was made while the
+run went on. Detailed routing was stopped in its pin access: the baseline's
+took 193 CPU minutes, which at 2 threads ran past the time for this work.
+The run's global routes were then timed with the chip's fit, as the
+committed flow does::
+
+    Clock tree worst setup slack 0.051 ns, worst hold slack 0.024 ns
+    Global route worst setup slack 0.040 ns, worst hold slack 0.050 ns        (lane fit)
+    GR estimate worst setup slack -0.339 ns, worst hold slack 0.033 ns, tns -5.331   (chip fit)
+
+On the same estimate the baseline's global routes read 1.14 ns of slew at
+``u_pad_pix_data_1/p2c``, which routed at 1.36 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global routes, chip fit)
+     - Baseline
+     - This branch
+   * - Worst input pad slew (``p2c``), slow
+     - 1.14 ns (``pix_data[1]``)
+     - 0.45 ns (``test_mode``)
+   * - Worst pixel pad slew, slow
+     - 1.14 ns
+     - 0.40 ns
+   * - Pixel input setup slack
+     - +1.946 ns
+     - +1.839 ns
+   * - Pixel input hold slack
+     - +0.516 ns
+     - +0.635 ns
+   * - Worst setup slack
+     - -1.134 ns
+     - -0.339 ns
+
+Not checked
+-----------
+
+The chip fit was made on the same baseline database that it is compared
+with, and no other routed chip was extracted to check it. Neither change was
+routed, so the routed slew of the pad nets and the agreement of global route
+with routed timing on this branch are not shown. No sign-off run was made.
+The output clock pad's core net (0.78 ns) is left to its tree. The repair margin of global route (0.3 ns above the setup margin) was
+set for the old estimate and is unchanged, as is the placement estimate,
+which also carries no corner scale. The lane keeps the LEF's figures, and
+its gap of 0.32 ns stands.
