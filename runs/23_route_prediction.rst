@@ -4,9 +4,10 @@ Pad feeds and route prediction
 This record covers two faults of the chip's last clean build. Sign-off's
 electrical check failed on ``u_pad_pix_data_1/p2c`` with 1.356 ns of slew
 against the pad's limit of 1.2 ns, and global route read setup 1.3 ns better
-than the routed and extracted wires. Both were traced on a copy of the databases of
-a baseline build of the main branch, whose stage inputs match commit e0d9cdf,
-and each changed stage was run again in a scratch folder at 1 to 3 threads. The changes are:
+than the routed and extracted wires. Both were traced on a copy of the databases
+of a baseline build of the main branch, whose stage inputs match commit
+e0d9cdf, and each changed stage was run again in a scratch folder at 1 to 3
+threads. The changes are:
 
 * ``flow/pad_nets.tcl`` (new) buffers the far loads of every input pad and
   reports every pad's core net, called from ``flow/detail_place.tcl``.
@@ -22,17 +23,30 @@ low data pads, and ``pix_data[0]`` to ``pix_data[3]`` also reach the lanes'
 scan inputs. Placement estimated these wires well inside the limit, so
 repair left them, and the routed wires broke it. Repair does buffer a pad's
 net when its estimate is over the margin: a trial with a margin of 50% on the
-baseline's detailed placement buffered ``pix_data_p2c[1]``. Lines from the
-baseline, at the slow corner::
+baseline's detailed placement buffered ``pix_data_p2c[1]``. The pad's net
+in the new report on the baseline's detailed placement, its slew there
+(placed estimate, 0.312 pF) and on the baseline's routed wires (0.496 pF
+extracted), at the slow corner::
 
-    u_pad_pix_data_1   p2c   pix_data_p2c\[1\]   u_pad_pix_data_1/p2c   2   1767   1289  _35230_/D
-    u_pad_pix_data_1/p2c ^ 0.36:0.87 v 0.37:0.80          (placed estimate, 0.312 pF)
-    u_pad_pix_data_1/p2c                    1.20    1.36   -0.16 (VIOLATED)   (routed, 0.496 pF)
+    u_pad_pix_data_1       p2c   pix_data_p2c\[1\]                        u_pad_pix_data_1/p2c                 2    1767    1289  _35230_/D
+    u_pad_pix_data_1/p2c ^ 0.36:0.87 v 0.37:0.80
+    u_pad_pix_data_1/p2c                    1.20    1.36   -0.16 (VIOLATED)
 
-Repair does not mend it later. On the global routes of the re-run below,
-``repair_design`` left ``pix_data[0]`` at 1.09 ns against its target of
-0.96 ns, also with the placement wire figure raised to 0.26 fF a micron. The
-fix is therefore made in placement.
+The same line after the change::
+
+    u_pad_pix_data_1       p2c   pix_data_p2c\[1\]                        u_pad_pix_data_1/p2c                 1      50      50  pad_feed_u_pad_pix_data_1/A
+
+Repair does not mend it later. The baseline's route repair, which repairs
+on the extracted wires, reports the same pin after its repair::
+
+    u_pad_pix_data_1/p2c                    1.20    1.36   -0.16 (VIOLATED)
+    Routed worst setup slack -0.647 ns, worst hold slack 0.024 ns after repair
+
+On the global routes of the re-run below, ``repair_design`` left
+``pix_data[0]`` at 1.09 ns against its target of 0.96 ns, also with the
+placement wire figure raised to 0.26 fF a micron. Why it leaves a pad's net
+on routed or global-routed wires was not found. The fix is therefore made in
+placement.
 
 Detailed placement now moves every load farther than 100 um from an input
 pad's core pin onto a new net, driven by an ``sg13g2_buf_4`` placed at the
