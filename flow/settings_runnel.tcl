@@ -176,16 +176,18 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # Global-route estimates per layer, resistance in kohm and capacitance in pF a micron
 # Fitted by least squares to the kit's extraction of a routed chip, over the lengths that the global router
 # itself gives each layer. Those run longer than the routed wires on Metal2, where the router reaches the pins.
-# The technology LEF's figures (0.515 ohm and 0.093 fF on Metal2 to Metal5) read setup 1.3 ns better at global
-# route than on the extracted wires. Too little wire runs on Metal1 to fit it, so it keeps the LEF's figures,
-# and so does the resistance of TopMetal1.
+# The capacitance is 5% below the fit, which reads nets under 50 um 1.4 to 1.6 times too high, so that the
+# worst setup slack of two routed chips agrees with their extracted wires within 0.03 ns. The technology LEF's
+# figures (0.515 ohm and 0.093 fF on Metal2 to Metal5) read setup 0.9 to 1.3 ns better at global route than
+# on the extracted wires. Too little wire runs on Metal1 to fit it, so it keeps the LEF's figures less 5%, and
+# TopMetal1 keeps the LEF's resistance.
 set layer_rc {
-  Metal1 0.84e-3 0.69e-4
-  Metal2 0.45e-3 1.33e-4
-  Metal3 0.43e-3 1.54e-4
-  Metal4 0.47e-3 1.69e-4
-  Metal5 0.46e-3 1.74e-4
-  TopMetal1 0.0128e-3 1.17e-4
+  Metal1 0.84e-3 0.6555e-4
+  Metal2 0.45e-3 1.2635e-4
+  Metal3 0.43e-3 1.463e-4
+  Metal4 0.47e-3 1.6055e-4
+  Metal5 0.46e-3 1.653e-4
+  TopMetal1 0.0128e-3 1.1115e-4
 }
 set via_rc {Via1 15.5e-3 Via2 15.5e-3 Via3 15.5e-3 Via4 15.5e-3 TopVia1 4.0e-3}
 # Capacitance scale of each corner, as sign-off reads the extracted wires
