@@ -74,8 +74,9 @@ proc pad_clock_sources {} {
 # Drive the far loads of each input pad's core net from a buffer beside the pad
 # An input pad drives its core pin about as weakly as the smallest buffer. The pixel capture flops sit near
 # the pixel clock pad, up to 1.3 mm from the low data pads, and those pads also reach the lanes' scan inputs.
-# Placement estimates such a wire well inside the pad's slew limit, and repair leaves it, while the routed
-# wire breaks the limit. Loads within the reach stay on the pad's own net. Clock pads are left to the tree.
+# Placement estimates such a wire inside repair's margin, the routed wire breaks the pad's slew limit, and
+# repair on global or extracted routes leaves a pad's net unbuffered. Loads within the reach stay on the pad's
+# own net. Clock pads are left to the tree.
 proc buffer_pad_feeds {reach_um master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]

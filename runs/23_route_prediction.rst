@@ -100,8 +100,12 @@ the flow of the ``outclk`` branch, which the fit had not seen. The lane's
 routes fit lower figures (0.094 to 0.159 fF a micron), so the chip takes its
 own, and the lane keeps the LEF's figures, since it is signed off.
 
-Each estimate below times one global route database, so the netlist is the
-one that was routed. Lines for the baseline::
+Each estimate below times one global route database in an OpenROAD session
+of its own, which opens it as the flow's stages do, estimates the global
+routes, and then reads the extracted SPEF at each corner's scale as route
+repair does. The netlist is therefore the one that was routed. The per-net
+figures come from the SPEF that the estimate writes, set against the
+extracted one. Lines for the baseline::
 
     GR flow RC worst setup slack 0.336 ns, worst hold slack 0.038 ns, tns 0.000      (LEF figures)
     GR flow RC worst setup slack -0.983 ns, worst hold slack 0.030 ns, tns -48.023   (committed)
@@ -166,7 +170,7 @@ runs from the output FIFO's read pointer (``_36834_``) through placement
 buffers and four hold delay cells to an output register (``_35093_``). Its
 first buffer, ``place15103`` (``sg13g2_buf_1``), drives 0.236 pF extracted,
 and 0.196 pF in the lane fit's estimate. The next paths start at ``_36442_``
-in every estimate with the fitted figures and on the extracted wires. On the
+in the chip fit and on the extracted wires. On the
 second chip the committed figures put ``_36495_`` to ``_36555_`` first at
 -0.560 ns and ``_36441_`` to ``_34503_`` at -0.531 ns, and the extracted
 wires put ``_36441_`` first at -0.533 ns and that path at -0.501 ns.
@@ -178,14 +182,16 @@ routed wires, so detours round the SRAMs are already in the estimate. What
 is missing is the coupling of dense parallel wires, up to 0.23 fF a micron
 on that net, which a per-layer figure cannot carry.
 
-With the fitted figures, global route was run again from the
-baseline's hold-repaired clock tree database. Its repair started from
--1.147 ns on 570 endpoints, upsized 328 cells, added 146 buffers and left 27
-endpoints::
+Global route was then run again from the baseline's hold-repaired clock
+tree database, once with the fit and once with the committed figures. With
+the committed figures its setup repair started from -0.996 ns on 493
+endpoints, upsized 291 cells, added 128 buffers and left 23 endpoints, and
+hold repair added 82 delay cells. Hold ends 8 ps short after the stage's
+last repairs::
 
     Global route worst setup slack 0.336 ns, worst hold slack 0.038 ns        (baseline)
     Global route worst setup slack -0.305 ns, worst hold slack 0.008 ns       (chip fit)
-    GRX3_LINE
+    Global route worst setup slack -0.190 ns, worst hold slack -0.008 ns      (committed)
 
 The lane's global routes read the same way: +0.284 ns with the LEF's figures,
 -0.152 ns with the lane's own fit and -0.033 ns extracted.
