@@ -101,6 +101,9 @@ set pad_register_pads [concat u_pad_out_clk_fwd u_pad_irq $forwarded_bus_pads]
 # pad that the floorplan check allows
 set pad_clock_muxes {{u_core.u_out_clock_mux.u_mux u_pad_out_clk} {u_core.u_pix_clock_mux.u_mux u_pad_pix_clk}}
 set clock_mux_pad_distance_um 100.0
+# Loads of an input pad farther than this from its core pin are driven by a buffer beside the pad
+set pad_feed_reach_um 100.0
+set pad_feed_buffer sg13g2_buf_4
 # Static input repaired with its case analysis lifted, low in functional mode
 set static_repair_ports {test_mode}
 set min_routing_layer Metal2
@@ -170,6 +173,25 @@ set forwarded_outputs {out_data[*] out_valid out_start}
 # Routing
 # Metal2 and Metal3 carry most cell pins, so they keep more spare capacity for the detailed router.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global-route estimates per layer, resistance in kohm and capacitance in pF a micron
+# Fitted by least squares to the kit's extraction of a routed chip, over the lengths that the global router
+# itself gives each layer. Those run longer than the routed wires on Metal2, where the router reaches the pins.
+# The capacitance is 5% below the fit, which reads nets under 50 um 1.4 to 1.6 times too high, so that the
+# worst setup slack of two routed chips agrees with their extracted wires within 0.03 ns. The technology LEF's
+# figures (0.515 ohm and 0.093 fF on Metal2 to Metal5) read setup 0.9 to 1.3 ns better at global route than
+# on the extracted wires. Too little wire runs on Metal1 to fit it, so it keeps the LEF's figures less 5%, and
+# TopMetal1 keeps the LEF's resistance.
+set layer_rc {
+  Metal1 0.84e-3 0.6555e-4
+  Metal2 0.45e-3 1.2635e-4
+  Metal3 0.43e-3 1.463e-4
+  Metal4 0.47e-3 1.6055e-4
+  Metal5 0.46e-3 1.653e-4
+  TopMetal1 0.0128e-3 1.1115e-4
+}
+set via_rc {Via1 15.5e-3 Via2 15.5e-3 Via3 15.5e-3 Via4 15.5e-3 TopVia1 4.0e-3}
+# Capacitance scale of each corner, as sign-off reads the extracted wires
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set antenna_cell sg13g2_antennanp
 # Loads farther than this from their shared tie cell get a tie of their own after routing
 set tie_reach_um 100
