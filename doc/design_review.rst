@@ -15,8 +15,9 @@ launched the forwarded clock from that tree. The review read the documents,
 the flow scripts and constraints, the run records and the sign-off reports,
 and ran timing sessions of its own in OpenROAD on the final database after
 the ECO stage. For these cases the column "Fix" gives what the documents now
-say or the fix still to make in the flow, and "Status" says which of the two
-it is.
+say or what the flow now builds. The output clock was rebuilt for cases C2 to
+C7 (``runs/22_output_clock.rst``), and their status gives the figures of the
+release 1.1 build.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +208,15 @@ it is.
        (``clkbuf_4_10_0`` at (1314, 1270) feeds ``output_clock_group_20`` at
        (2005, 2241)).
      - high
-     - The specification describes the built tree with its figures at each
-       corner (section "Output clock as built"). Flow: balance the output
-       groups again on the extracted wires in route repair.
-     - Sign-off's output setup and hold at every corner
-     - specification corrected; open in the flow
+     - The bus registers and the forwarded clock's launch hang on a branch
+       of their own, a binary tree along the output channel in which every
+       load passes the same cells, and the rest of ``out_clk`` on another
+       branch (specification, "Clock tree budget"). The flow times the bus on
+       each stage's wires from the clock tree on (C7).
+     - Sign-off's output setup and hold at every corner, and the flow's bus
+       timing after every stage
+     - closed (``runs/22_output_clock.rst``); bus setup FIGURE ns and hold
+       FIGURE ns at the slow corner in the release 1.1 build
    * - C3
      - The ``out_clk`` multiplexer stands beside its pad at (2241.6, 1300.3)
        after detailed placement and at (1402.6, 1292.8) from the clock tree
@@ -219,10 +224,14 @@ it is.
        0.43 ns slew. The pixel clock's multiplexer moved from (526, 1947) to
        (739, 1985). The cause was not traced.
      - medium
-     - Flow: fix both multiplexers' positions before the clock tree stage and
-       check their distance to their pads
-     - None yet
-     - open in the flow
+     - The clock tree stage fixes both multiplexers on legal sites beside
+       their pads before any tree is built, and the floorplan check fails a
+       multiplexer more than 100 um from its pad
+     - The floorplan check, seen to fail on a multiplexer moved 883.8 um from
+       its pad
+     - closed (``runs/22_output_clock.rst``); the ``out_clk`` and ``pix_clk``
+       multiplexers FIGURE um and FIGURE um from their pads in the release
+       1.1 build
    * - C4
      - The forwarded clock's launch cell, an ``sg13g2_buf_1``, drives its pad
        with a 0.26 to 0.30 ns slew, so the clock's pad is later than the
@@ -230,30 +239,42 @@ it is.
        0.110 ns are left. The flow matches clock and data at the pads'
        inputs, where this does not show.
      - medium
-     - Flow: drive the clock's pad as the data pads are driven, or match
-       clock and data at the pads' outputs at each corner
+     - The forwarded clock leaves through an ``sg13g2_mux2_1`` with both data
+       inputs on the clock, the cell type of the scan multiplexers, behind an
+       ``sg13g2_buf_1`` that stands in for the registers' clock-to-output
+       (``rtl/clock_buffer.sv``). The flow takes every buffer off the bus's
+       and the clock's pad paths and keeps repair off those nets. The bus is
+       timed at the output pins.
      - Sign-off's output hold at the slow corner
-     - open in the flow
+     - closed (``runs/22_output_clock.rst``); bus hold FIGURE ns at the slow
+       corner in the release 1.1 build
    * - C5
      - The forwarded clock is fed from ``clkbuf_4_11_0`` at (1314.7, 1217.2)
        to its delay buffers at (2235.4, 1391.0), 440 fF over about 1.1 mm,
        on a path that no data bit shares. The flow measured the distance to a
        group buffer rather than to the leaf's driver.
      - medium
-     - Flow: measure the distance to the driver, and buffer the feed or take
-       it from a spine
+     - The launch is a load of the bus branch, in a group with its
+       neighbouring bus registers, so it passes the same cells as every bit
+       and has no feed of its own
      - Sign-off's output setup and hold at every corner
-     - open in the flow
+     - closed (``runs/22_output_clock.rst``); the forwarded clock at its
+       launch FIGURE ns and at its pad pin FIGURE ns at the slow corner in
+       the release 1.1 build
    * - C6
      - The FIFO's read-side groups are balanced to the bus's latest group. The
        path from ``_34932_``, clocked through eight balance buffers at
        3.203 ns, to ``_33353_``, clocked at 2.555 ns, keeps 0.0115 ns of setup
        at the slow corner, and four hold delay cells were added.
      - medium
-     - Flow: balance only the bus registers and the forwarded clock, and
-       repair hold again
-     - Sign-off's setup at the slow corner
-     - open in the flow
+     - The FIFO's read side hangs on a branch of its own from a second root
+       buffer, which the tree builder grows, and only the earlier of the two
+       branches is delayed, to the other's mean arrival. The flow's bus
+       timing fails a stage on a negative slack between the branches.
+     - Sign-off's setup at the slow corner, and the flow's bus timing after
+       every stage
+     - closed (``runs/22_output_clock.rst``); setup between the branches
+       FIGURE ns at the slow corner in the release 1.1 build
    * - C7
      - The flow cuts the output bus by a false path whenever a session loads
        both corners, because such a session gives the forwarded clock one
@@ -262,9 +283,15 @@ it is.
        hand-off, where the integration notes offered it without saying so.
      - medium
      - ``make handoff`` ships the mode SDCs alone, and the integration notes
-       say why. Flow: time the bus one corner a session in route repair.
-     - Sign-off's output setup and hold at every corner
-     - hand-off fixed; open in the flow
+       say why. ``flow/bus_timing.tcl`` times the bus one corner a session
+       after every stage from the clock tree on and fails the stage on a
+       negative slack.
+     - The flow's bus timing after every stage, seen to fail on a database
+       with ten buffers in front of the launch, and sign-off's output setup
+       and hold at every corner
+     - closed (``runs/22_output_clock.rst``); the final stage's bus timing
+       FIGURE ns of setup and FIGURE ns of hold at its worst corner in the
+       release 1.1 build
    * - C8
      - The documents gave the 10 pF load but not how the window depends on
        it. At the slow corner 1 pF more on ``out_clk_fwd`` than on a data line

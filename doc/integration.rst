@@ -55,6 +55,11 @@ outer edge, joined to it on TopMetal2, and the seal ring runs round the die
 outside the bond pads. The pad list of the hand-off views gives every pad's
 pin number, site, cell, drive, supply and position.
 
+An input pad drives its core pin about as weakly as the smallest buffer. In
+the netlist, every load farther than 100 um from an input pad's core pin is
+therefore driven by an ``sg13g2_buf_4`` beside the pad, named
+``pad_feed_`` followed by the pad's name. The clock pads drive their trees.
+
 Clocks
 ------
 
@@ -184,11 +189,11 @@ threshold of the window (interface guide, section Output timing).
      - 0.37
 
 The slow corner leaves the least margin, which the design specification
-gives (section Output clock as built). From that margin and the table, 1 pF
-more on ``out_clk_fwd`` than on a data line, or about 1.2 pF less on a data
-line than on ``out_clk_fwd``, uses up the hold margin at the slow corner, and
-about 3.5 pF more on a data line uses up the setup margin. With equal loads
-above about 14 pF on every line hold fails, because the pad's rising delay,
+gives (section Output clock as built). From that margin and the table,
+FIGURE pF more on ``out_clk_fwd`` than on a data line, or FIGURE pF less on a
+data line than on ``out_clk_fwd``, uses up the hold margin at the slow corner,
+and FIGURE pF more on a data line uses up the setup margin. With equal loads
+above about FIGURE pF on every line hold fails, because the pad's rising delay,
 which the clock takes, grows faster with load than the falling delay of a
 data line. Whatever your traces add between a data line and ``out_clk_fwd``
 at the receiver comes out of the valid window that the interface guide gives
@@ -199,10 +204,10 @@ falling edge, that edge must come at least 1.5 ns plus your receiver's setup
 time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
 plus your receiver's hold time before the next one. The high time of
 ``out_clk_fwd`` is that of ``out_clk`` at its pin, shortened by the rising
-less falling delay of the output pad in the table, and changed by whatever
-the input pad and the clock tree do to the duty cycle, which was not
-measured. Choose the duty cycle of ``out_clk`` to keep the falling edge
-inside those bounds.
+less falling delay of the output pad in the table, and changed by whatever the
+input pad, the clock tree and the forwarded clock's launch cells do to the
+duty cycle, which was not measured. Choose the duty cycle of ``out_clk`` to
+keep the falling edge inside those bounds.
 
 The delay from ``out_clk`` to ``out_clk_fwd`` and the words that still arrive
 after ``out_hold`` rises are given in the interface guide (sections Output
@@ -276,7 +281,9 @@ own ``final.sdc`` is not handed off, because it holds changes that serve the
 flow alone. It leaves the scan enable free at both levels, so that repair
 sees the shift paths, and at the chip it cuts the 34 output bus ports by a
 false path, since a session of the flow loads both corners at once and cannot
-time the bus. With that file the output bus would not be timed at all.
+time the bus. With that file the output bus would not be timed at all. The
+flow times the bus in sessions of its own, one corner each, after every stage
+from the clock tree on.
 
 The mode SDCs source the sign-off tool's port budget script from its install
 folder (``/opt/signoff/sdc.tcl`` on the build machine). That script counts each

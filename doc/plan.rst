@@ -712,7 +712,7 @@ Here ``s`` is the delay of the data from the point where its clock leaves the
 forwarded clock's path to its pad's input, less the clock's delay over the
 same stretch. For the data that is the rest of the tree to its register, the
 register's clock-to-output, any test-mode multiplexer and the wire. For the
-clock it is the rest of the tree, its launch cell and the wire. The
+clock it is the rest of the tree, its launch cells and the wire. The
 forwarded clock rises at its pad, while the data can rise or fall. With 5%
 OCV on the pads, which share no path, setup needs
 ``s <= 1.5 - 0.22 - (1.05 Pd - 0.95 Pc)`` and hold needs
@@ -721,16 +721,27 @@ delay and ``Pd`` its delay for the data's edge. A rising data edge sets the
 setup limit and a falling one the hold limit at every corner, which gives the
 windows above.
 
-The design therefore puts data and clock on the same last level of one
-balanced tree and delays the forwarded clock by the registers' mean
-clock-to-output, so that ``s`` is near zero on average and near the middle of
-every window. What remains of each window pays for the spread between bits
-(the scan-out multiplexers on ``out_data[7:0]`` make those bits the latest),
-the spread of the tree's last level, and 5% OCV on the levels of the tree that
-data and clock do not share. A register far from its pad, a branch of its own
-for the forwarded clock, or a scan chain's or hold feedback's wire on a
-register's output would each take most of that margin, so none of them is
-allowed.
+The design therefore hangs the bus registers and the forwarded clock's launch
+on one branch of the output clock, in which every load passes the same cells
+(section "Clock tree budget"). The launch is an ``sg13g2_buf_1``, which
+stands in for the registers' clock-to-output, followed by an
+``sg13g2_mux2_1`` with both data inputs on the clock and its select tied low.
+That is the cell type of the scan multiplexers in front of the
+``out_data[7:0]`` pads, so the clock's pad is driven as those pads are, and
+``s`` lies near the middle of the window at the slow corner. What remains of
+each window pays for the spread between bits (the scan multiplexers make
+``out_data[7:0]`` the latest), the spread between the branch's groups, and
+5% OCV on the part of the branch that a bit does not share with the forwarded
+clock. A register far from its pad, a buffer on the pad path of one bit or of
+the clock alone, or a scan chain's or hold feedback's wire on a register's
+output would each take most of that margin, so none of them is allowed. The
+flow takes every buffer off these pad paths and keeps repair off their nets.
+
+A timing session that loads two corners gives the forwarded clock one
+latency for both, so it cannot time the bus. The flow therefore times the bus
+after every stage from the clock tree on, in a session of its own for each of
+the slow, fast and typical corners, and fails the stage on a negative slack
+of the bus or of the paths between the output clock's two branches.
 
 Output timing check
 ~~~~~~~~~~~~~~~~~~~
@@ -762,72 +773,36 @@ default has it, so no path that fails the default check passes this one.
 Output clock as built
 ~~~~~~~~~~~~~~~~~~~~~
 
-The built chip meets the window at every corner, but its output clock is not
-the tree described above. The figures here come from sign-off's timing
-reports of the closure run (*Closure run of the chip*) and of the ECO stage
-(*Timing ECO on the routed chip*), and from the timing sessions of the output
-channel's review on the ECO stage's database, which read the kit's cell
-Liberty (design review, cases C2 to C5).
-
-Data and forwarded clock do not share the tree down to its last level. The
-common path of a south bit and the forwarded clock ends at the tree's root
-buffer, and that of a north bit at the tree's third level. About 2 ns of each
-side's path is its own, and 5% OCV on it spends about 0.2 ns that the windows
-above do not hold. The forwarded clock reaches the delay buffers in front of
-its launch cell over about 1.1 mm of wire of its own from a leaf of the tree
-builder, 0.499 ns of delay, which is the branch of its own that the design
-rules out. Its launch cell, an ``sg13g2_buf_1``, drives the pad with a slew
-of 0.26 to 0.30 ns rather than the 0.1 ns of the windows, so the clock's pad
-is late.
-
-The groups were balanced at the clock tree stage on estimated wires, where
-the flow reported the bus registers' clocks at 3.083 to 3.245 ns at the slow
-corner. The balance is not repeated on the routed wires, and some groups hang
-on feeds without a buffer of up to 1.7 mm, so the arrivals spread far beyond
-one buffer's delay. The ``out_clk`` multiplexer stands beside its pad after
-detailed placement, but 840 um from it from the clock tree stage on.
+The chip is built with the output clock of section "Clock tree budget" and
+the launch described above. The 34 bus registers and the launch hang in
+eight groups of four or five on the bus branch, and the rest of the domain
+on the tree builder's branch. The table gives the bus in the release 1.1
+build. The margins are sign-off's, each corner timed on its own. A register
+clock is the arrival at the clock pin of the bit's register, or for the
+forwarded clock at the input of its launch buffer. A pad pin time is the
+arrival at the chip's output pin. Both are counted from the ``out_clk`` pin.
+The run record *Output clock rebuilt as a matched structure* gives the bus
+of this structure on the detailed route, before sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ns)
+   * - Figure, release 1.1 build (ns)
      - slow
      - typical
      - fast
-   * - Bus setup and hold margin, sign-off, closure run
-     - +0.395 and +0.110
-     - +0.786 and +0.379
-     - +0.965 and +0.581
-   * - Bus setup and hold margin, sign-off, ECO stage
-     - +0.392 and +0.109
-     - +0.786 and +0.378
-     - +0.965 and +0.581
-   * - Bus setup and hold margin, review's session, ECO stage
-     - +0.359 and +0.095
-     - not measured
-     - +0.942 and +0.572
-   * - Clock at the bus registers, review's session, ECO stage
-     - 2.538 to 3.161
-     - not measured
-     - 1.127 to 1.341
-   * - Clock at the registers of the worst setup and hold paths, sign-off,
-       closure run
-     - 3.132 (``out_data[0]``) and 2.228 (``out_data[27]``)
-     - not measured
-     - not measured
-   * - Common path credit, south and north bits, sign-off, closure run
-     - 0.166 and 0.247
-     - not measured
-     - not measured
-   * - 5% OCV on the paths that data and clock do not share
-     - about 0.2
-     - not measured
-     - not measured
-   * - Forwarded clock's pad delay over the windows' (4.454 against
-       1.05 x 4.115), and the hold window it spends
-     - 0.133
-     - not measured
-     - not measured
+   * - Bus setup and hold margin, sign-off
+     - FIGURE and FIGURE
+     - FIGURE and FIGURE
+     - FIGURE and FIGURE
+   * - Worst setup bit, register clock and pad pin
+     - FIGURE and FIGURE
+     - not given
+     - FIGURE and FIGURE
+   * - Forwarded clock, register clock and pad pin
+     - FIGURE and FIGURE
+     - not given
+     - FIGURE and FIGURE
 
 Clocks and modes
 ----------------
@@ -896,21 +871,26 @@ target is 0.4 ns including 5% OCV on the separate west and east branches.
 1.5 ns hold window only if ``pix_clk`` reaches them within 1.25 ns of its pad
 at every corner, test-mode multiplexer included, so its pad is in the middle
 of the pixel group and the capture flops lie within about 1 mm of it.
-``out_clk`` has a tree of its own from its test-mode multiplexer, which
-placement puts beside the ``out_clk`` pad, to the output registers in the
-output channel and the FIFO's read side. The tree builder's last level is
-followed by one more: a buffer for every group of up to four registers within
-100 um, placed among them, so that no leaf wire runs along the channel. The
-tree builder's leaf buffers can only stand where the stripe buffers leave
-room, so the clock tree stage then balances the groups by delay buffers in
-front of the early ones, to within about one buffer's delay (0.1 ns at the
-slow corner) of the latest on its estimated wires. The forwarded clock's
-launch cell gets a group buffer of its own beside its pad, on one of the
-leaves nearest it, and is balanced with the registers' groups. Its size is
-the buffer whose clock reaches its pad's input nearest the mean data arrival
-at the bus's pad inputs at the slow corner. The built tree departs from this
-in its root, its balance and the path that data and clock share (section
-"Output clock as built").
+``out_clk`` has two branches from its test-mode multiplexer. The clock tree
+stage fixes that multiplexer on a legal site beside the ``out_clk`` pad, and
+the ``pix_clk`` multiplexer beside its own pad, before any tree is built, and
+the floorplan check fails a multiplexer that stands more than 100 um from its
+pad. Two root buffers (``sg13g2_buf_16``) are fixed beside the ``out_clk``
+multiplexer, because the tree builder moves the driver of a net that it is
+given toward the middle of its sinks.
+
+The first root drives the bus branch, which carries the 34 bus registers and
+the forwarded clock's launch. It is a binary tree laid by script along the
+output channel, each parent midway between its children, down to a power of
+two of groups of at most eight neighbouring loads. Each group is driven by an
+``sg13g2_buf_8``, and all groups hang at one depth. Every wire at one depth
+gets the repeaters (``sg13g2_buf_16``, at most 400 um apart) that the longest
+wire at that depth needs, so every load passes the same number of cells. The
+second root drives the rest of the domain, the FIFO's read side, through a
+tree that the tree builder grows. Those registers exchange data with the bus
+registers, so the branch that arrives earlier is then delayed by
+``sg13g2_buf_2`` cells, about 0.1 ns each at the slow corner, until the two
+branches' mean arrivals lie within 0.05 ns.
 
 Floorplan
 ---------
@@ -940,13 +920,20 @@ their sample edge toward the horizontal unit.
 
 The column stands off the east core edge, and its outer pairs off the north
 and south edges, by an output channel, which is the halo followed by rows of
-standard cells. The channel holds the output registers, their ``out_clk`` group
-buffers and the forwarded clock's launch cell, each placed beside its pad, so
-that every register is a short wire from its pad. The east rows are 57.6 um
+standard cells. The channel holds the output registers and the forwarded
+clock's launch cells, each placed beside its pad, so that every register is a
+short wire from its pad, and the output clock's bus branch runs along it. The
+east rows are 57.6 um
 wide, because they must lie under a VDD and a VSS strap of TopMetal1, the only
 layer that joins their rails to the grid. The column's height leaves one row
 on the north and south edges, once the read channels and the backs of the
 macros are on the row grid.
+
+An input pad drives its core pin about as weakly as the smallest buffer, and
+the pixel data pads reach capture flops up to 1.3 mm away and the lanes' scan
+inputs. Detailed placement therefore moves every load farther than 100 um from
+an input pad's core pin onto a net driven by an ``sg13g2_buf_4`` at the core
+edge beside the pad. Clock pads are left to their trees.
 
 Seal ring, bond pads and fill
 -----------------------------

@@ -77,6 +77,16 @@ link's word index and from the FIFO's read pointer to the output registers.
 The change keeps the cycle timing of every port and register of the interface
 guide, and the bench passes.
 
+The forwarded clock's driver (`rtl/clock_buffer.sv`) is now an `sg13g2_buf_1`
+followed by an `sg13g2_mux2_1` with both data inputs on the clock and its
+select tied low, in place of one kit buffer. Design review C4 found the launch
+buffer driving the clock's pad with a 0.26 to 0.30 ns slew, while
+`out_data[7:0]` reach their pads through scan multiplexers of that cell type.
+The first buffer stands in for the registers' clock-to-output
+(`runs/22_output_clock.rst`). The changed module passed sign-off's design and
+bench checks. Gate simulation, coverage, mutants and equivalence were not run
+on it.
+
 | Outline | Value |
 | --- | --- |
 | Die | 2,599 um square (6.755 mm2) |
@@ -99,16 +109,20 @@ guide, and the bench passes.
 
 The project needs the tools installed on the `chip` machine: Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is
-the project's sign-off. Only its SIGNOFF PASS counts as signed off.
+pytest, SymbiYosys with Yices for the proofs, the IHP SG13G2 kit in
+`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only
+its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The checks of every landing (the test command) |
+| `make ci` | The checks of every landing (the test command), including the unit benches and both proofs |
 | `make vectors` | Regenerates the testbench cases from the reference model |
 | `make gds-vlane abstract-vlane`, `make gds-runnel` | Flow of each level to GDS, the lane first |
 | `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip, with `--record` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
+| `make unit-benches` | Unit benches of the assembler and output link, the pixel input and scheduler, and the horizontal unit, with a PASS or FAIL line for each test |
+| `make row-sched-proof` | Proof that the row scheduler with its candidate close flag never reset equals the design from reset |
+| `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
 A rebuild from a clean checkout took about 20 minutes for the lane and 2 hours
