@@ -1,10 +1,10 @@
 Output clock rebuilt as a matched structure
 ===========================================
 
-The release build met the output bus window with +0.016 ns of setup and
-+0.396 ns of hold at the slow corner (``21_release_1_0.rst``), and the design
-review's cases C2 to C7 stood open against its output clock. The bus
-registers hung on the tree builder's ``out_clk`` tree, whose leaves stood
+The release build met the output bus window with +0.016 ns of setup and +0.396
+ns of hold at the slow corner (*Clean-checkout sign-off and release 1.0*), and
+the design review's cases C2 to C7 stood open against its output clock. The
+bus registers hung on the tree builder's ``out_clk`` tree, whose leaves stood
 where the stripe buffers left room, behind 193 balance buffers that were
 balanced only on estimated wires. The forwarded clock shared nothing with the
 data below the tree's root buffer, reached its launch cell over a feed of its
@@ -13,8 +13,15 @@ multiplexer and a repair buffer. The ``out_clk`` multiplexer stood 840 um from
 its pad from the clock tree stage on, and no stage after the tree timed the
 bus.
 
-Changes
--------
+The chip was not synthesized again. This run starts from the detailed
+placement of the baseline build that *Pad feeds and route prediction* also
+starts from. A script that is not part of the flow edited that placement to
+hold the new forwarded clock cells of ``rtl/clock_buffer.sv``. The clock tree,
+shift mode hold, global route and detailed route stages and the extraction
+then ran on it at 4 threads.
+
+Fix
+---
 
 The clock tree stage first fixes both test-mode clock multiplexers on legal
 sites beside their pads (FIRM), and the floorplan check fails a multiplexer
@@ -25,9 +32,9 @@ does from now on.
 
 The 34 bus registers and the launch get a branch of their own from a root
 buffer at the multiplexer. The branch is a binary tree laid along the output
-channel, each parent midway between its children, with eight groups of four
-or five loads at one depth, and every wire at a depth gets the repeaters that
-the longest wire there needs, so that every load passes the same eight buffers::
+channel, each parent midway between its children, with eight groups of four or
+five loads at one depth, and every wire at a depth gets the repeaters that the
+longest wire there needs, so that every load passes the same eight buffers::
 
     Fixed u_core.u_out_clock_mux.u_mux at (2241.6, 1300.3) um beside u_pad_out_clk
     Fixed u_core.u_pix_clock_mux.u_mux at (352.3, 1901.3) um beside u_pad_pix_clk
@@ -49,24 +56,19 @@ The forwarded clock now leaves through an ``sg13g2_mux2_1`` with both data
 inputs on the clock and its select tied low, the cell type of the scan
 multiplexers, behind an ``sg13g2_buf_1`` that stands in for the registers'
 clock-to-output. Without that buffer the slow corner kept +0.337 ns of setup
-against +0.640 ns of hold in a trial on the same database, and with it
-+0.440 and +0.518 ns. ``flow/bus_timing.tcl`` opens a stage's database with
-one corner loaded a session, slow, fast and then typical, and fails the stage
-on a negative slack of the bus or between the two branches. Make runs it
-after every stage from the clock tree on.
+against +0.640 ns of hold in a trial on the same database, and with it +0.440
+and +0.518 ns. ``flow/bus_timing.tcl`` opens a stage's database with one
+corner loaded a session, slow, fast and then typical, and fails the stage on a
+negative slack of the bus or between the two branches. Make runs it after
+every stage from the clock tree on.
 
 Results
 -------
 
-The chip was not synthesized again. The baseline's detailed placement was
-edited by a script that is not part of the flow to hold the new forwarded
-clock cells of ``rtl/clock_buffer.sv``, and the clock tree, shift mode hold,
-global route and detailed route stages and the extraction ran on it with
-4 threads. The "before" column is the baseline build's own stages.
-Figures are ``flow/bus_timing.tcl``'s, one corner a session, on the flow's
-extraction of the detailed route scaled to each corner's RC, or on wires
-estimated from placement where the row says so. Sign-off was not run on
-either database.
+The "Before" column gives the baseline build's own stages. Figures are
+``flow/bus_timing.tcl``'s, one corner a session, on the flow's extraction of
+the detailed route scaled to each corner's RC, or on wires estimated from
+placement where the row says so. Sign-off was not run on either database.
 
 .. list-table::
    :header-rows: 1
@@ -132,29 +134,33 @@ placement buffers of its fan-out to the 34 registers and four hold delay
 cells, and it is the closest of the paths between the two branches.
 
 Between the branches the worst hold into the bus registers is +0.088 ns at the
-fast corner after the clock tree stage's hold repair, and the same path read
--0.055 ns at the fast corner and -0.059 ns at the typical corner in a trial
-session before repair, and ``flow/bus_timing.tcl`` failed that database. The
-script also failed a copy of the clock tree stage's database with ten buffers
-in front of the forwarded clock's launch (hold -0.481 ns on ``out_start`` at
-the slow corner). The floorplan check failed a copy of that database with the
-output clock's multiplexer moved to (1402.6, 1292.8) um, 883.8 um from its
-pad, and passed both multiplexers at 44.8 and 45.0 um on the database itself.
+fast corner after the clock tree stage's hold repair, and in a trial session
+before that repair the same path read -0.055 ns at the fast corner and -0.059
+ns at the typical corner, and ``flow/bus_timing.tcl`` failed that database.
+The script also failed a copy of the clock tree stage's database with ten
+buffers in front of the forwarded clock's launch (hold -0.481 ns on
+``out_start`` at the slow corner). The floorplan check failed a copy of that
+database with the output clock's multiplexer moved to (1402.6, 1292.8) um,
+883.8 um from its pad, and passed both multiplexers at 44.8 and 45.0 um on the
+database itself.
 
-What was not run
-----------------
+Shift mode hold ends its stage 0.017 ns short, against 0.002 ns in the
+baseline. The flow repairs it next in the ECO stage's shift mode round, which
+was not run here.
+
+Not checked
+-----------
 
 Route repair, the ECO stages, the final stage and sign-off were not run, so
 the bus was not judged by sign-off's extraction and the route repair and ECO
 stages' edits are not in these figures. Make's calls of
-``flow/bus_timing.tcl`` were checked only by a dry run of make, and the
-script itself ran on each stage's database by hand, on the SPEF for the
-detailed route. Global placement was not run with the new scripts, so the
-pixel clock's multiplexer beside its pad and the stripped pad paths come from
-the clock tree stage alone on this database. The changed
-``rtl/clock_buffer.sv`` passed sign-off's design and bench checks; gate
-simulation, coverage, mutants and equivalence were not run. The detailed
-route left 16 nets with antenna violations for the later stages (the
-baseline's left 22). The floorplan check also fails on the baseline's own synthesis
-(cells and SRAMs fill 0.530 of the core against a target of 0.53), which
-this work does not touch.
+``flow/bus_timing.tcl`` were checked only by a dry run of make, and the script
+itself ran on each stage's database by hand, on the SPEF for the detailed
+route. Global placement was not run with the new scripts, so the pixel clock's
+multiplexer beside its pad and the stripped pad paths come from the clock tree
+stage alone on this database. The changed ``rtl/clock_buffer.sv`` passed
+sign-off's design and bench checks. Gate simulation, coverage, mutants and
+equivalence were not run on it. The detailed route left 16 nets with antenna
+violations for the later stages (the baseline's left 22). The floorplan check
+also fails on the baseline's own synthesis (cells and SRAMs fill 0.530 of the
+core against a target of 0.53), which this run does not change.

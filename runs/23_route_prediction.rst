@@ -4,10 +4,10 @@ Pad feeds and route prediction
 This record covers two faults of the chip's last clean build. Sign-off's
 electrical check failed on ``u_pad_pix_data_1/p2c`` with 1.356 ns of slew
 against the pad's limit of 1.2 ns, and global route read setup 1.3 ns better
-than the routed and extracted wires. Both were traced on a copy of the databases
-of a baseline build of the main branch, whose stage inputs match commit
-e0d9cdf, and each changed stage was run again in a scratch folder at 1 to 3
-threads. The changes are:
+than the routed and extracted wires. Both were traced on a copy of the
+databases of a baseline build whose stage inputs match commit e0d9cdf, and
+each changed stage was run again in a scratch folder at 1 to 3 threads. The
+changes are:
 
 * ``flow/pad_nets.tcl`` (new) buffers the far loads of every input pad and
   reports every pad's core net, called from ``flow/detail_place.tcl``.
@@ -17,16 +17,16 @@ threads. The changes are:
 Pad feeds
 ---------
 
-An input pad drives its core pin about as weakly as the smallest buffer.
-The pixel capture flops sit near the ``pix_clk`` pad, up to 1.3 mm from the
-low data pads, and ``pix_data[0]`` to ``pix_data[3]`` also reach the lanes'
-scan inputs. Placement estimated these wires well inside the limit, so
-repair left them, and the routed wires broke it. Repair does buffer a pad's
-net when its estimate is over the margin: a trial with a margin of 50% on the
-baseline's detailed placement buffered ``pix_data_p2c[1]``. The pad's net
-in the new report on the baseline's detailed placement, its slew there
-(placed estimate, 0.312 pF) and on the baseline's routed wires (0.496 pF
-extracted), at the slow corner::
+An input pad drives its core pin about as weakly as the smallest buffer. The
+pixel capture flops sit near the ``pix_clk`` pad, up to 1.3 mm from the low
+data pads, and ``pix_data[0]`` to ``pix_data[3]`` also reach the lanes' scan
+inputs. Placement estimated these wires well inside the limit, so repair left
+them, and the routed wires broke it. Repair does buffer a pad's net when its
+estimate is over the margin: a trial with a margin of 50% on the baseline's
+detailed placement buffered ``pix_data_p2c[1]``. The pad's net in the new
+report on the baseline's detailed placement, its slew there (placed estimate,
+0.312 pF) and on the baseline's routed wires (0.496 pF extracted), at the slow
+corner::
 
     u_pad_pix_data_1       p2c   pix_data_p2c\[1\]                        u_pad_pix_data_1/p2c                 2    1767    1289  _35230_/D
     u_pad_pix_data_1/p2c ^ 0.36:0.87 v 0.37:0.80
@@ -36,16 +36,16 @@ The same line after the change::
 
     u_pad_pix_data_1       p2c   pix_data_p2c\[1\]                        u_pad_pix_data_1/p2c                 1      50      50  pad_feed_u_pad_pix_data_1/A
 
-Repair does not mend it later. The baseline's route repair, which repairs
-on the extracted wires, reports the same pin after its repair::
+Repair does not mend it later. The baseline's route repair, which repairs on
+the extracted wires, reports the same pin after its repair::
 
     u_pad_pix_data_1/p2c                    1.20    1.36   -0.16 (VIOLATED)
     Routed worst setup slack -0.647 ns, worst hold slack 0.024 ns after repair
 
 On the global routes of the re-run below, ``repair_design`` left
 ``pix_data[0]`` at 1.09 ns against its target of 0.96 ns, also with the
-placement wire figure raised to 0.26 fF a micron. Why it leaves a pad's net
-on routed or global-routed wires was not found. The fix is therefore made in
+placement wire figure raised to 0.26 fF a micron. Why it leaves a pad's net on
+routed or global-routed wires was not found. The fix is therefore made in
 placement.
 
 Detailed placement now moves every load farther than 100 um from an input
@@ -53,9 +53,9 @@ pad's core pin onto a new net, driven by an ``sg13g2_buf_4`` placed at the
 core edge beside the pad, and repair then treats that net like any other.
 Clock pads are left to the tree. The stage ends with a table of every pad's
 core net: its driver, its pins' half perimeter and its farthest load. On the
-baseline's global placement 31 pad nets took a buffer. Where an SRAM or a
-lane stands at the core edge, the legalizer put the buffer past it, so the
-longest pad net that remains is 392 um (``pix_data[6]``).
+baseline's global placement 31 pad nets took a buffer. Where an SRAM or a lane
+stands at the core edge, the legalizer put the buffer past it, so the longest
+pad net that remains is 392 um (``pix_data[6]``).
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,13 @@ longest pad net that remains is 392 um (``pix_data[6]``).
 Route prediction
 ----------------
 
-Global route estimates wires with each layer's resistance and capacitance.
-The flow set none, so the estimate took the technology LEF's (0.515 ohm and
-0.093 fF a micron on Metal2 to Metal5) and applied no corner scale, while
-route repair reads the kit's extraction with its capacitance scaled by 1.12
-at the slow corner. On the routed baseline the extracted wires give 0.44 ohm
-and 0.149, 0.162, 0.172 and 0.176 fF a micron on Metal2 to Metal5, and 20
-ohm a via. Over every net the estimate held 0.58 of the extracted
-capacitance.
+Global route estimates wires with each layer's resistance and capacitance. The
+flow set none, so the estimate took the technology LEF's (0.515 ohm and 0.093
+fF a micron on Metal2 to Metal5) and applied no corner scale, while route
+repair reads the kit's extraction with its capacitance scaled by 1.12 at the
+slow corner. On the routed baseline the extracted wires give 0.44 ohm and
+0.149, 0.162, 0.172 and 0.176 fF a micron on Metal2 to Metal5, and 20 ohm a
+via. Over every net the estimate held 0.58 of the extracted capacitance.
 
 The fix gives global route per-layer figures fitted by least squares to the
 baseline's extracted nets over the lengths that the global router gives each
@@ -95,17 +94,18 @@ the routed wires on Metal2, where the router reaches the pins, so the fit
 gives Metal2 less per micron than it extracts. The fit reads nets over 200 um
 within 3% and nets under 50 um 1.4 to 1.6 times too high, so paths of short
 nets read pessimistic. The committed figures are the fit less 5%. That scale
-was chosen on this database and on a second chip, routed and extracted by
-the flow of the ``outclk`` branch, which the fit had not seen. The lane's
-routes fit lower figures (0.094 to 0.159 fF a micron), so the chip takes its
-own, and the lane keeps the LEF's figures, since it is signed off.
+was chosen on this database and on a second chip, which the fit had not seen,
+the routed and extracted database of *Output clock rebuilt as a matched
+structure*. The lane's routes fit lower figures (0.094 to 0.159 fF a micron),
+so the chip takes its own, and the lane keeps the LEF's figures, since it is
+signed off.
 
-Each estimate below times one global route database in an OpenROAD session
-of its own, which opens it as the flow's stages do, estimates the global
-routes, and then reads the extracted SPEF at each corner's scale as route
-repair does. The netlist is therefore the one that was routed. The per-net
-figures come from the SPEF that the estimate writes, set against the
-extracted one. Lines for the baseline::
+Each estimate below times one global route database in an OpenROAD session of
+its own, which opens it as the flow's stages do, estimates the global routes,
+and then reads the extracted SPEF at each corner's scale as route repair does.
+The netlist is therefore the one that was routed. The per-net figures come
+from the SPEF that the estimate writes, set against the extracted one. Lines
+for the baseline::
 
     GR flow RC worst setup slack 0.336 ns, worst hold slack 0.038 ns, tns 0.000      (LEF figures)
     GR flow RC worst setup slack -0.983 ns, worst hold slack 0.030 ns, tns -48.023   (committed)
@@ -170,24 +170,23 @@ runs from the output FIFO's read pointer (``_36834_``) through placement
 buffers and four hold delay cells to an output register (``_35093_``). Its
 first buffer, ``place15103`` (``sg13g2_buf_1``), drives 0.236 pF extracted,
 and 0.196 pF in the lane fit's estimate. The next paths start at ``_36442_``
-in the chip fit and on the extracted wires. On the
-second chip the committed figures put ``_36495_`` to ``_36555_`` first at
--0.560 ns and ``_36441_`` to ``_34503_`` at -0.531 ns, and the extracted
-wires put ``_36441_`` first at -0.533 ns and that path at -0.501 ns.
+in the chip fit and on the extracted wires. On the second chip the committed
+figures put ``_36495_`` to ``_36555_`` first at -0.560 ns and ``_36441_`` to
+``_34503_`` at -0.531 ns, and the extracted wires put ``_36441_`` first at
+-0.533 ns and that path at -0.501 ns.
 
 The nets that differ most are long bus wires on Metal4, such as ``net14297``
-from ``place14298``: 1,604 um of global route, 1,591 um routed, 299 fF in
-the chip fit and 415 fF extracted. Their global routes are as long as their
-routed wires, so detours round the SRAMs are already in the estimate. What
-is missing is the coupling of dense parallel wires, up to 0.23 fF a micron
-on that net, which a per-layer figure cannot carry.
+from ``place14298``: 1,604 um of global route, 1,591 um routed, 299 fF in the
+chip fit and 415 fF extracted. Their global routes are as long as their routed
+wires, so detours round the SRAMs are already in the estimate. What is missing
+is the coupling of dense parallel wires, up to 0.23 fF a micron on that net,
+which a per-layer figure cannot carry.
 
-Global route was then run again from the baseline's hold-repaired clock
-tree database, once with the fit and once with the committed figures. With
-the committed figures its setup repair started from -0.996 ns on 493
-endpoints, upsized 291 cells, added 128 buffers and left 23 endpoints, and
-hold repair added 82 delay cells. Hold ends 8 ps short after the stage's
-last repairs::
+Global route was then run again from the baseline's hold-repaired clock tree
+database, once with the fit and once with the committed figures. With the
+committed figures its setup repair started from -0.996 ns on 493 endpoints,
+upsized 291 cells, added 128 buffers and left 23 endpoints, and hold repair
+added 82 delay cells. Hold ends 8 ps short after the stage's last repairs::
 
     Global route worst setup slack 0.336 ns, worst hold slack 0.038 ns        (baseline)
     Global route worst setup slack -0.305 ns, worst hold slack 0.008 ns       (chip fit)
@@ -196,15 +195,15 @@ last repairs::
 The lane's global routes read the same way: +0.284 ns with the LEF's figures,
 -0.152 ns with the lane's own fit and -0.033 ns extracted.
 
-This branch's flow
-------------------
+Both changes in the flow
+------------------------
 
 Both changes together ran from the baseline's global placement through the
-clock tree, shift hold repair and global route at 2 threads, with the
-lane's fit in place of the chip's, since the chip's fit was made while the
-run went on. Detailed routing was stopped in its pin access: the baseline's
-took 193 CPU minutes, which at 2 threads ran past the time for this work.
-The run's global routes were then timed with the committed figures::
+clock tree, shift hold repair and global route at 2 threads, with the lane's
+fit in place of the chip's, since the chip's fit was made while the run went
+on. Detailed routing was stopped in its pin access: the baseline's took 193
+CPU minutes, more than the time left for this run at 2 threads. The run's
+global routes were then timed with the committed figures::
 
     Clock tree worst setup slack 0.051 ns, worst hold slack 0.024 ns
     Global route worst setup slack 0.040 ns, worst hold slack 0.050 ns        (lane fit)
@@ -218,7 +217,7 @@ On the same estimate the baseline's global routes read 1.09 ns of slew at
 
    * - Figure (global routes, committed figures)
      - Baseline
-     - This branch
+     - This run
    * - Worst input pad slew (``p2c``), slow
      - 1.09 ns (``pix_data[1]``)
      - 0.43 ns (``test_mode``)
@@ -238,14 +237,13 @@ On the same estimate the baseline's global routes read 1.09 ns of slew at
 Not checked
 -----------
 
-The fit was made on the baseline database, and its 5% scale on that and
-the second chip, so two routed chips stand behind the figures. Neither change
-was routed on this branch, so the routed slew of the pad nets and the
-agreement of global route with routed timing after this branch's own repair
-are not shown. No sign-off run was made. The output clock pad's core net
-(0.78 ns on the committed estimate) is left to its tree. The repair margin
-of global route (0.3 ns above the setup margin) was set for the old estimate
-and is unchanged, as is the placement estimate, which also carries no corner
-scale. The lane keeps the LEF's figures, and its gap of 0.32 ns stands. Why
-``repair_design`` leaves a pad's net on extracted and global-routed wires
-was not found.
+The fit was made on the baseline database, and its 5% scale on that and the
+second chip, so two routed chips stand behind the figures. Neither change was
+routed in this run, so the routed slew of the pad nets and the agreement of
+global route with routed timing after this run's own repair are not shown. No
+sign-off run was made. The output clock pad's core net (0.78 ns on the
+committed estimate) is left to its tree. The repair margin of global route
+(0.3 ns above the setup margin) was set for the old estimate and is unchanged,
+as is the placement estimate, which also carries no corner scale. The lane
+keeps the LEF's figures, and its gap of 0.32 ns stands. Why ``repair_design``
+leaves a pad's net on extracted and global-routed wires was not found.

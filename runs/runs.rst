@@ -227,6 +227,36 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off)
      - 2,352,197
+   * - ``22_output_clock.rst``
+     - ``runnel``
+     - clock tree to detailed route and extraction, from the baseline's
+       detailed placement
+     - -0.533 (extracted, timed in ``23``); output bus +0.356
+     - -34.1 (extracted, timed in ``23``)
+     - +0.047 (global route, flow)
+     - not measured
+     - not measured (16 nets with antenna violations)
+     - not measured
+   * - ``23_route_prediction.rst``, both changes
+     - ``runnel``
+     - detailed placement to global route, from the baseline's global
+       placement; detailed route stopped
+     - -0.219 (global route, committed estimate)
+     - -1.527
+     - +0.038 (committed estimate)
+     - not measured
+     - not run
+     - not measured
+   * - ``23_route_prediction.rst``, global route again
+     - ``runnel``
+     - global route with the committed figures, from the baseline's
+       hold-repaired clock tree database
+     - -0.190
+     - not measured
+     - -0.008
+     - not measured
+     - not run
+     - not measured
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
