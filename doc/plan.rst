@@ -710,9 +710,9 @@ tables at an input slew of about 0.1 ns.
 
 Here ``s`` is the delay of the data from the point where its clock leaves the
 forwarded clock's path to its pad's input, less the clock's delay over the
-same stretch. For the data that is the rest of the tree to its register, the
-register's clock-to-output, any test-mode multiplexer and the wire. For the
-clock it is the rest of the tree, its launch cells and the wire. The
+same stretch. For the data that is the rest of the branch to its register,
+the register's clock-to-output, any test-mode multiplexer and the wire. For
+the clock it is the rest of the branch, its launch cells and the wire. The
 forwarded clock rises at its pad, while the data can rise or fall. With 5%
 OCV on the pads, which share no path, setup needs
 ``s <= 1.5 - 0.22 - (1.05 Pd - 0.95 Pc)`` and hold needs
@@ -723,19 +723,19 @@ windows above.
 
 The design therefore hangs the bus registers and the forwarded clock's launch
 on one branch of the output clock, in which every load passes the same cells
-(section "Clock tree budget"). The launch is an ``sg13g2_buf_1``, which
-stands in for the registers' clock-to-output, followed by an
-``sg13g2_mux2_1`` with both data inputs on the clock and its select tied low.
-That is the cell type of the scan multiplexers in front of the
-``out_data[7:0]`` pads, so the clock's pad is driven as those pads are, and
-``s`` lies near the middle of the window at the slow corner. What remains of
-each window pays for the spread between bits (the scan multiplexers make
-``out_data[7:0]`` the latest), the spread between the branch's groups, and
-5% OCV on the part of the branch that a bit does not share with the forwarded
-clock. A register far from its pad, a buffer on the pad path of one bit or of
-the clock alone, or a scan chain's or hold feedback's wire on a register's
-output would each take most of that margin, so none of them is allowed. The
-flow takes every buffer off these pad paths and keeps repair off their nets.
+(section "Clock tree budget"). The launch is an ``sg13g2_buf_1`` followed by
+an ``sg13g2_mux2_1`` with both data inputs on the clock and its select tied
+low. The buffer stands in for the registers' clock-to-output and puts ``s``
+near the middle of the window at the slow corner. The multiplexer is the cell
+type of the scan multiplexers in front of the ``out_data[7:0]`` pads, so the
+clock's pad is driven as those pads are. What remains of each window pays for
+the spread between bits (the scan multiplexers make ``out_data[7:0]`` the
+latest), the spread between the branch's groups, and 5% OCV on the part of
+the branch that a bit does not share with the forwarded clock. A register far
+from its pad, a buffer on the pad path of one bit or of the clock alone, or a
+scan chain's or hold feedback's wire on a register's output would each take
+most of that margin, so none of them is allowed. The flow takes every buffer
+off these pad paths and keeps repair off their nets.
 
 A timing session that loads two corners gives the forwarded clock one
 latency for both, so it cannot time the bus. The flow therefore times the bus
@@ -871,13 +871,14 @@ target is 0.4 ns including 5% OCV on the separate west and east branches.
 1.5 ns hold window only if ``pix_clk`` reaches them within 1.25 ns of its pad
 at every corner, test-mode multiplexer included, so its pad is in the middle
 of the pixel group and the capture flops lie within about 1 mm of it.
-``out_clk`` has two branches from its test-mode multiplexer. The clock tree
-stage fixes that multiplexer on a legal site beside the ``out_clk`` pad, and
-the ``pix_clk`` multiplexer beside its own pad, before any tree is built, and
-the floorplan check fails a multiplexer that stands more than 100 um from its
-pad. Two root buffers (``sg13g2_buf_16``) are fixed beside the ``out_clk``
-multiplexer, because the tree builder moves the driver of a net that it is
-given toward the middle of its sinks.
+
+Before any tree is built, the clock tree stage fixes the test-mode
+multiplexers of ``pix_clk`` and ``out_clk`` on legal sites beside their pads.
+The floorplan check fails a multiplexer that stands more than 100 um from its
+pad. ``out_clk`` has two branches from its multiplexer. Two root buffers
+(``sg13g2_buf_16``) are fixed beside the ``out_clk`` multiplexer, because the
+tree builder moves the driver of a net that it is given toward the middle of
+its sinks.
 
 The first root drives the bus branch, which carries the 34 bus registers and
 the forwarded clock's launch. It is a binary tree laid by script along the
@@ -923,11 +924,10 @@ and south edges, by an output channel, which is the halo followed by rows of
 standard cells. The channel holds the output registers and the forwarded
 clock's launch cells, each placed beside its pad, so that every register is a
 short wire from its pad, and the output clock's bus branch runs along it. The
-east rows are 57.6 um
-wide, because they must lie under a VDD and a VSS strap of TopMetal1, the only
-layer that joins their rails to the grid. The column's height leaves one row
-on the north and south edges, once the read channels and the backs of the
-macros are on the row grid.
+east rows are 57.6 um wide, because they must lie under a VDD and a VSS strap
+of TopMetal1, the only layer that joins their rails to the grid. The column's
+height leaves one row on the north and south edges, once the read channels and
+the backs of the macros are on the row grid.
 
 An input pad drives its core pin about as weakly as the smallest buffer, and
 the pixel data pads reach capture flops up to 1.3 mm away and the lanes' scan
