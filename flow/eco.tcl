@@ -128,7 +128,12 @@ proc split_net {net index} {
 }
 
 # Repair the mode's misses on the extracted wires
-# A slew of 1 ns is four times a good stage's and marks a wire too long for its driver.
+# A slew of 1 ns is four times a good stage's and marks a wire too long for its driver. The round's repair
+# estimates the nets it changes by wire load models (EST-0027), so a buffer that it adds can be far too weak for
+# its routed wire: in one build a new sg13g2_buf_1 drove 241 fF at 1.5 ns of slew and took the worst setup
+# slack from +0.190 to -0.837 ns. The two smallest buffers are therefore barred from the round.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $weak_buffers
 if {$mode eq "func"} {
   size_weak_drivers 1.0
   set split_buffer sg13g2_buf_4
@@ -140,6 +145,7 @@ if {$mode eq "func"} {
 } else {
   repair_paths
 }
+unset_dont_use $weak_buffers
 
 # Legalize the new and resized cells, holding every other cell where it is
 legalize_changed_cells $cells_before
