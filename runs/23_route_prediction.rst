@@ -234,6 +234,173 @@ On the same estimate the baseline's global routes read 1.09 ns of slew at
      - -0.983 ns
      - -0.219 ns
 
+In the first clean build
+------------------------
+
+The first clean build with both changes (commit cbeb47d) ended its global
+route stage at +0.158 ns of worst setup slack after the stage's repair, and
+route repair read -0.534 ns on the routed wires before its own repair, 0.69 ns
+apart. Two OpenROAD sessions at one thread and the slow corner only opened the
+build's databases as the flow's stages do, with the corner's layer figures.
+One estimated the saved global routes of ``8_global_route.odb``, and the other
+read ``8_route.odb`` with the extraction scaled to the slow corner, as route
+repair reads it. Both give the stage's own figures, so the routes read back are
+the ones the stage timed::
+
+    gr worst setup slack 0.158 ns, worst hold slack 0.053 ns, tns 0.000
+    routed worst setup slack -0.534 ns, worst hold slack -0.068 ns, tns -3.460
+
+The two databases hold the same 90,715 instances with the same masters, since
+detailed routing changes no cell. The antenna diodes (240 at the lane's pins and
+60 from antenna repair) and the repair's layer jumpers are in place before the
+stage's last estimate. The fill cells come after it and have no signal pins.
+Only 4 diode pins sit on the 168 nets of the 50 worst routed paths. None of
+them explains the gap.
+
+Each of the 50 worst routed endpoints was timed on the global routes as well.
+For 48 of them the worst path has the same startpoint, and 37 start at
+``_35007_`` (``u_core.u_out_link.land_memory[1]``), which also starts all 15
+routed endpoints that miss. The slack each path loses splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack lost, global route to routed (slow corner)
+     - Worst endpoint ``_32750_/D``
+     - Mean of the 50 worst
+   * - Data path, startpoint clock pin to endpoint
+     - 0.614 ns
+     - 0.510 ns
+   * - Capture clock earlier
+     - 0.105 ns
+     - 0.115 ns
+   * - Launch clock earlier (a gain)
+     - -0.039 ns
+     - -0.064 ns
+   * - Clock reconvergence pessimism and setup time
+     - 0.012 ns
+     - 0.014 ns
+   * - Total
+     - 0.692 ns
+     - 0.575 ns
+
+The data path carries the gap. On the worst path seven stages lose 0.645 ns,
+each behind one of four long nets that the estimate reads light. Their guides
+run as long as the routed wires or longer, so the detailed router made no
+detours. Their resistance agrees within 8%, except that ``_09289_`` extracts
+713 ohm against 571 ohm estimated. The slow corner's stages, with pin
+capacitance in the load column::
+
+    Stage              Net        Routed   Load (GR / routed)   Delay (GR / routed)
+    _25445_/Y          _09289_     707 um   0.135 / 0.160 pF     0.574 / 0.651 ns
+    place14355/X       net14354   2280 um   0.417 / 0.493 pF     0.597 / 0.652 ns
+    place14354/X       (its input wire, net14354)                0.844 / 1.002 ns
+    place13749/X       net13748    778 um   0.145 / 0.174 pF     0.773 / 0.880 ns
+    _25514_/X          (its input slew, net13748)                0.456 / 0.508 ns
+    place13577/X       net13576   1989 um   0.377 / 0.458 pF     0.850 / 0.979 ns
+    _25793_/Y          (its input slew, net13576)                0.683 / 0.750 ns
+
+Over the 168 nets of the 50 paths the estimate holds 0.865 of the extracted
+capacitance and 1.011 of the resistance, with guides 1.108 times the routed
+length. Over every net it holds 1.005 and 1.031. The estimate reads long nets
+low and short nets high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed length
+     - Nets
+     - Capacitance, estimate over extracted
+     - Extracted, fF a micron
+   * - Under 50 um
+     - 18,167
+     - 1.325
+     - 0.178
+   * - 50 to 200 um
+     - 5,708
+     - 1.028
+     - 0.176
+   * - 200 to 500 um
+     - 1,406
+     - 0.958
+     - 0.183
+   * - 500 to 1,000 um
+     - 515
+     - 0.942
+     - 0.186
+   * - 1,000 to 1,500 um
+     - 264
+     - 0.892
+     - 0.200
+   * - Over 1,500 um
+     - 167
+     - 0.933
+     - 0.190
+
+The 28 nets over 500 um on the 50 paths read lower still, because they couple
+more. Coupling is 55% of their extracted capacitance, at 0.210 fF a micron,
+against 50% and 0.191 fF a micron on the other 918 nets of that length.
+
+The clock gives 0.066 ns on the worst path. The estimate reads the trunk from
+the ``core_clk`` pad heavy, since its nets of about 400 um extract at 37 to 42
+fF against 59 to 75 fF estimated. The trunk is common to launch and capture, so
+both clocks arrive about 0.10 ns earlier and that cancels. The launch branch
+then loses 0.066 ns at ``clock_tap_east_0_delay_10``, a delay buffer on
+the east spine's net, whose total capacitance and resistance agree within 3%.
+Why that tap reads later on the routed spine was not traced.
+
+Global route's repair changed 9 of the 218 cells on the 50 paths, upsizing 7
+and adding 2 buffers. On the worst path it upsized ``_25445_`` to
+``sg13g2_nand2_2`` and left the path at +0.158 ns, short of its margin of
+0.35 ns. The cells were sized on the light estimate, but the gap is in the
+wires that the estimate reads.
+
+The cause is the spread of the estimate from path to path, not a bias of the
+layer figures. Over the 7,636 endpoints in both reports the estimate reads
+slack 0.036 ns low on average, with a standard deviation of 0.200 ns, and on
+the 50 worst endpoints of the global routes it reads 0.098 ns low. Global
+route's repair uses this estimate, so it works on every path that the
+estimate reads short of its margin, and the paths left worst after routing are those whose long nets
+it reads lightest. The agreement within 0.03 ns above was measured on
+databases built before this change, whose repair at global route read other
+figures and so selected no such paths.
+
+Two uniform raises of the capacitance of Metal2 to Metal5 were timed on the
+same global routes. Each narrows the gap on the worst endpoint only by reading
+every endpoint more pessimistic on average. These are trials on this database
+only, and no repair ran on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2 to Metal5 capacitance
+     - Committed
+     - 1.10 times
+     - 1.20 times
+   * - Global route worst setup slack
+     - +0.158 ns
+     - -0.262 ns
+     - -0.682 ns
+   * - Endpoints that miss on the global routes
+     - 0
+     - 4
+     - 154
+   * - Worst endpoint, global route less routed
+     - 0.692 ns
+     - 0.272 ns
+     - -0.148 ns
+   * - Every endpoint, mean of the same
+     - -0.036 ns
+     - -0.171 ns
+     - -0.308 ns
+
+The worst endpoint is ``_32750_/D`` under every figure. No small fix was found,
+so the flow is unchanged. Route repair, which repairs on the extracted wires,
+brought this build's setup slack to +0.190 ns. Its log reads::
+
+    Routed worst setup slack -0.534 ns, worst hold slack -0.218 ns before repair
+    Routed worst setup slack 0.190 ns, worst hold slack -0.067 ns after repair
+
 Not checked
 -----------
 
@@ -247,3 +414,8 @@ committed estimate) is left to its tree. The repair margin of global route
 as is the placement estimate, which also carries no corner scale. The lane
 keeps the LEF's figures, and its gap of 0.32 ns stands. Why ``repair_design``
 leaves a pad's net on extracted and global-routed wires was not found.
+
+In the first clean build only the slow corner and setup were compared. The
+per-endpoint spread was not measured on the baseline or the second chip, the
+launch tap's 0.066 ns was not traced to its wire, and a larger setup margin at
+global route was not tried.
