@@ -82,12 +82,11 @@ release 1.1 build.
      - medium
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
-     - skew 0.483 ns and the chip's SRAM pins within 0.060 ns of the flop
-       mean at the slow corner in the release build, whose lanes' SRAM pins
-       are 0.21 to 0.23 ns early (``runs/21_release_1_0.rst``); the lane's
-       SRAM pins within 0.017 ns of their flops' mean at both corners on the
-       rebuilt lane (``runs/20_lane_sram_clock.rst``), open until the chip is
-       rebuilt on that lane
+     - skew 0.596 ns in the release 1.1 build, with the lanes' SRAM pins
+       within 0.017 ns of their flops' mean; four of the chip's stripe
+       buffers (``u_sb_hh`` and ``u_sb_lh``) are 0.12 to 0.17 ns early at the
+       slow corner and up to 0.184 ns at the fast one, so this stays open
+       (``runs/24_release_1_1.rst``)
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window
@@ -215,8 +214,8 @@ release 1.1 build.
        each stage's wires from the clock tree on (C7).
      - Sign-off's output setup and hold at every corner, and the flow's bus
        timing after every stage
-     - closed (``runs/22_output_clock.rst``); bus setup FIGURE ns and hold
-       FIGURE ns at the slow corner in the release 1.1 build
+     - closed (``runs/22_output_clock.rst``); bus setup 0.388 ns and hold
+       0.575 ns at the slow corner in the release 1.1 build
    * - C3
      - The ``out_clk`` multiplexer stands beside its pad at (2241.6, 1300.3)
        after detailed placement and at (1402.6, 1292.8) from the clock tree
@@ -230,7 +229,7 @@ release 1.1 build.
      - The floorplan check, seen to fail on a multiplexer moved 883.8 um from
        its pad
      - closed (``runs/22_output_clock.rst``); the ``out_clk`` and ``pix_clk``
-       multiplexers FIGURE um and FIGURE um from their pads in the release
+       multiplexers 44.8 um and 45.0 um from their pads in the release
        1.1 build
    * - C4
      - The forwarded clock's launch cell, an ``sg13g2_buf_1``, drives its pad
@@ -246,7 +245,7 @@ release 1.1 build.
        and the clock's pad paths and keeps repair off those nets. The bus is
        timed at the output pins.
      - Sign-off's output hold at the slow corner
-     - closed (``runs/22_output_clock.rst``); bus hold FIGURE ns at the slow
+     - closed (``runs/22_output_clock.rst``); bus hold 0.575 ns at the slow
        corner in the release 1.1 build
    * - C5
      - The forwarded clock is fed from ``clkbuf_4_11_0`` at (1314.7, 1217.2)
@@ -259,7 +258,7 @@ release 1.1 build.
        and has no feed of its own
      - Sign-off's output setup and hold at every corner
      - closed (``runs/22_output_clock.rst``); the forwarded clock at its
-       launch FIGURE ns and at its pad pin FIGURE ns at the slow corner in
+       launch 1.605 ns and at its pad pin 6.049 ns at the slow corner in
        the release 1.1 build
    * - C6
      - The FIFO's read-side groups are balanced to the bus's latest group. The
@@ -274,7 +273,7 @@ release 1.1 build.
      - Sign-off's setup at the slow corner, and the flow's bus timing after
        every stage
      - closed (``runs/22_output_clock.rst``); setup between the branches
-       FIGURE ns at the slow corner in the release 1.1 build
+       1.854 ns at the slow corner in the release 1.1 build
    * - C7
      - The flow cuts the output bus by a false path whenever a session loads
        both corners, because such a session gives the forwarded clock one
@@ -290,7 +289,7 @@ release 1.1 build.
        with ten buffers in front of the launch, and sign-off's output setup
        and hold at every corner
      - closed (``runs/22_output_clock.rst``); the final stage's bus timing
-       FIGURE ns of setup and FIGURE ns of hold at its worst corner in the
+       0.367 ns of setup and 0.565 ns of hold at its worst corner in the
        release 1.1 build
    * - C8
      - The documents gave the 10 pF load but not how the window depends on
@@ -327,7 +326,8 @@ release 1.1 build.
        what ``out_clk_fwd`` carries in reset and in test mode
      - Own check ``scan_shift``
      - fixed in the documents; the shift simulation with routed delays
-       passes on every chain (``runs/21_release_1_0.rst``)
+       passes on every chain (``runs/21_release_1_0.rst``, and again in
+       ``runs/24_release_1_1.rst``)
    * - C11
      - Simultaneous switching and pad adjacency were not analysed. Up to 34
        outputs of 30 mA switch on one edge, and the ``out_clk`` input pad

@@ -348,11 +348,11 @@ board). The specification fixes only the window at the pads, so the choice
 is yours. Any difference in delay that your board adds between a bus line and
 ``out_clk_fwd`` comes out of the valid window.
 
-``out_clk_fwd`` follows ``out_clk`` at the pins by FIGURE ns at the fast
-corner to FIGURE ns at the slow corner, into 10 pF, which is FIGURE to FIGURE
-of an output period. No phase between ``out_clk`` and the bus can be relied
-on, so do not capture the bus on ``out_clk``. These figures come from the
-release 1.1 build.
+``out_clk_fwd`` follows ``out_clk`` at the pins by 2.6 ns at the fast
+corner to 6.0 ns at the slow corner, into 10 pF, which is 0.26 to 0.60 of an
+output period. No phase between ``out_clk`` and the bus can be relied on, so
+do not capture the bus on ``out_clk``. These figures come from the flow's
+timing of the output bus on the final database of the release 1.1 build.
 
 Only ``out_valid`` marks a word, and ``out_data`` and ``out_start`` mean
 nothing while it is low. While the output domain is in reset its registers

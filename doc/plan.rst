@@ -777,7 +777,9 @@ The chip is built with the output clock of section "Clock tree budget" and
 the launch described above. The 34 bus registers and the launch hang in
 eight groups of four or five on the bus branch, and the rest of the domain
 on the tree builder's branch. The table gives the bus in the release 1.1
-build. The margins are sign-off's, each corner timed on its own. A register
+build. The margins are sign-off's, each corner timed on its own, and the
+clock and pad pin times come from the flow's bus timing of the final stage,
+one corner a session on the extracted wires. A register
 clock is the arrival at the clock pin of the bit's register, or for the
 forwarded clock at the input of its launch buffer. A pad pin time is the
 arrival at the chip's output pin. Both are counted from the ``out_clk`` pin.
@@ -792,17 +794,17 @@ of this structure on the detailed route, before sign-off.
      - typical
      - fast
    * - Bus setup and hold margin, sign-off
-     - FIGURE and FIGURE
-     - FIGURE and FIGURE
-     - FIGURE and FIGURE
-   * - Worst setup bit, register clock and pad pin
-     - FIGURE and FIGURE
-     - not given
-     - FIGURE and FIGURE
+     - 0.388 and 0.575
+     - 0.725 and 0.706
+     - 0.898 and 0.827
+   * - Worst setup bit (``out_data[2]``), register clock and pad pin
+     - 1.914 and 7.123
+     - 1.217 and 4.431
+     - 0.815 and 3.077
    * - Forwarded clock, register clock and pad pin
-     - FIGURE and FIGURE
-     - not given
-     - FIGURE and FIGURE
+     - 1.605 and 6.049
+     - 1.013 and 3.753
+     - 0.676 and 2.613
 
 Clocks and modes
 ----------------

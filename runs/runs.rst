@@ -257,6 +257,43 @@ design area that the placer reports, macros included.
      - not measured
      - not run
      - not measured
+   * - ``24_release_1_1.rst``, first clean build
+     - ``runnel``
+     - ECO stage's functional round, from a clean checkout of cbeb47d; stopped
+     - -0.837 (flow, after the ECO round; +0.190 before it)
+     - not measured
+     - +0.048 (flow)
+     - not measured
+     - not run
+     - not measured
+   * - ``24_release_1_1.rst``, ECO round again
+     - ``runnel``
+     - ECO stage's functional round with the weak buffers barred, on the
+       first clean build's route repair database
+     - +0.012 (flow)
+     - 0.00
+     - +0.048 (flow)
+     - not measured
+     - not run
+     - not measured
+   * - ``24_release_1_1.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - n/a
+     - 0 (sign-off)
+     - not measured
+   * - ``24_release_1_1.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.140 (sign-off)
+     - 0.00 (sign-off)
+     - +0.061 (fast, sign-off)
+     - 0
+     - 0 (sign-off); 1 antenna net
+     - 532,202 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
