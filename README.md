@@ -10,30 +10,54 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
 The lane is signed off: its whole `signoff run` ends in SIGNOFF PASS. The chip
-is **not signed off**. Its whole run on the release build
-(`runs/21_release_1_0.rst`) misses one item, functional setup at the
-slow corner by 0.013 ns on 2 register endpoints, and its DRC, LVS, IR drop,
-clock and electrical checks pass. `signoff/pending` lists what is still open,
-each with its figure. The table gives each target of the specification
-against the latest measured figure, with the run and the commit that made it.
+is **not signed off**. Its whole run on the release 1.1 build
+(`runs/24_release_1_1.rst`) fails one check, a single net over the antenna
+ratio that the ECO stage left, and meets every timing, DRC, LVS, IR drop,
+clock and electrical check. `signoff/pending` lists what is still open, each
+with its figure. The table gives each target of the specification against the
+latest measured figure, with the run and the commit that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/21_release_1_0.rst` | ffee308 |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.309 ns; chip -0.013 ns on 2 register endpoints | `runs/21_release_1_0.rst` | ffee308 |
-| Hold at every corner, both modes | lane +0.071 ns; chip +0.072 ns (fast corner, both modes) | `runs/21_release_1_0.rst` | ffee308 |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/21_release_1_0.rst` | ffee308 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner, +0.016 ns setup and +0.396 ns hold at slow | `runs/21_release_1_0.rst` | ffee308 |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/21_release_1_0.rst` | ffee308 |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.257 ns, skew 0.483 ns (slow, own check) | `runs/21_release_1_0.rst` | ffee308 |
-| Hold buffers under 8% of cell area | 2.38% | `runs/21_release_1_0.rst` | ffee308 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,010 to 1,011 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/21_release_1_0.rst` | ffee308 |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/21_release_1_0.rst` | ffee308 |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned, with Metal3 landings in the grid's via stacks that the floorplan check counts as supply wires | `runs/21_release_1_0.rst` | ffee308 |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.19%, VSS 0.85%; lane 0.07% | `runs/21_release_1_0.rst` | ffee308 |
-| DRC and LVS clean | chip and lane clean | `runs/21_release_1_0.rst` | ffee308 |
-| About 31,000 cells | 36,181 synthesized cells (top 20,935, each lane 7,623), 17% over the estimate | `runs/21_release_1_0.rst` | ffee308 |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/21_release_1_0.rst` | ffee308 |
+| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.140 ns (sign-off); chip +0.000 ns in flat timing on the kit's newer cell Liberty | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Hold at every corner, both modes | lane +0.064 ns; chip +0.061 ns (fast corner, both modes) | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner with at least +0.388 ns setup and +0.575 ns hold (slow) | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.488 ns, skew 0.596 ns (slow, own check) | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Hold buffers under 8% of cell area | 2.55% | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,015 to 1,016 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.25%, VSS 0.87%; lane 0.07% | `runs/24_release_1_1.rst` | 59ee1e4 |
+| DRC and LVS clean | DRC and LVS clean at both levels; one chip net over the antenna ratio (407.7 against 200) | `runs/24_release_1_1.rst` | 59ee1e4 |
+| About 31,000 cells | 35,440 synthesized cells (top 20,194, each lane 7,623), 14% over the estimate | `runs/24_release_1_1.rst` | 59ee1e4 |
+| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/24_release_1_1.rst` | 59ee1e4 |
+
+## Release 1.1
+
+Release 1.1 is commit 59ee1e4. A clean clone of that commit, with an empty
+`build/` and an empty `HOME`, ran `make signoff` at 8 threads without a stop
+in 2 hours and 46 minutes. `make checks` and the lane's release run ran in the
+same checkout once the chip's GDS was written, and the chip's release run after
+the chip's whole run (`runs/24_release_1_1.rst`). The lane
+passes its whole run and its release run, and every script of `make checks`
+passes. The chip's whole run and its release run fail only the antenna check,
+on one net that the ECO stage left at a ratio of 407.7 against 200. The chip is
+**not signed off** in this release. `make handoff` was first started with
+another thread count, which made it rebuild the lane's stage databases, and was
+stopped. It then ran again at 8 threads after the chip's whole run, as the
+record says.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff`, both levels from an empty `build/` | 2 h 46 min |
+| of which the chip's layout, floorplan to GDS | 1 h 54 min |
+| `make checks` | 8 min |
+| `signoff run signoff/vlane.toml --release` | 27 min |
+| `signoff run signoff/runnel.toml --release` | 30 min |
+| `make handoff` | 1 min |
 
 ## Release 1.0
 
@@ -83,9 +107,9 @@ select tied low, in place of one kit buffer. Design review C4 found the launch
 buffer driving the clock's pad with a 0.26 to 0.30 ns slew, while
 `out_data[7:0]` reach their pads through scan multiplexers of that cell type.
 The first buffer stands in for the registers' clock-to-output
-(`runs/22_output_clock.rst`). The changed module passed sign-off's design and
-bench checks. Gate simulation, coverage, mutants and equivalence were not run
-on it.
+(`runs/22_output_clock.rst`). The chip's whole run on the release 1.1 build
+passes its bench, gate simulation, coverage, mutant and equivalence checks with
+it.
 
 | Outline | Value |
 | --- | --- |
@@ -125,9 +149,11 @@ its SIGNOFF PASS counts as signed off.
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took about 20 minutes for the lane and 2 hours
-for the chip on 8 threads, and the chip's whole sign-off run 50 minutes
-(`runs/21_release_1_0.rst`).
+A rebuild from a clean checkout took about 10 minutes for the lane and 1 hour
+54 minutes for the chip on 8 threads, and `make signoff` 2 hours 46 minutes
+in all (`runs/24_release_1_1.rst`). Keep `THREADS` the same for every target
+of one build folder: it is part of each stage's stamp, so another value builds
+every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
 The project's own checks stand in `scripts/checks/` and are described in its
 README.
