@@ -33,6 +33,7 @@ set outputs [get_ports $forwarded_outputs]
 report_checks -to $outputs -path_delay max -format full_clock_expanded -fields {slew cap} -digits 3
 report_checks -to $outputs -path_delay min -format full_clock_expanded -fields {slew cap} -digits 3
 report_output_bus $forwarded_bus_pads $forwarded_clock_pad
+report_forwarded_clock_pulse $forwarded_clock_pad [get_property [get_clocks out_clk] period]
 
 # Fail on a negative slack of the bus or between the output clock's branches
 set failed 0

@@ -268,6 +268,21 @@ proc report_output_bus {pad_names clock_pad} {
   }
 }
 
+# Report the forwarded clock's high and low times at its pad, from the output clock's waveform at its pin
+# The port itself has no arrival in OpenSTA, so the pad cell's arcs into the board load are added to the
+# arrivals at its input. Late arrivals are taken with late delays and early with early.
+proc report_forwarded_clock_pulse {clock_pad period} {
+  set input [get_pins $clock_pad/c2p]
+  set edge [get_timing_edges -from $input -to [get_pins $clock_pad/pad]]
+  foreach delay {max min} {
+    set rise [expr {[get_property $input arrival_${delay}_rise] + [get_property $edge delay_${delay}_rise]}]
+    set fall [expr {[get_property $input arrival_${delay}_fall] + [get_property $edge delay_${delay}_fall]}]
+    set high [expr {$fall - $rise}]
+    puts [format "Forwarded clock at the pad (%s): rises at %.3f ns, falls at %.3f ns, high %.3f ns, low %.3f ns" \
+      [dict get {max late min early} $delay] $rise $fall $high [expr {$period - $high}]]
+  }
+}
+
 # Return the path of least slack among those found, or nothing
 proc worst_path {paths} {
   set worst {}
