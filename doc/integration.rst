@@ -46,8 +46,10 @@ that order.
        ``pix_data[9:6]``, VSS, ``pix_data[5:3]``, IOVDD, ``pix_data[2:0]``,
        ``pix_cfg``, VDD, ``pix_lval``, ``pix_fval``
 
-Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut30mA, which drives
-30 mA. The core supply is VDD and VSS at 1.2 V, on three pads of every side.
+Inputs use sg13g2_IOPadIn. The output bus (``out_data``, ``out_valid`` and
+``out_start``) and ``out_clk_fwd`` use sg13g2_IOPadOut16mA, which drives
+16 mA, and ``irq`` uses sg13g2_IOPadOut30mA, which drives 30 mA. The bus pads
+were 30 mA pads until the output pad ECO (section Output pad ECO). The core supply is VDD and VSS at 1.2 V, on three pads of every side.
 The pad ring's supply is IOVDD and IOVSS at 3.3 V, on three pads of the north
 and east sides and two of the south and west sides. Every signal pad takes its board side from IOVDD and its
 core side from VDD. Each pad has the kit's 70 um square bond pad outside its
@@ -158,12 +160,11 @@ Give ``out_clk_fwd`` and every line of the output bus (``out_data``,
 within about 1 pF. The chip meets the bus's window with 10 pF on every line,
 and a difference between the loads spends its margin, because each pad's
 delay grows with its load. The table gives that growth at each corner. It is
-read from the kit's Liberty of sg13g2_IOPadOut30mA
+read from the kit's Liberty of sg13g2_IOPadOut16mA
 (``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
-``sg13g2_io_fast_1p32V_3p6V_m40C``) at 10 pF and an input slew of 0.1 ns,
-with delays at the threshold of the window (interface guide, section Output
-timing). The pad's edges at each corner are given in section Simultaneous
-switching of the outputs.
+``sg13g2_io_fast_1p32V_3p6V_m40C``) at 10 pF and an input slew of 0.1 ns.
+The pad's edges at each corner are given in section Simultaneous switching of
+the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -174,37 +175,57 @@ switching of the outputs.
      - Rising less falling delay (ns)
    * - slow
      - 3.0
-     - 0.106 and 0.090
-     - 0.21
+     - 0.168 and 0.160
+     - 0.22
    * - typical
      - 3.3
-     - 0.070 and 0.058
-     - 0.35
+     - 0.109 and 0.103
+     - 0.34
    * - fast
      - 3.6
-     - 0.051 and 0.042
-     - 0.37
+     - 0.077 and 0.073
+     - 0.34
 
-The slow corner leaves the least margin, which the design specification
-gives (section Output clock as built). From that margin and the table,
-5.2 pF more on ``out_clk_fwd`` than on a data line, or 6.7 pF less on a
-data line than on ``out_clk_fwd``, uses up the hold margin at the slow corner,
-and 3.5 pF more on a data line uses up the setup margin. With equal loads
-above about 32 pF on every line, an estimate from the slopes at 10 pF, hold fails, because the pad's rising delay,
-which the clock takes, grows faster with load than the falling delay of a
-data line. Whatever your traces add between a data line and ``out_clk_fwd``
-at the receiver comes out of the valid window that the interface guide gives
-(section Output timing), together with your receiver's own setup and hold.
+The slow corner leaves the least margin, +SETUP ns of setup and +HOLD ns of
+hold in the sign-off of the output pad ECO (RUN). From that margin and the
+table, CLOCKPF pF more on ``out_clk_fwd`` than on a data line, or DATAPF pF
+less on a data line than on ``out_clk_fwd``, uses up the hold margin, and
+SETUPPF pF more on a data line uses up the setup margin. With equal loads on
+every line, up to the 15 pF at which the pad's tables end, the rising and
+falling delays grow almost alike, and their difference grows by only
+0.03 ns at the slow corner. Whatever your traces add between a data line and
+``out_clk_fwd`` at the receiver comes out of the valid window that the
+interface guide gives (section Output timing), together with your receiver's
+own setup and hold.
 
 Sign-off times only the rising edge of ``out_clk_fwd``. If you capture on its
 falling edge, that edge must come at least 1.5 ns plus your receiver's setup
 time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
-plus your receiver's hold time before the next one. The high time of
-``out_clk_fwd`` is that of ``out_clk`` at its pin, shortened by the rising
-less falling delay of the output pad in the table, and changed by whatever the
-input pad, the clock tree and the forwarded clock's launch cells do to the
-duty cycle, which was not measured. Choose the duty cycle of ``out_clk`` to
-keep the falling edge inside those bounds.
+plus your receiver's hold time before the next one. The table gives the high
+and low times of ``out_clk_fwd`` at its pad with 10 pF, for an ``out_clk``
+of 100 MHz with a duty cycle of 50% at its pin. They are the flow's timing of
+the ECO's routed database, one corner a session, with late arrivals and late
+delays (RUN). The early figures differ from them by 0.05 ns at most. The
+input pad and the clock tree lengthen the high time at the slow corner, and
+the 16 mA pad's rising delay shortens it again by the table's rising less
+falling delay. Choose the duty cycle of ``out_clk`` to keep the falling edge
+inside the bounds above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - High time (ns)
+     - Low time (ns)
+   * - slow
+     - SLOWHIGH
+     - SLOWLOW
+   * - typical
+     - TYPHIGH
+     - TYPLOW
+   * - fast
+     - FASTHIGH
+     - FASTLOW
 
 The delay from ``out_clk`` to ``out_clk_fwd`` and the words that still arrive
 after ``out_hold`` rises are given in the interface guide (sections Output
@@ -452,6 +473,61 @@ chip and 1% for each lane. The workload's power is 252.7 mW. These figures
 come from the sign-off run of ``runs/26_release_1_2.rst``, which leaves the
 pads' own current out.
 
+Output pad ECO
+--------------
+
+The output bus and ``out_clk_fwd`` leave the chip through sg13g2_IOPadOut16mA
+pads, which an ECO on the signed-off chip put in place of the
+sg13g2_IOPadOut30mA pads that the chip was built with. The 16 mA pad has the
+same footprint and pins as the 30 mA pad, so the ECO changes the 35 pad cells
+and nothing else. ``irq`` keeps its 30 mA pad, because it changes rarely, on
+``core_clk`` and never with the bus, so it adds nothing to the bus's switching.
+
+The chip's RTL and flow are those of the signed-off chip, and ``make``
+still builds that chip in ``build/runnel``. The ECO is the patch
+``eco/runnel_eco1.patch``, which names the new pad cells in a copy of the RTL,
+and ``flow/eco_pads.tcl``, which swaps those cells in the chip's routed
+database. ``make eco`` builds it in ``build/runnel_eco1``. The script stops if a
+new cell's size or pin shapes differ from the old one's, since it reroutes
+nothing. The ECO is signed off by ``signoff/runnel_eco1.toml``, which holds
+the chip's limits and a frozen table that compares the ECO's layout with the
+chip's. The hand-off views of the chip are the ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Target
+     - Release 1.3
+   * - Cells resized
+     - 35
+     - RESIZED
+   * - Cells added, removed or moved
+     - 0
+     - ADDEDREMOVEDMOVED
+   * - Nets rerouted
+     - 0
+     - REROUTED
+
+The output bus keeps its window against ``out_clk_fwd`` at every corner. The
+table gives sign-off's worst output setup and hold of the chip and of the ECO
+in release 1.3 (RUN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, 30 mA pads (ns)
+     - Setup, 16 mA pads (ns)
+     - Hold, 30 mA pads (ns)
+     - Hold, 16 mA pads (ns)
+   * - slow
+     - BUSTABLE
+   * - typical
+     -
+   * - fast
+     -
+
 Hand-off views
 --------------
 
@@ -459,7 +535,8 @@ The layout, the netlists, the parasitics and the timing views are build
 results and are not kept in the repository. ``make handoff`` builds them from
 a clean checkout and copies each level's set into ``build/handoff/vlane`` and
 ``build/handoff/runnel``, with ``manifest.txt``, which gives each file's size
-and SHA-256 checksum.
+and SHA-256 checksum. The chip's set comes from the output pad ECO's database
+(section Output pad ECO).
 
 .. list-table::
    :header-rows: 1

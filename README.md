@@ -171,14 +171,16 @@ its SIGNOFF PASS counts as signed off.
 | `make ci` | The checks of every landing (the test command), including the unit benches and both proofs |
 | `make vectors` | Regenerates the testbench cases from the reference model |
 | `make gds-vlane abstract-vlane`, `make gds-runnel` | Flow of each level to GDS, the lane first |
-| `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip, with `--record` |
+| `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip beside the output pad ECO's build, then of the ECO, with `--record` |
+| `make eco` | The output pad ECO on the chip's routed database: the RTL copy with `eco/runnel_eco1.patch`, its synthesis, the pad swap, the final views and the GDS in `build/runnel_eco1/` |
+| `make eco-rtl` | Only the ECO's RTL copy and design file, which CI checks against the patch |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make unit-benches` | Unit benches of the assembler and output link, the pixel input and scheduler, and the horizontal unit, with a PASS or FAIL line for each test |
 | `make row-sched-proof` | Proof that the row scheduler with its candidate close flag never reset equals the design from reset |
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back; the chip's views come from the ECO's database |
 
 A rebuild from a clean checkout took about 12 minutes for the lane and 1 hour
 9 minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 55
