@@ -504,6 +504,29 @@ antenna-stop: $(V)/final.odb
 	LEVEL=vlane TOP=vlane OUT=$(BUILD)/checks/antenna_stop SDC=constraints/vlane_func.sdc INPUT_DB=$(V)/final.odb \
 	  $(OPENROAD) -log $(BUILD)/checks/antenna_stop/antenna_stop.log tests/cases/antenna_over_ratio.tcl
 
+# Simultaneous switching of the output group, from the pad list of the routed chip, four ngspice runs at a time
+# SSO_FLAGS can name the pad list's run (--run) and a document whose generated tables are replaced (--document).
+.PHONY: sso bounce-stop
+PAD_LIST ?= $(R)/pad_list.csv
+SSO := $(BUILD)/sso
+SSO_FLAGS ?=
+sso: $(SSO)/sso.json
+$(SSO)/sso.json: $(PAD_LIST) scripts/sso/simulate.py
+	$(PYTHON_EXE) scripts/sso/simulate.py --pad-list $(PAD_LIST) --out $(SSO) --jobs 4 $(SSO_FLAGS)
+
+# Output bounce check, seen to fail on the 30 mA output pads at the fast corner
+bounce-stop:
+	@mkdir -p $(BUILD)/checks/bounce_stop
+	sed 's/sg13g2_IOPadOut16mA/sg13g2_IOPadOut30mA/' $(PAD_LIST) > $(BUILD)/checks/bounce_stop/pad_list_30mA.csv
+	@$(PYTHON_EXE) $(CHECKS)/output_bounce.py --pad-list $(BUILD)/checks/bounce_stop/pad_list_30mA.csv \
+	  --results $(SSO)/sso.json --corners fast > $(BUILD)/checks/bounce_stop/output_bounce.log; status=$$?; \
+	  cat $(BUILD)/checks/bounce_stop/output_bounce.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL output_bounce: .* over 0.4 V" $(BUILD)/checks/bounce_stop/output_bounce.log; then \
+	    echo "bounce-stop: the check fails on the 30 mA pads over the budget, as it must"; \
+	  else \
+	    echo "bounce-stop: the check did not fail with its budget message on the 30 mA pads"; exit 1; \
+	  fi
+
 # Targets that sign-off does not measure, on the built databases
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks
@@ -518,5 +541,7 @@ checks:
 	$(PYTHON_EXE) $(CHECKS)/scan_shift.py --runnel $(R)/final.odb --vlane $(V)/final.odb || failed="$$failed scan_shift"; \
 	sta -no_splash -exit $(CHECKS)/flat_timing.tcl || failed="$$failed flat_timing"; \
 	$(MAKE) --no-print-directory antenna-stop || failed="$$failed antenna_stop"; \
+	$(PYTHON_EXE) $(CHECKS)/output_bounce.py --pad-list $(PAD_LIST) --results $(SSO)/sso.json || failed="$$failed output_bounce"; \
+	$(MAKE) --no-print-directory bounce-stop || failed="$$failed bounce_stop"; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"

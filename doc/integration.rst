@@ -221,116 +221,126 @@ follows a word of two coefficients of -1. The current of these pads flows
 through the bond wires and package leads of the I/O supply pads, and its rate
 of change lifts IOVSS and lowers IOVDD on the die. A bus line that stays low
 shows that ground bounce to your receiver, and a line that stays high shows
-the drop on IOVDD. This section estimates both by formula, from the pad list
-of the release 1.1 build (``runs/24_release_1_1.rst``) and the kit's figures
-for the output pad, with all 34 bus lines switching in the same direction as
-the upper bound. No simulation of the pads with a package model was run.
+the drop on IOVDD. This section gives both from a simulation in ngspice of the
+kit's own netlist of the pad cells with the kit's device models, for
+sg13g2_IOPadOut30mA, which the chip carries, and for sg13g2_IOPadOut16mA.
+``make sso`` ran it from the pad list of the release 1.2 build
+(``runs/26_release_1_2.rst``), and ``runs/27_output_bounce.rst`` records the
+run.
 
 The I/O supply rails run through every pad cell and the corner cells, so all
 five IOVSS pads feed one ring and all five IOVDD pads another. An output's
-current is taken to return mostly through the supply pads nearest to it. The
-table therefore counts each side's outputs against that side's own supply pads,
-which is the worse case, and gives the whole ring as the better case.
-Falling outputs draw their current from IOVSS and rising outputs from IOVDD.
-``out_clk_fwd`` rises with the bus and falls half a period later, so it
-counts with the rising outputs only. ``irq`` (pin 6) is left out, because it
-changes rarely and on ``core_clk``.
+current is taken to return mostly through the supply pads nearest to it. Each
+side is therefore simulated alone, returning through its own supply pads only,
+which is the worse case, and the whole ring with all five IOVDD and five IOVSS
+pads as the better case. The west side carries no output and is simulated
+only as part of the ring.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
-     - Outputs that switch together (pins)
+     - Outputs of the group (pins)
+     - Victims, low and high
      - IOVSS pads (pins)
      - IOVDD pads (pins)
-     - Falling outputs per IOVSS pad
-     - Rising outputs per IOVDD pad
    * - South
      - ``out_valid``, ``out_start`` and ``out_data[0:9]``, 12 (9 to 23)
+     - ``out_data[0]`` and ``out_data[1]``
      - 1 (15)
      - 1 (11)
-     - 12
-     - 12
    * - East
      - ``out_data[10:24]`` and ``out_clk_fwd``, 16 (24 to 46)
+     - ``out_data[10]`` and ``out_data[11]``
      - 2 (29 and 44)
      - 1 (37)
-     - 7.5
-     - 16
    * - North
      - ``out_data[25:31]``, 7 (47 to 55)
+     - ``out_data[25]`` and ``out_data[26]``
      - 1 (56)
      - 2 (49, and 63 among the pixel inputs)
-     - 7
-     - 3.5
    * - West
      - None
+     -
      - 1 (76)
      - 1 (85)
-     - 0
-     - 0
    * - Whole ring
-     - 34 falling, 35 rising
+     - 35
+     - ``out_data[0]`` and ``out_data[1]``
      - 5
      - 5
-     - 6.8
-     - 7
 
-The bounce on one supply pad is V = N × L × di/dt. N is the number of
-outputs that switch in the same direction on that pad, from the table above.
-L is the inductance of the pad's path to the board through its bond wire and
-package lead. The rate di/dt = I / t is that of one output's current, taken as
-the pad's drive current I reached over its edge t. Every output is taken to
-switch at the same time, because every bus line is launched by the same edge
-from a register beside its pad. A current that rises in less than the whole
-edge gives a larger bounce in proportion.
+Set-up
+^^^^^^
 
-Every output is an sg13g2_IOPadOut30mA, which the kit rates at 30 mA. The
-drive currents in the table are from the kit's drive strength simulation of
-its output pads (SimOutDriveStrength, in the documentation of its pad
-library), at its SLOW, NOM and FAST corners. They are the currents that the
-pad sinks and sources with its pad pin held at the other rail, which is the
-largest current it draws. That page notes that its simulations at elevated
-temperature failed, so its SLOW figure is the least certain. It does not set
-the result, because the fast corner does. The edges are the
-pad's output transitions from 10% to 90% of the I/O supply into 10 pF with an
-input slew of 0.1 ns, read with OpenSTA from the kit's Liberty at each corner.
+Every output of the group but the two victims switches on the same edge, all
+rising or all falling, from an ideal ramp on ``c2p`` with an input slew of
+0.1 ns (10% to 90% of VDD), because every bus line is launched by the same
+edge from a register beside its pad. ``out_clk_fwd`` switches with the data
+lines on both edges, as an upper bound. The victims are the first two data
+lines of the group in pin order, one held low and one held high. With one
+node for each rail, which lines are the victims makes no difference. Every
+output drives 10 pF to the board's ground. The bounce is read at the victim's
+pad pin against the board within 25 ns of the edge: the highest level of the
+low victim above the board's ground, and the lowest level of the high victim
+below the board's IOVDD.
+
+The on-die IOVDD and IOVSS of a group are one node each, loaded by every pad
+cell of the group as the kit's netlist draws it: the outputs, the inputs, the
+core supply pads and the I/O supply pads with their clamps, 23 cells on a side
+and 92 on the ring. ``irq`` on the south side is held low, and the pin of
+every input pad is held low by a board driver of 50 ohm. The corner and
+filler cells hold no devices in the kit's netlist. The rails' own wiring is
+left out, both its resistance along the ring and its capacitance. Core VDD and
+VSS are ideal, with VSS at the board's ground.
+
+Each I/O supply pad reaches the board's ideal IOVDD or ground through 5 nH and
+0.1 ohm in series, with no coupling between the leads and without the board's
+vias and planes. No figure for the package's inductance is on the build
+machine, and the specification names only a package of 100 leads. 5 nH is a
+typical figure for the supply path of a wire-bonded quad flat package of that
+size, about 2 nH for a bond wire of about 2 mm, at about 1 nH a millimetre,
+and about 3 nH for the package lead. The resistance is about that of the bond
+wire in 25 um gold, and the lead adds little. A lower resistance would damp
+the ringing less.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - I/O supply (V)
-     - Drive current, sink and source (mA)
-     - Edge into 10 pF, fall and rise (ns)
-     - di/dt, falling and rising (mA/ns)
-     - Bounce per output at 5 nH, falling and rising (V)
+     - Core and I/O supply (V)
+     - Temperature (C)
+     - Device models
    * - slow
-     - 3.0
-     - 17.4 and 17.3
-     - 2.54 and 2.44
-     - 6.8 and 7.1
-     - 0.034 and 0.035
+     - 1.08 and 3.0
+     - 125
+     - ``mos_ss``, ``res_wcs``
    * - typical
-     - 3.3
-     - 30.0 and 30.0
-     - 1.67 and 1.62
-     - 18.0 and 18.5
-     - 0.090 and 0.092
+     - 1.2 and 3.3
+     - 25
+     - ``mos_tt``, ``res_typ``
    * - fast
-     - 3.6
-     - 46.0 and 47.8
-     - 1.22 and 1.18
-     - 37.7 and 40.5
-     - 0.189 and 0.202
+     - 1.32 and 3.6
+     - -40
+     - ``mos_ff``, ``res_bcs``
 
-No figure for the package's inductance is on the build machine, and the
-specification names only a package of 100 leads. These notes assume 5 nH for
-each supply pad's path, a typical figure for a wire-bonded quad flat package
-of that size. It is about 2 nH for a bond wire of about 2 mm, at about 1 nH a
-millimetre, and about 3 nH for the package lead. The board's vias and planes
-are left out. Every bounce below scales with this figure, so replace it with
-the supply lead inductance of your package.
+The corners are those of the kit's I/O Liberty files
+(``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
+``sg13g2_io_fast_1p32V_3p6V_m40C``). Pad cells of one kind in one state are
+simulated as one cell whose devices each stand for all of their copies in
+parallel. That is exact while each rail is one node, and ``make sso`` runs the
+falling edge of the south side at the typical corner once more with its 23
+cells netlisted one by one, which gives the same readings within 0.1 mV in
+145 s against 9 s.
+
+With the kit's diode models, ngspice 45 stops on the small gate diodes of the
+output clamps at the typical and fast corners and crawls at the slow corner.
+The runs therefore use a copy of those models in which the transit time of the
+antenna diodes (0.7 us) is zero. These diodes conduct forward only through a
+series resistance of kilo-ohms. Where the kit's models run through, at the
+typical and fast corners with the gate diodes left out, one pad's delays and
+edges differ from those with the copy by under 1 ps
+(``runs/27_output_bounce.rst``).
 
 The specification gives no noise budget for the I/O supplies. These notes
 assume 0.4 V on either rail, half of the 0.8 V highest input low level of
@@ -339,78 +349,319 @@ other half is left for the pad's own low output level under load, crosstalk
 and the board's noise. The high level leaves a wider margin, so the same
 0.4 V on IOVDD is a cautious limit.
 
-.. list-table::
-   :header-rows: 1
+Check against the Liberty
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-   * - Side
-     - IOVSS bounce, slow, typical and fast (V)
-     - IOVDD drop, slow, typical and fast (V)
-   * - South
-     - 0.41, 1.08 and 2.26
-     - 0.43, 1.11 and 2.43
-   * - East
-     - 0.26, 0.67 and 1.41
-     - 0.57, 1.48 and 3.24
-   * - North
-     - 0.24, 0.63 and 1.32
-     - 0.12, 0.32 and 0.71
-   * - Whole ring
-     - 0.23, 0.61 and 1.28
-     - 0.25, 0.65 and 1.42
+Before the bounce runs, one pad of each kind on ideal supplies into 10 pF is
+held to the kit's Liberty at each corner. The delay runs from 50% of VDD at
+``c2p`` to 50% of IOVDD at the pad, and the edge from 10% to 90% of IOVDD,
+which are the thresholds of the Liberty files (their slew derate is 1). The
+Liberty figures are interpolated at 10 pF and at the input slew of 0.1 ns.
+Each cell of the table gives the simulated figure, then the Liberty's.
 
-The output group does not meet the budget. The south and east sides are over
-it at every corner, and at the typical corner even the whole ring gives
-0.61 V. A figure near the supply itself only shows that the linear estimate
-has stopped holding. The bounce then starves the drivers, their edges slow
-down and their delays grow, and the bus window that sign-off measured on
-quiet supplies no longer holds.
-
-More supply pairs alone cannot meet the budget. With 30 mA pads it allows
-about two outputs a supply pad at the fast corner, so the bus would need
-about 17 pads of each supply, where the specification's pinout of 92 pads
-has five. A slower pad helps more. The kit's sg13g2_IOPadOut16mA changes its
-current 2.5 to 2.7 times more slowly than the 30 mA pad at the fast corner,
-and the 4 mA pad
-has edges of 13.3 to 14.2 ns into 10 pF at the slow corner, longer than the
-10 ns output period, so it cannot carry the bus. The table gives the 16 mA
-pad's figures, read in the same way as those above.
+.. Generated by make sso (scripts/sso/simulate.py), Liberty comparison, from the pad list of runs/26_release_1_2.rst. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Drive current, sink and source (mA)
-     - Edge into 10 pF, fall and rise (ns)
-     - di/dt, falling and rising (mA/ns)
-     - Bounce per output at 5 nH, falling and rising (V)
+     - Pad
+     - Rising delay (ns)
+     - Falling delay (ns)
+     - Rising edge (ns)
+     - Falling edge (ns)
    * - slow
-     - 9.3 and 9.2
-     - 3.55 and 3.75
-     - 2.6 and 2.5
-     - 0.013 and 0.012
+     - sg13g2_IOPadOut30mA
+     - 3.80 and 4.11 (-7.6%)
+     - 3.58 and 3.91 (-8.4%)
+     - 2.34 and 2.44 (-4.0%)
+     - 2.45 and 2.54 (-3.8%)
+   * - slow
+     - sg13g2_IOPadOut16mA
+     - 3.95 and 4.27 (-7.4%)
+     - 3.71 and 4.05 (-8.5%)
+     - 3.67 and 3.75 (-2.2%)
+     - 3.47 and 3.54 (-2.0%)
    * - typical
-     - 16.0 and 16.0
-     - 2.27 and 2.45
-     - 7.1 and 6.5
-     - 0.035 and 0.033
+     - sg13g2_IOPadOut30mA
+     - 2.36 and 2.54 (-6.9%)
+     - 2.00 and 2.19 (-8.5%)
+     - 1.54 and 1.62 (-4.8%)
+     - 1.59 and 1.67 (-4.4%)
+   * - typical
+     - sg13g2_IOPadOut16mA
+     - 2.43 and 2.60 (-6.8%)
+     - 2.07 and 2.26 (-8.4%)
+     - 2.38 and 2.45 (-2.8%)
+     - 2.21 and 2.27 (-2.3%)
    * - fast
-     - 24.5 and 25.5
-     - 1.61 and 1.73
-     - 15.2 and 14.7
-     - 0.076 and 0.074
+     - sg13g2_IOPadOut30mA
+     - 1.71 and 1.83 (-6.4%)
+     - 1.33 and 1.46 (-8.9%)
+     - 1.12 and 1.18 (-5.3%)
+     - 1.16 and 1.22 (-5.3%)
+   * - fast
+     - sg13g2_IOPadOut16mA
+     - 1.72 and 1.84 (-6.6%)
+     - 1.37 and 1.50 (-8.6%)
+     - 1.67 and 1.73 (-3.4%)
+     - 1.57 and 1.61 (-2.8%)
 
-With the 16 mA pad on every bus line and on ``out_clk_fwd``, and the ten I/O
-supply pads spread through the output group so that each serves about seven
-outputs, the bounce is 0.09 V at the slow corner, 0.24 V at the typical
-corner and 0.52 V at the fast corner. That meets the budget at every corner
-only if each supply pad's path has at most 3.8 nH. With the 30 mA pads and
-the same spread, it would need at most 1.4 nH. The 16 mA pad's delay into
-10 pF is within 0.16 ns of the 30 mA pad's at every corner, but the bus was
-not timed with it.
+.. End of the generated Liberty comparison
 
-These items stay open. A change of the pad cell or of the pad order changes
-the pad ring, and a change of the pad order also changes the pinout that the
-specification fixes.
+Every figure agrees within 10%. The simulated delays are 6 to 9% shorter at
+every corner, and the edges 2 to 5% shorter. The cause of that difference was
+not found.
+
+The kit's Liberty gives sg13g2_IOPadOut4mA a delay of 8.6 ns and edges of 13.3
+and 14.2 ns into 10 pF at the slow corner, and edges of 8.5 and 9.2 ns at the
+typical corner. Its edge alone is longer than the 10 ns period of ``out_clk``
+at the slow corner, so it cannot carry the bus and was not simulated.
+
+Bounce
+^^^^^^
+
+The tables give the bounce at 5 nH a supply pad. For each victim the first
+figure is that of the edge that drives it, falling for the low victim and
+rising for the high victim. The budget judges the largest of the four
+figures.
+
+.. Generated by make sso (scripts/sso/simulate.py), bounce tables, from the pad list of runs/26_release_1_2.rst. Do not edit by hand.
+
+.. list-table:: sg13g2_IOPadOut30mA, 5 nH a supply pad
+   :header-rows: 1
+
+   * - Group
+     - Corner
+     - Low victim, falling and rising edge (V)
+     - High victim, rising and falling edge (V)
+     - Within 0.4 V
+   * - South
+     - slow
+     - 0.42 and 0.02
+     - 0.30 and 0.20
+     - no
+   * - East
+     - slow
+     - 0.31 and 0.01
+     - 0.38 and 0.28
+     - yes
+   * - North
+     - slow
+     - 0.27 and 0.01
+     - 0.09 and 0.06
+     - yes
+   * - Whole ring
+     - slow
+     - 0.31 and 0.01
+     - 0.21 and 0.15
+     - yes
+   * - South
+     - typical
+     - 0.79 and 0.04
+     - 0.61 and 0.36
+     - no
+   * - East
+     - typical
+     - 0.66 and 0.03
+     - 0.74 and 0.54
+     - no
+   * - North
+     - typical
+     - 0.58 and 0.03
+     - 0.22 and 0.15
+     - no
+   * - Whole ring
+     - typical
+     - 0.66 and 0.04
+     - 0.45 and 0.32
+     - no
+   * - South
+     - fast
+     - 1.16 and 0.07
+     - 1.00 and 0.52
+     - no
+   * - East
+     - fast
+     - 1.04 and 0.06
+     - 1.16 and 0.80
+     - no
+   * - North
+     - fast
+     - 0.94 and 0.06
+     - 0.41 and 0.26
+     - no
+   * - Whole ring
+     - fast
+     - 1.04 and 0.07
+     - 0.76 and 0.50
+     - no
+
+.. list-table:: sg13g2_IOPadOut16mA, 5 nH a supply pad
+   :header-rows: 1
+
+   * - Group
+     - Corner
+     - Low victim, falling and rising edge (V)
+     - High victim, rising and falling edge (V)
+     - Within 0.4 V
+   * - South
+     - slow
+     - 0.24 and 0.01
+     - 0.19 and 0.05
+     - yes
+   * - East
+     - slow
+     - 0.17 and 0.00
+     - 0.25 and 0.07
+     - yes
+   * - North
+     - slow
+     - 0.15 and 0.01
+     - 0.06 and 0.02
+     - yes
+   * - Whole ring
+     - slow
+     - 0.18 and 0.01
+     - 0.13 and 0.04
+     - yes
+   * - South
+     - typical
+     - 0.48 and 0.02
+     - 0.41 and 0.09
+     - no
+   * - East
+     - typical
+     - 0.37 and 0.02
+     - 0.50 and 0.13
+     - no
+   * - North
+     - typical
+     - 0.33 and 0.02
+     - 0.14 and 0.04
+     - yes
+   * - Whole ring
+     - typical
+     - 0.38 and 0.03
+     - 0.30 and 0.08
+     - yes
+   * - South
+     - fast
+     - 0.80 and 0.04
+     - 0.69 and 0.15
+     - no
+   * - East
+     - fast
+     - 0.62 and 0.03
+     - 0.82 and 0.20
+     - no
+   * - North
+     - fast
+     - 0.55 and 0.05
+     - 0.28 and 0.08
+     - no
+   * - Whole ring
+     - fast
+     - 0.62 and 0.05
+     - 0.54 and 0.14
+     - no
+
+.. End of the generated bounce tables
+
+With the 30 mA pads the south side is over the budget at every corner, with
+0.42 V at the slow corner and 1.16 V at the fast corner, and every side and
+the ring are over it at the typical and fast corners. The 16 mA pads lower the
+bounce by 29 to 45%. With them every side and the ring meet the budget at the
+slow corner, and the north side and the ring also at the typical corner. At
+the fast corner every side is over it, by most on the east side (0.82 V),
+where 14 lines switch against one IOVDD pad.
+
+After the edge the victims ring below the board's ground and above its IOVDD,
+by up to 1.46 V with the 30 mA pads and 0.83 V with the 16 mA pads at the
+fast corner (``runs/27_output_bounce.txt``). The budget does not count these
+swings, because they move each line away from your receiver's threshold, but
+check them against its input ratings. They last longer than the 10 ns period
+of ``out_clk``, so the next edge starts before they end, and the simulation
+takes one edge alone.
+
+Inductance at the budget
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The inductance a supply pad at which each group meets 0.4 V was searched at
+each corner for both pads. From 5 nH the inductance is halved or doubled
+until the budget lies between two runs, up to 20 nH, and that bracket is then
+narrowed to 3%. The table gives the largest inductance that met the budget.
+
+.. Generated by make sso (scripts/sso/simulate.py), inductance table, from the pad list of runs/26_release_1_2.rst. Do not edit by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 30 mA, slow (nH)
+     - 30 mA, typical (nH)
+     - 30 mA, fast (nH)
+     - 16 mA, slow (nH)
+     - 16 mA, typical (nH)
+     - 16 mA, fast (nH)
+   * - South
+     - 4.62
+     - 1.56
+     - 0.67
+     - 10.98
+     - 3.65
+     - 1.50
+   * - East
+     - 5.32
+     - 1.97
+     - 0.90
+     - 9.92
+     - 3.53
+     - 1.50
+   * - North
+     - 8.37
+     - 2.83
+     - 1.24
+     - over 20
+     - 6.83
+     - 2.84
+   * - Whole ring
+     - 6.91
+     - 2.33
+     - 1.04
+     - 16.59
+     - 5.48
+     - 2.30
+
+.. End of the generated inductance table
+
+With the 16 mA pads the bus meets the budget at every corner only if each I/O
+supply pad's path has at most 1.50 nH on the south and east sides and 2.84 nH
+on the north side. With the 30 mA pads the south side needs 0.67 nH.
+
+As a cross-check, the formula V = N × L × I / t, with N the outputs that
+switch on one supply pad, L = 5 nH, and I / t the pad's drive current from the
+kit's drive strength simulation (SimOutDriveStrength, in the documentation of
+its pad library) over the Liberty's edge, gives 2.26 V on IOVSS for the south
+side and 1.28 V for the whole ring at the fast corner with the 30 mA pads. The
+simulation gives 1.52 V and 1.58 V on the on-die IOVSS rail, and 1.16 V and
+1.04 V at the low victim's pad, which stays below the rail behind its own
+driver and its 10 pF load. The formula puts the ring 43% below the south side,
+while the simulation puts it 10% below at the victim and 4% above on the
+rail, so sharing the supply leads of the whole ring helps far less than the
+count of outputs per supply pad suggests.
+
+Use sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``, ``out_start`` and
+``out_clk_fwd``. It lowers the bounce at every side and corner, its delay
+into 10 pF is within 0.16 ns of the 30 mA pad's at every corner in the kit's
+Liberty, and the clock and the data keep one pad type, so their skew stays
+the register and pad mismatch. It does not meet the budget at the typical and
+fast corners with 5 nH a supply pad. With the pad order and the board as
+they are, a package whose I/O supply paths have at most 1.5 nH is what the
+budget needs.
+
+These items stay open. A change of the pad cell changes the pad ring but not
+the pinout.
 
 .. list-table::
    :header-rows: 1
@@ -419,16 +670,10 @@ specification fixes.
      - What is needed
    * - Package inductance
      - The inductance of the package's I/O supply leads and bond wires,
-       which replaces the assumed 5 nH in every figure above
+       which replaces the assumed 5 nH, held to the table above
    * - Output pad cell
      - sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``, ``out_start`` and
        ``out_clk_fwd``, with a new sign-off of the bus window
-   * - Pad order
-     - The west pair (pins 76 and 85) and the IOVDD pad among the pixel
-       inputs (pin 63) moved into the output group, so that no I/O supply
-       pad serves more than about seven outputs. These three pads serve no
-       output, and an input pad's receiver runs from VDD and VSS, so the pixel
-       inputs draw no switching current from them.
    * - Neighbouring pads
      - Coupling between neighbouring pads was not analysed, in particular
        from ``out_clk_fwd`` (pin 36) into the ``out_clk`` input beside it
@@ -608,8 +853,10 @@ the sign-off rows with their figures.
 
    * - Item
      - What it means for you
-   * - Ground bounce of the output bus over the assumed budget on the south
-       and east sides (section Simultaneous switching of the outputs)
-     - Check it with your package's supply inductance before you fix the
-       package, and plan for the slower pad or more I/O supply pads that the
-       section names.
+   * - Ground bounce of the output bus, simulated in section Simultaneous
+       switching of the outputs, over the assumed 0.4 V budget at 5 nH a
+       supply pad: at every corner with the chip's 30 mA pads, and at the
+       typical and fast corners with the 16 mA pads
+     - Hold your package's supply lead inductance to that section's table of
+       the inductance at the budget before you fix the package. The 16 mA
+       pads need at most 1.5 nH a supply pad.

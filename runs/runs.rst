@@ -325,4 +325,6 @@ design area that the placer reports, macros included.
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
-``19_scan_shift_delays.rst``.
+``19_scan_shift_delays.rst``. The simulation of the output group's
+simultaneous switching is recorded in ``27_output_bounce.rst``, with the
+tables of ``make sso`` in ``27_output_bounce.txt``.

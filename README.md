@@ -178,6 +178,8 @@ its SIGNOFF PASS counts as signed off.
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
+| `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the routed chip's pad list, into `build/sso/` (8 to 9 minutes on 4 cores) |
+| `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
 A rebuild from a clean checkout took about 12 minutes for the lane and 1 hour
