@@ -331,24 +331,25 @@ release 1.1 build.
    * - C11
      - Simultaneous switching and pad adjacency were not analysed. Up to 34
        outputs of 30 mA switch on one edge, and the ``out_clk`` input pad
-       stands beside the ``out_clk_fwd`` output pad. With an assumed 5 nH
-       for each supply pad's bond wire and lead, the 12 south outputs on the
-       side's one IOVSS pad give 1.08 V of ground bounce at the typical corner
-       and 2.26 V at the fast corner, and the 16 east outputs on the side's
-       one IOVDD pad a drop of 3.24 V at the fast corner, against an assumed
-       budget of 0.4 V.
+       stands beside the ``out_clk_fwd`` output pad. A first estimate by
+       formula, with an assumed 5 nH for each supply pad's bond wire and
+       lead, gave 2.26 V of ground bounce on the south side at the fast
+       corner, against an assumed budget of 0.4 V.
      - medium
-     - None in the design. The integration notes (section Simultaneous
-       switching of the outputs) give the estimate, its assumed inductance
-       and budget, and the open items: the package's real inductance, the
-       kit's 16 mA pad on the bus, and the I/O supply pads moved into the
-       output group, which changes the pinout. With both changes the bounce
-       is 0.52 V at the fast corner at 5 nH, and within the budget at up to
-       3.8 nH.
-     - The estimate in the integration notes, from the pad list of the
-       release 1.1 build, the kit's Liberty read with OpenSTA and its drive
-       strength simulation
-     - open, over the budget on the south and east sides at every corner;
+     - The output pad ECO puts sg13g2_IOPadOut16mA on ``out_data``,
+       ``out_valid``, ``out_start`` and ``out_clk_fwd`` of the signed-off
+       chip, with the pad order kept, and its own sign-off
+       (``signoff/runnel_eco1.toml``) times the bus on the new pads. The
+       integration notes (sections Simultaneous switching of the outputs and
+       Output pad ECO) give the simulation, the ECO and the package
+       inductance at which each side meets the budget.
+     - ``make sso``, an ngspice simulation of each side's pads with the kit's
+       pad netlist and models, held to the kit's Liberty within 10%, and
+       ``make checks``, which holds the chip's pads to 0.4 V. At 5 nH the
+       16 mA pads give 0.82 V at most (east, fast) against 1.16 V for the
+       30 mA pads (south and east, fast).
+     - open, over the budget at the typical and fast corners with the 16 mA
+       pads at 5 nH; met at every corner at 1.5 nH or less a supply pad;
        pad adjacency not analysed
    * - C12
      - The README's output bus figure and the closure run's record describe

@@ -244,7 +244,8 @@ of change lifts IOVSS and lowers IOVDD on the die. A bus line that stays low
 shows that ground bounce to your receiver, and a line that stays high shows
 the drop on IOVDD. This section gives both from a simulation in ngspice of the
 kit's own netlist of the pad cells with the kit's device models, for
-sg13g2_IOPadOut30mA, which the chip carries, and for sg13g2_IOPadOut16mA.
+sg13g2_IOPadOut30mA, which the chip was built with, and for
+sg13g2_IOPadOut16mA, which the output pad ECO put in its place.
 ``make sso`` ran it from the pad list of the release 1.2 build
 (``runs/26_release_1_2.rst``), and ``runs/27_output_bounce.rst`` records the
 run.
@@ -672,17 +673,18 @@ while the simulation puts it 10% below at the victim and 4% above on the
 rail, so sharing the supply leads of the whole ring helps far less than the
 count of outputs per supply pad suggests.
 
-Use sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``, ``out_start`` and
-``out_clk_fwd``. It lowers the bounce at every side and corner, its delay
-into 10 pF is within 0.16 ns of the 30 mA pad's at every corner in the kit's
-Liberty, and the clock and the data keep one pad type, so their skew stays
-the register and pad mismatch. It does not meet the budget at the typical and
-fast corners with 5 nH a supply pad. With the pad order and the board as
-they are, a package whose I/O supply paths have at most 1.5 nH is what the
-budget needs.
+The chip therefore carries sg13g2_IOPadOut16mA on ``out_data``,
+``out_valid``, ``out_start`` and ``out_clk_fwd`` (section Output pad ECO). It
+lowers the bounce at every side and corner, its delay into 10 pF is within
+0.16 ns of the 30 mA pad's at every corner in the kit's Liberty, and the clock
+and the data keep one pad type, so their skew stays the register and pad
+mismatch. It does not meet the budget at the typical and fast corners with
+5 nH a supply pad. With the pad order and the board as they are, a package
+whose I/O supply paths have at most 1.5 nH is what the budget needs.
+``make checks`` holds the chip's output pads, as its pad list names them, to
+the budget, and fails on the 16 mA pads for that reason.
 
-These items stay open. A change of the pad cell changes the pad ring but not
-the pinout.
+These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +694,6 @@ the pinout.
    * - Package inductance
      - The inductance of the package's I/O supply leads and bond wires,
        which replaces the assumed 5 nH, held to the table above
-   * - Output pad cell
-     - sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``, ``out_start`` and
-       ``out_clk_fwd``, with a new sign-off of the bus window
    * - Neighbouring pads
      - Coupling between neighbouring pads was not analysed, in particular
        from ``out_clk_fwd`` (pin 36) into the ``out_clk`` input beside it
@@ -921,7 +920,7 @@ Macro                                  Pin   Clock    Flops in Flops out Pin (ns
 Open items
 ----------
 
-The chip's whole sign-off passes in release 1.2. These items are still open
+The chip's whole sign-off passes in release RELEASE. These items are still open
 and concern you as an integrator. ``signoff/pending`` lists the open items of
 the sign-off rows with their figures.
 
@@ -932,8 +931,8 @@ the sign-off rows with their figures.
      - What it means for you
    * - Ground bounce of the output bus, simulated in section Simultaneous
        switching of the outputs, over the assumed 0.4 V budget at 5 nH a
-       supply pad: at every corner with the chip's 30 mA pads, and at the
-       typical and fast corners with the 16 mA pads
+       supply pad at the typical and fast corners with the chip's 16 mA
+       pads, by up to 0.82 V at the fast corner
      - Hold your package's supply lead inductance to that section's table of
        the inductance at the budget before you fix the package. The 16 mA
        pads need at most 1.5 nH a supply pad.

@@ -685,7 +685,9 @@ therefore edge-aligned with that edge, and the receiver captures it between
 two rising edges (interface guide, section Output timing). Data and
 forwarded clock are launched by the same ``out_clk`` edge and leave through
 the same pad cell (sg13g2_IOPadOut30mA), so only what differs between their
-paths spends the window. The pad's delay into 10 pF is taken from its Liberty
+paths spends the window. The output pad ECO changes that cell to
+sg13g2_IOPadOut16mA on the bus and the forwarded clock alike (integration
+notes, section Output pad ECO). The pad's delay into 10 pF is taken from its Liberty
 tables at an input slew of about 0.1 ns.
 
 .. list-table::
