@@ -322,6 +322,33 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no antenna net
      - 531,075 (cells, sign-off)
+   * - ``28_release_1_3.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - n/a
+     - 0 (sign-off)
+     - not measured
+   * - ``28_release_1_3.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.348 (sign-off)
+     - 0.00 (sign-off)
+     - +0.058 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no antenna net
+     - 531,133 (cells, sign-off)
+   * - ``28_release_1_3.rst``
+     - ``runnel_eco1``
+     - output pad ECO on the chip's routed database, whole sign-off and the release run
+     - +0.348 (sign-off)
+     - 0.00 (sign-off)
+     - +0.058 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no antenna net
+     - 531,133 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

@@ -9,30 +9,63 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.2 build
-(`runs/26_release_1_2.rst`), both levels' whole `signoff run`s and both
-release runs end in SIGNOFF PASS. `signoff/pending` lists the items that are
-still open, each with its figure. The table gives each target of the
-specification against the latest measured figure, with the run and the
-commit that made it.
+The lane and the chip are signed off. On the release 1.3 build
+(`runs/28_release_1_3.rst`), the whole `signoff run`s and the release runs of
+the lane, the chip and the chip's output pad ECO end in SIGNOFF PASS. The
+hand-off views of the chip come from the ECO, which puts 16 mA pads on the
+output bus. `signoff/pending` lists the items that are still open, each with
+its figure. The table gives each target of the specification against the
+latest measured figure, with the run and the commit that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/26_release_1_2.rst` | d70c878 |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.308 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane (the chip's own paths +0.082 ns) | `runs/26_release_1_2.rst` | d70c878 |
-| Hold at every corner, both modes | lane +0.064 ns; chip +0.058 ns (fast corner, both modes) | `runs/26_release_1_2.rst` | d70c878 |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/26_release_1_2.rst` | d70c878 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner with at least +0.393 ns setup and +0.565 ns hold (slow) | `runs/26_release_1_2.rst` | d70c878 |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/26_release_1_2.rst` | d70c878 |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.223 ns, skew 0.457 ns (slow); 1.477 ns, 0.287 ns (fast), own check | `runs/26_release_1_2.rst` | d70c878 |
-| Hold buffers under 8% of cell area | 2.21% | `runs/26_release_1_2.rst` | d70c878 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,015 to 1,016 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/26_release_1_2.rst` | d70c878 |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/26_release_1_2.rst` | d70c878 |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/26_release_1_2.rst` | d70c878 |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.21%, VSS 0.85%; lane 0.07% | `runs/26_release_1_2.rst` | d70c878 |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/26_release_1_2.rst` | d70c878 |
-| About 31,000 cells | 35,440 synthesized cells (top 20,194, each lane 7,623), 14% over the estimate | `runs/26_release_1_2.rst` | d70c878 |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/26_release_1_2.rst` | d70c878 |
+| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/28_release_1_3.rst` | 85cb36d |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.348 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/28_release_1_3.rst` | 85cb36d |
+| Hold at every corner, both modes | lane +0.064 ns; chip +0.058 ns (fast corner, both modes) | `runs/28_release_1_3.rst` | 85cb36d |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/28_release_1_3.rst` | 85cb36d |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the ECO's 16 mA pads with at least +0.378 ns setup and +0.531 ns hold (slow) | `runs/28_release_1_3.rst` | 85cb36d |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/28_release_1_3.rst` | 85cb36d |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.215 ns, skew 0.450 ns (slow); 1.470 ns, 0.280 ns (fast), own check | `runs/28_release_1_3.rst` | 85cb36d |
+| Hold buffers under 8% of cell area | 2.21% | `runs/28_release_1_3.rst` | 85cb36d |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,015 to 1,016 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/28_release_1_3.rst` | 85cb36d |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/28_release_1_3.rst` | 85cb36d |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/28_release_1_3.rst` | 85cb36d |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.21%, VSS 0.85%; lane 0.07% | `runs/28_release_1_3.rst` | 85cb36d |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels and on the ECO | `runs/28_release_1_3.rst` | 85cb36d |
+| About 31,000 cells | 35,440 synthesized cells (top 20,194, each lane 7,623), 14% over the estimate | `runs/28_release_1_3.rst` | 85cb36d |
+| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/28_release_1_3.rst` | 85cb36d |
+
+## Release 1.3
+
+Release 1.3 is commit 85cb36d. A clean clone of that commit, with an empty
+`build/` and an empty `HOME`, ran `make signoff` at 8 threads without a stop
+in 1 hour and 18 minutes. That target builds the lane, the chip and the
+output pad ECO, and runs the whole sign-off of each, all three ending in
+SIGNOFF PASS. `make checks`, `make handoff` and the release runs of the lane,
+the chip and the ECO followed in the same checkout at the same thread count,
+one after the other, and each release run passes (`runs/28_release_1_3.rst`).
+The hand-off is signed off by `signoff/runnel_eco1.toml`. Its frozen table
+finds 35 cells resized and no cell added, removed or moved and no net
+rerouted. With the ECO's sg13g2_IOPadOut16mA pads the output bus keeps at
+least +0.378 ns of setup and +0.531 ns of hold against `out_clk_fwd`, at the
+slow corner. The simulated bounce of the output group at 5 nH a supply pad
+falls from 1.16 V to 0.82 V at the fast corner, which is still over the 0.4 V
+that the integration notes assume. Each side meets it at 1.50 nH a supply pad
+or less, and the pad order, which the board keeps, limits it. Route repair
+now ends at +0.224 ns rather than -0.741 ns. Flat timing on the kit's newer
+cell Liberty (+0.031 ns against 0.05 ns) and the global route correlation
+(0.65 ns against 0.1 ns) stay open with the same figures.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff`, every level from an empty `build/` | 1 h 18 min |
+| of which the chip's layout, floorplan to GDS | 33 min |
+| of which the ECO's whole sign-off run | 20 min |
+| `make checks`, with `make sso` | 7 min |
+| `make handoff` | 28 s |
+| `signoff run signoff/vlane.toml --release` | 5 min |
+| `signoff run signoff/runnel.toml --release` | 15 min |
+| `signoff run signoff/runnel_eco1.toml --release` | 14 min |
 
 ## Release 1.2
 
@@ -180,13 +213,13 @@ its SIGNOFF PASS counts as signed off.
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
-| `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the ECO's pad list, into `build/sso/` (8 to 9 minutes on 4 cores) |
+| `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the ECO's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back; the chip's views come from the ECO's database |
 
-A rebuild from a clean checkout took about 12 minutes for the lane and 1 hour
-9 minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 55
-minutes in all (`runs/26_release_1_2.rst`). Keep `THREADS` the same for every target
+A rebuild from a clean checkout took about 7 minutes for the lane and 33
+minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 18
+minutes in all (`runs/28_release_1_3.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
