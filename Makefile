@@ -157,7 +157,6 @@ $(V)/vlane_%.lib: $(V)/abstract.stamp
 
 # Chip
 R := $(BUILD)/runnel
-E := $(BUILD)/runnel_eco1
 RUNNEL_OPEN := $(OPEN_SCRIPTS) $(FLOW)/settings_runnel.tcl constraints/runnel_func.sdc $(V)/vlane.lef $(V)/vlane_slow.lib
 
 synth-runnel: $(R)/1_synth.v
@@ -277,82 +276,39 @@ $(R)/final.odb: $(R)/final.stamp
 	$(call bus_timing,$@,$(R)/final.spef)
 
 # Layout with the kit's cells, memories and pads and the routed lanes, then the seal ring, bond pads and fill
-# $(call chip_gds,FOLDER)
-define chip_gds
-	$(PYTHON_EXE) $(FLOW)/gds.py --def $(1)/final.def --top runnel_chip --tech $(KLAYOUT_TECH) --tech-copy $(1)/klayout.lyt \
-	  --lef $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef \
-	    $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(V)/vlane.lef \
-	  --gds $(CELL_GDS) $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds \
-	    $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(V)/final.gds --out $(1)/merged.gds > $(1)/gds.log
-	$(PYTHON_EXE) $(FLOW)/finish_gds.py --gds $(1)/merged.gds --def $(1)/final.def --top runnel_chip \
-	  --settings $(FLOW)/settings_runnel.tcl --out $(1)/sealed.gds > $(1)/finish_gds.log
-	$(PYTHON_EXE) $(FLOW)/fill.py --gds $(1)/sealed.gds --top runnel_chip --out $(1)/final.gds --threads $(THREADS) --channels \
-	  --keep-free "sg13g2_(IOPad\w+|Corner|Filler\d+)=Metal1,Metal3,Metal4,Metal5,TopMetal1,TopMetal2" \
-	    "RM_IHPSG13_\w+=Metal1,Metal2,Metal3,Metal4" "vlane=Metal1,Metal2,Metal3,Metal4,Metal5" > $(1)/fill.log
-endef
-
 $(R)/gds.stamp: $(R)/final.odb $(V)/final.gds $(V)/vlane.lef $(V)/vlane_typ.lib $(FLOW)/gds.py $(FLOW)/finish_gds.py \
   $(FLOW)/fill.py $(FLOW)/settings_runnel.tcl FORCE
 	$(stamp)
 $(R)/final.gds: $(R)/gds.stamp
-	$(call chip_gds,$(R))
+	$(PYTHON_EXE) $(FLOW)/gds.py --def $(R)/final.def --top runnel_chip --tech $(KLAYOUT_TECH) --tech-copy $(R)/klayout.lyt \
+	  --lef $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef \
+	    $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(V)/vlane.lef \
+	  --gds $(CELL_GDS) $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds \
+	    $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(V)/final.gds --out $(R)/merged.gds > $(R)/gds.log
+	$(PYTHON_EXE) $(FLOW)/finish_gds.py --gds $(R)/merged.gds --def $(R)/final.def --top runnel_chip \
+	  --settings $(FLOW)/settings_runnel.tcl --out $(R)/sealed.gds > $(R)/finish_gds.log
+	$(PYTHON_EXE) $(FLOW)/fill.py --gds $(R)/sealed.gds --top runnel_chip --out $@ --threads $(THREADS) --channels \
+	  --keep-free "sg13g2_(IOPad\w+|Corner|Filler\d+)=Metal1,Metal3,Metal4,Metal5,TopMetal1,TopMetal2" \
+	    "RM_IHPSG13_\w+=Metal1,Metal2,Metal3,Metal4" "vlane=Metal1,Metal2,Metal3,Metal4,Metal5" > $(R)/fill.log
 
 # Supply feed points for the chip's sign-off configuration, from the routed chip
 $(R)/power_sources.toml: $(R)/final.odb $(FLOW)/power_sources.tcl
 	INPUT_DB=$(R)/final.odb OUT=$(R) $(OPENROAD) -log $(R)/power_sources.log $(FLOW)/power_sources.tcl
 
-# Pad list from the routed chip and from its ECO
+# Pad list from the routed chip
 $(R)/pad_list.stamp: $(R)/final.odb $(FLOW)/pad_list.py FORCE
 	$(stamp)
-$(E)/pad_list.stamp: $(E)/final.odb $(FLOW)/pad_list.py FORCE
-	$(stamp)
-%/pad_list.csv: %/pad_list.stamp
-	$(OPENROAD) -python $(FLOW)/pad_list.py $*/final.odb --csv $@ --text $*/pad_list.txt > $*/pad_list.log
+$(R)/pad_list.csv: $(R)/pad_list.stamp
+	$(OPENROAD) -python $(FLOW)/pad_list.py $(R)/final.odb --csv $@ --text $(R)/pad_list.txt > $(R)/pad_list.log
 
-# Output pad ECO on the routed chip
-# The chip's RTL and flow stay as they are. The ECO's RTL is a copy with eco/runnel_eco1.patch applied, and
-# its layout is the chip's final database with the pad cells that the patched RTL names.
-.PHONY: eco-rtl eco
-ECO_PATCH := eco/runnel_eco1.patch
-
-eco-rtl: $(E)/design.json
-eco: $(E)/final.gds $(E)/1_synth.v
-
-$(E)/rtl.stamp: $(RTL_FILES) $(ECO_PATCH) design.json scripts/eco_rtl.py FORCE
-	$(stamp)
-$(E)/design.json: $(E)/rtl.stamp
-	python3 scripts/eco_rtl.py --patch $(ECO_PATCH) --design design.json --out $(E)
-
-$(E)/1_synth.stamp: $(E)/design.json $(SYNTH_SCRIPTS) $(FLOW)/settings_runnel.tcl $(V)/1_synth.v FORCE
-	$(stamp)
-$(E)/1_synth.v: $(E)/1_synth.stamp
-	LEVEL=runnel TOP=runnel_chip OUT=$(@D) RTL_DIR=$(E)/rtl THREADS=$(THREADS) $(YOSYS) -q -l $(@D)/1_synth.log -c $(FLOW)/synth.tcl
-
-# Swap the pad cells, then write the final views and time the bus at each corner
-$(E)/eco_pads.stamp: $(R)/final.odb $(E)/design.json $(RUNNEL_CORNERS) $(FLOW)/eco_pads.tcl FORCE
-	$(stamp)
-$(E)/eco_pads.odb: $(E)/eco_pads.stamp
-	$(call stage,runnel,runnel_chip,eco_pads,INPUT_DB=$(R)/final.odb ECO_RTL=$(E)/rtl,eco_pads)
-$(E)/final.stamp: $(E)/eco_pads.odb $(RUNNEL_CORNERS) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl FORCE
-	$(stamp)
-$(E)/final.odb: $(E)/final.stamp
-	$(call stage,runnel,runnel_chip,final,INPUT_DB=$(E)/eco_pads.odb CORNERS="slow fast",final)
-	$(call bus_timing,$@,$(E)/final.spef)
-
-$(E)/gds.stamp: $(E)/final.odb $(V)/final.gds $(V)/vlane.lef $(V)/vlane_typ.lib $(FLOW)/gds.py $(FLOW)/finish_gds.py \
-  $(FLOW)/fill.py $(FLOW)/settings_runnel.tcl FORCE
-	$(stamp)
-$(E)/final.gds: $(E)/gds.stamp
-	$(call chip_gds,$(E))
-
-# Chip abstract and timing views from the ECO's database, each timing view in a session of its own
+# Chip abstract and timing views from the routed chip, each timing view in a session of its own
 .PHONY: handoff
-$(E)/handoff.stamp: $(E)/final.odb $(RUNNEL_CORNERS) $(V)/vlane_typ.lib $(FLOW)/handoff.tcl FORCE
+$(R)/handoff.stamp: $(R)/final.odb $(RUNNEL_CORNERS) $(V)/vlane_typ.lib $(FLOW)/handoff.tcl FORCE
 	$(stamp)
-$(E)/runnel_chip.lef: $(E)/handoff.stamp
-	$(call stage,runnel,runnel_chip,handoff,INPUT_DB=$(E)/final.odb VIEW=lef CORNER=slow,handoff_lef)
-$(E)/runnel_chip_%.lib: $(E)/handoff.stamp
-	$(call stage,runnel,runnel_chip,handoff,INPUT_DB=$(E)/final.odb VIEW=lib CORNER=$*,handoff_$*)
+$(R)/runnel_chip.lef: $(R)/handoff.stamp
+	$(call stage,runnel,runnel_chip,handoff,INPUT_DB=$(R)/final.odb VIEW=lef CORNER=slow,handoff_lef)
+$(R)/runnel_chip_%.lib: $(R)/handoff.stamp
+	$(call stage,runnel,runnel_chip,handoff,INPUT_DB=$(R)/final.odb VIEW=lib CORNER=$*,handoff_$*)
 
 # Hand-off views of each level, copied with a manifest of their names, sizes and checksums
 # The kit's extraction rules hold one process corner. Each corner's SPEF is that extraction with its capacitance
@@ -392,10 +348,10 @@ $(HANDOFF)/vlane/manifest.txt: $(V)/final.odb $(V)/final.gds $(V)/vlane.lef $(V)
   $(FLOW)/read_back_netlist.tcl
 	$(call collect,$(V),$(VLANE_VIEWS),vlane,constraints/vlane_func.sdc constraints/vlane_shift.sdc)
 
-$(HANDOFF)/runnel/manifest.txt: $(E)/final.odb $(E)/final.gds $(E)/runnel_chip.lef $(E)/runnel_chip_slow.lib \
-  $(E)/runnel_chip_typ.lib $(E)/runnel_chip_fast.lib $(E)/pad_list.csv constraints/runnel_func.sdc \
+$(HANDOFF)/runnel/manifest.txt: $(R)/final.odb $(R)/final.gds $(R)/runnel_chip.lef $(R)/runnel_chip_slow.lib \
+  $(R)/runnel_chip_typ.lib $(R)/runnel_chip_fast.lib $(R)/pad_list.csv constraints/runnel_func.sdc \
   constraints/runnel_shift.sdc $(FLOW)/read_back.tcl $(FLOW)/read_back_netlist.tcl
-	$(call collect,$(E),$(RUNNEL_VIEWS),runnel_chip,constraints/runnel_func.sdc constraints/runnel_shift.sdc,\
+	$(call collect,$(R),$(RUNNEL_VIEWS),runnel_chip,constraints/runnel_func.sdc constraints/runnel_shift.sdc,\
 	  $(V)/vlane_typ.lib)
 
 # Pictures of the routed levels
@@ -425,27 +381,21 @@ check-floorplan-vlane: $(V)/6_detail_place.odb
 check-floorplan-runnel: $(R)/6_detail_place.odb
 	LEVEL=runnel $(OPENROAD) -python $(FLOW)/check_floorplan.py $<
 
-# Whole sign-off of each level, the lane first, then the chip and its output pad ECO, with the figures of each
-# run written to runs/signoff.csv
+# Whole sign-off of each level, the lane first, with the figures of each run written to runs/signoff.csv
 # The lane's sign-off runs beside the chip's layout on fewer cores, since the chip's checks read the lane's
-# results, and the ECO is built beside the chip's sign-off. A level that fails still lets the next ones run,
-# and the target then fails.
-.PHONY: signoff signoff-vlane signoff-runnel signoff-runnel-eco1
+# results. A lane that fails still lets the chip's layout and sign-off run, and the target then fails.
+.PHONY: signoff signoff-vlane signoff-runnel
 SIGNOFF_CORES := 8
 SIGNOFF_LANE_CORES := 6
 signoff:
 	$(MAKE) -k -j 2 signoff-vlane SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) $(R)/final.gds; lane=$$?; \
-	  $(MAKE) -k -j 2 signoff-runnel eco; chip=$$?; \
-	  $(MAKE) signoff-runnel-eco1 && [ $$lane -eq 0 ] && [ $$chip -eq 0 ]
+	  $(MAKE) signoff-runnel && [ $$lane -eq 0 ]
 
 signoff-vlane: $(V)/final.gds $(V)/vlane.lef $(V)/vlane_slow.lib $(V)/vlane_typ.lib $(V)/vlane_fast.lib
 	signoff run signoff/vlane.toml -j $(SIGNOFF_CORES) --record
 
 signoff-runnel: $(R)/final.gds
 	signoff run signoff/runnel.toml -j $(SIGNOFF_CORES) --record
-
-signoff-runnel-eco1: $(E)/final.gds $(E)/1_synth.v
-	signoff run signoff/runnel_eco1.toml -j $(SIGNOFF_CORES) --record
 
 # Checks of every landing
 .PHONY: ci vectors model-tests
@@ -557,7 +507,7 @@ antenna-stop: $(V)/final.odb
 # Simultaneous switching of the output group, from the pad list of the routed chip, four ngspice runs at a time
 # SSO_FLAGS can name the pad list's run (--run) and a document whose generated tables are replaced (--document).
 .PHONY: sso bounce-stop
-PAD_LIST ?= $(E)/pad_list.csv
+PAD_LIST ?= $(R)/pad_list.csv
 SSO := $(BUILD)/sso
 SSO_FLAGS ?=
 sso: $(SSO)/sso.json

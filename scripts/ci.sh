@@ -39,8 +39,6 @@ step vlane-flow make ci-flow
 step vlane-early signoff run signoff/vlane.toml --early build/vlane/5_global_place.odb --out "$out/vlane_early"
 step runnel-synth make synth-runnel
 step runnel-early signoff run signoff/runnel.toml --early build/runnel/1_synth.v --out "$out/runnel_early"
-step eco-rtl make eco-rtl
-step eco-design signoff run signoff/runnel_eco1.toml --only lock,design --out "$out/runnel_eco1"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

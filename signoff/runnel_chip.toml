@@ -1,5 +1,6 @@
 # Runnel-DWT chip: modes, corners, views, ports, crossings and supplies
-# Both the chip and its output pad ECO include this file.
+# The chip's sign-off configuration includes this file, as does the configuration of release 1.3's output pad
+# ECO, which make does not build.
 
 # Modes
 [[mode]]

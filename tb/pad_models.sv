@@ -8,6 +8,10 @@ module sg13g2_IOPadOut30mA (output wire pad, input wire c2p);
   assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadOut16mA (output wire pad, input wire c2p);
+  assign pad = c2p;
+endmodule
+
 module sg13g2_IOPadVdd;
 endmodule
 
