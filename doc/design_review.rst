@@ -96,13 +96,21 @@ release 1.1 build.
      - Hold at both corners on the ``pix_*`` ports
      - passes (sign-off, every corner)
    * - R9
-     - A stopped core clock lets the pixel domain overwrite unread rows
+     - A stopped core clock lets the pixel domain overwrite unread rows. With
+       the handshakes below, the core frees a row's slot when it starts the
+       row's level-1 pass, and the pixel domain writes the next row but one
+       into that slot at once. If ``core_clk`` stops outside reset during the
+       128-cycle read, the core reads the rest of the row from that later
+       row, and nothing but the input overrun flag of a dropped row shows
+       it.
      - medium
      - Per-slot release and free handshakes, whole rows dropped with the
-       input overrun flag, restart at the next tile
-     - Bench runs ``core_stop``, ``core_reset``, ``out_reset`` and
-       ``first_cycle``
-     - passes
+       input overrun flag, restart at the next tile. The interface guide
+       (section Reset) allows ``core_clk`` to stop only while ``rst_n`` is
+       low.
+     - Bench runs ``core_reset``, ``out_reset`` and ``first_cycle``
+     - fixed in the documents, and the runs pass. Bench run ``core_stop``
+       stops ``core_clk`` outside reset and leaves that tile unchecked.
    * - S1
      - One closing pass cannot finish a 9/7 column of odd length
      - high
@@ -127,9 +135,10 @@ release 1.1 build.
      - After an input overrun the core holds a tile with no last row
      - medium
      - The row released before a dropped row is marked last, so the tile
-       closes as a short tile
+       closes as a short tile. ``core_clk`` stops only while ``rst_n`` is
+       low (R9).
      - Bench run ``core_stop``
-     - passes
+     - passes, with the tile in which ``core_clk`` stops left unchecked
    * - A1
      - The lanes wrote a stripe macro in every cycle of a pass, so the reader
        stalled for up to 128 cycles, the link idled 7% of the time, and

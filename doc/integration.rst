@@ -112,18 +112,29 @@ With ``test_mode`` high every clock domain runs from ``core_clk``, and with
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Scan input
-     - Scan output
-   * - 0 to 7
-     - ``pix_data[0]`` to ``pix_data[7]``
-     - ``out_data[0]`` to ``out_data[7]``
+   * - Chains
+     - Scan inputs
+     - Scan outputs
+     - Flops
+   * - 0 and 1
+     - ``pix_data[0]`` and ``pix_data[1]``
+     - ``out_data[0]`` and ``out_data[1]``
+     - A segment of 949 flops in ``u_vlane0``, then the chip's own flops
+   * - 2 and 3
+     - ``pix_data[2]`` and ``pix_data[3]``
+     - ``out_data[2]`` and ``out_data[3]``
+     - A segment of 949 flops in ``u_vlane1``, then the chip's own flops
+   * - 4 to 7
+     - ``pix_data[4]`` to ``pix_data[7]``
+     - ``out_data[4]`` to ``out_data[7]``
+     - The chip's own flops only
 
-Each chain holds each lane's segments and the chip's own flops, 999 or 1,000
-flops in all, so a load or an unload takes 1,000 shift cycles. The tester
-drives the inputs 10 to 20 ns after the rising edge of ``core_clk`` and
-strobes the outputs 10 ns before the next edge. Lockup latches join the
-segments where a chain passes from one clock tree to another.
+In the release 1.3 build every chain holds 1,015 or 1,016 flops
+(``runs/28_release_1_3.rst``), so a load takes 1,016 shift cycles, which also
+unload the previous contents. The tester drives the inputs 10 to 20 ns after
+the rising edge of ``core_clk`` and strobes the outputs 10 ns before the next
+edge. Lockup latches join the segments where a chain passes from one clock
+tree to another, and they add no shift cycle.
 
 Timing at the pads
 ------------------

@@ -123,9 +123,9 @@ the middle of a tile, that tile ends with the last row of the frame and is
 transformed as a shorter tile. Send the rows of each 256-column strip of your
 image as one frame.
 
-A row that ``pix_lval`` ends before its 128th word is replaced by a blank row,
-in which every pixel is 2048 (mid-scale), so the tile keeps its height. The
-input overrun flag is set.
+A row that ``pix_lval`` or the end of the frame ends before its 128th word is
+replaced by a blank row, in which every pixel is 2048 (mid-scale), so the tile
+keeps its height. The input overrun flag is set.
 
 Short tiles need more time than their rows give. A short tile sends its
 stripes padded to four rows, so it can need several times more output words
@@ -257,9 +257,11 @@ as pixel data.
 
 Other bits are ignored. A word of another kind, or of kind ``0xC`` with a
 field out of range, is ignored and sets the bad configuration flag. A
-configuration takes effect at the next tile that starts after it, and every
-tile keeps the configuration it started with until its last stripe is sent.
-After reset the configuration is 9/7, five levels and 128 rows.
+configuration takes effect at the next tile that starts after it. A tile
+starts with the first word of its first row, so a configuration word inside a
+tile's first row applies to the next tile. Every tile keeps the configuration
+it started with until its last stripe is sent. After reset the configuration
+is 9/7, five levels and 128 rows.
 
 Output stream
 -------------
@@ -300,7 +302,10 @@ The header word is marked by ``out_start``.
    * - 31:28
      - ``0xA``
    * - 27:20
-     - Tile number, counting every tile that starts after reset, modulo 256
+     - Tile number, 0 for the first tile after reset, modulo 256. A tile whose
+       first row finds no free row buffer is dropped whole and takes no
+       number. A tile dropped for lack of a configuration bank takes its
+       number.
    * - 19
      - Filter (0 for 9/7, 1 for 5/3)
    * - 18:16
@@ -316,8 +321,8 @@ The header word is marked by ``out_start``.
    * - 3
      - Last stripe of this subband in the tile
    * - 2:0
-     - Error flags at the time of the header (bit 0 input overrun, bit 1
-       output overrun, bit 2 bad configuration)
+     - Error flags as the header enters the 16-word output FIFO (bit 0 input
+       overrun, bit 1 output overrun, bit 2 bad configuration)
 
 A stripe of a level is sent once that level has produced all of its rows. The
 subbands of a stripe follow each other in the order HL, LH, HH, LL, and chunks
@@ -451,6 +456,10 @@ Each flag is sticky. ``irq`` is high while any flag is set. A configuration
 word of kind ``0xE`` clears the flags whose bits are set, and reset clears
 them all. The flags also travel in every header word.
 
+A short row sets the input overrun flag with the first word after it that has
+``pix_lval`` and ``pix_cfg`` low, or when ``pix_fval`` falls. A clear word
+before that word leaves the flag set.
+
 ``irq`` is a level that no clock of yours relates to, so read it through a
 synchronizer of your own, for example two flops on your own clock. It comes
 straight from one register of the core clock domain, so it never glitches. It
@@ -482,18 +491,21 @@ again. No port takes a transfer while the logic behind it is in reset.
        start of a frame. A frame already in progress is ignored until
        ``pix_fval`` falls.
    * - Core (``core_clk`` stopped)
-     - No row is consumed. The pixel domain drops rows as described above and
-       sets the input overrun flag. The output bus stays idle.
+     - No row is consumed. The pixel domain drops rows as described above,
+       which sets the input overrun flag when the core leaves reset. The
+       output bus stays idle. A tile configuration taken meanwhile applies to
+       the next tile as usual. Bad words and clear words taken meanwhile act
+       on the flags when the core leaves reset.
    * - Output (``out_clk`` stopped)
      - ``out_valid`` stays low, and the core treats the link as held. Once the
        domain leaves reset, the output starts with the next header of a
        stripe that has not been sent.
 
-The same outcomes follow when a clock stops without a reset: a stopped core
-clock makes the pixel domain drop rows, and a stopped output clock holds the
-link. The first word after the pixel domain leaves reset is taken if it starts
-a frame, and the first output word after the output domain leaves reset is a
-header.
+Stop ``core_clk`` only while ``rst_n`` is low. The core domain then stays in
+reset until ``core_clk`` runs again. ``out_clk`` can also stop without a reset,
+and it then holds the link in the same way. The first word after the pixel
+domain leaves reset is taken if it starts a frame, and the first output word
+after the output domain leaves reset is a header.
 
 Test mode
 ---------
