@@ -345,13 +345,11 @@ release 1.1 build.
        lead, gave 2.26 V of ground bounce on the south side at the fast
        corner, against an assumed budget of 0.4 V.
      - medium
-     - The output pad ECO puts sg13g2_IOPadOut16mA on ``out_data``,
-       ``out_valid``, ``out_start`` and ``out_clk_fwd`` of the signed-off
-       chip, with the pad order kept, and its own sign-off
-       (``signoff/runnel_eco1.toml``) times the bus on the new pads. The
-       integration notes (sections Simultaneous switching of the outputs and
-       Output pad ECO) give the simulation, the ECO and the package
-       inductance at which each side meets the budget.
+     - The chip carries sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``,
+       ``out_start`` and ``out_clk_fwd``, with the pad order kept, and
+       sign-off times the bus on these pads. The integration notes (section
+       Simultaneous switching of the outputs) give the simulation and the
+       package inductance at which each side meets the budget.
      - ``make sso``, an ngspice simulation of each side's pads with the kit's
        pad netlist and models, held to the kit's Liberty within 10%, and
        ``make checks``, which holds the chip's pads to 0.4 V. At 5 nH the
@@ -359,8 +357,9 @@ release 1.1 build.
        30 mA pads (south and east, fast).
      - open, over the budget at the typical and fast corners with the 16 mA
        pads at 5 nH; met at every corner at 1.5 nH or less a supply pad;
-       pad adjacency not analysed. The ECO's whole and release sign-off runs
-       pass (``runs/28_release_1_3.rst``).
+       pad adjacency not analysed. The whole and release sign-off runs of
+       the routed chip with the 16 mA pads pass in the release 1.3 build
+       (``runs/28_release_1_3.rst``).
    * - C12
      - The README's output bus figure and the closure run's record describe
        the database before the ECO stage, and the ECO stage's record gave no

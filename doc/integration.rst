@@ -48,13 +48,16 @@ that order.
 
 Inputs use sg13g2_IOPadIn. The output bus (``out_data``, ``out_valid`` and
 ``out_start``) and ``out_clk_fwd`` use sg13g2_IOPadOut16mA, which drives
-16 mA, and ``irq`` uses sg13g2_IOPadOut30mA, which drives 30 mA. The bus pads
-were 30 mA pads until the output pad ECO (section Output pad ECO). The core supply is VDD and VSS at 1.2 V, on three pads of every side.
-The pad ring's supply is IOVDD and IOVSS at 3.3 V, on three pads of the north
-and east sides and two of the south and west sides. Every signal pad takes its board side from IOVDD and its
-core side from VDD. Each pad has the kit's 70 um square bond pad outside its
-outer edge, joined to it on TopMetal2, and the seal ring runs round the die
-outside the bond pads. The pad list of the hand-off views gives every pad's
+16 mA, to limit the bounce of the I/O supplies when the bus switches (section
+Simultaneous switching of the outputs). ``irq`` uses sg13g2_IOPadOut30mA,
+which drives 30 mA. It changes rarely, on ``core_clk`` and never with the bus,
+so it adds nothing to the bus's switching. The core supply is VDD and VSS at
+1.2 V, on three pads of every side. The pad ring's supply is IOVDD and IOVSS
+at 3.3 V, on three pads of the north and east sides and two of the south and
+west sides. Every signal pad takes its board side from IOVDD and its core side
+from VDD. Each pad has the kit's 70 um square bond pad outside its outer edge,
+joined to it on TopMetal2, and the seal ring runs round the die outside the
+bond pads. The pad list of the hand-off views gives every pad's
 pin number, site, cell, drive, supply and position.
 
 An input pad drives its core pin about as weakly as the smallest buffer. In
@@ -197,14 +200,32 @@ the outputs.
      - 0.077 and 0.073
      - 0.34
 
-The slow corner leaves the least margin, +0.378 ns of setup and +0.531 ns of
-hold in the sign-off of the output pad ECO (``runs/28_release_1_3.rst``).
-From that margin and the table, a load on ``out_clk_fwd`` 3.2 pF above a data
-line's uses up the hold margin, and a data line's load 2.2 pF above that of
-``out_clk_fwd`` uses up the setup margin. With equal loads on
-every line, up to the 15 pF at which the pad's tables end, the rising and
-falling delays grow almost alike, and their difference grows by only
-0.03 ns at the slow corner. Whatever your traces add between a data line and
+The next table gives sign-off's worst output setup and hold against
+``out_clk_fwd`` with 10 pF on every line, from the release 1.3 build with
+the 16 mA pads (``runs/28_release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - +0.378
+     - +0.531
+   * - typical
+     - +0.720
+     - +0.700
+   * - fast
+     - +0.898
+     - +0.852
+
+The slow corner leaves the least margin. From that margin and the delays per
+pF, a load on ``out_clk_fwd`` 3.2 pF above a data line's uses up the hold
+margin, and a data line's load 2.2 pF above that of ``out_clk_fwd`` uses up
+the setup margin. With equal loads on every line, up to the 15 pF at which the
+pad's tables end, the rising and falling delays grow almost alike, and their
+difference grows by only 0.03 ns at the slow corner. Whatever your traces add between a data line and
 ``out_clk_fwd`` at the receiver comes out of the valid window that the
 interface guide gives (section Output timing), together with your receiver's
 own setup and hold.
@@ -215,11 +236,11 @@ time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
 plus your receiver's hold time before the next one. The table gives the high
 and low times of ``out_clk_fwd`` at its pad with 10 pF, for an ``out_clk``
 of 100 MHz with a duty cycle of 50% at its pin. They are the flow's timing of
-the ECO's routed database, one corner a session, with late arrivals and late
-delays (``runs/28_release_1_3.rst``). The early figures differ from them by 0.051 ns at most. The
-input pad and the clock tree lengthen the high time at the slow corner, and
-the 16 mA pad's rising delay shortens it again by the table's rising less
-falling delay. Choose the duty cycle of ``out_clk`` to keep the falling edge
+the routed chip with the 16 mA pads in the release 1.3 build, one corner a
+session, with late arrivals and late delays (``runs/28_release_1_3.rst``).
+The early figures differ from them by 0.051 ns at most. The input pad and the
+clock tree lengthen the high time at the slow corner, and the 16 mA pad's
+rising delay shortens it again by the table's rising less falling delay. Choose the duty cycle of ``out_clk`` to keep the falling edge
 inside the bounds above.
 
 .. list-table::
@@ -255,10 +276,10 @@ of change lifts IOVSS and lowers IOVDD on the die. A bus line that stays low
 shows that ground bounce to your receiver, and a line that stays high shows
 the drop on IOVDD. This section gives both from a simulation in ngspice of the
 kit's own netlist of the pad cells with the kit's device models, for
-sg13g2_IOPadOut30mA, which the chip was built with, and for
-sg13g2_IOPadOut16mA, which the output pad ECO put in its place.
-``make sso`` ran it from the pad list of the ECO's database in the release 1.3
-build (``runs/28_release_1_3.rst``), and ``runs/27_output_bounce.rst`` records the
+sg13g2_IOPadOut16mA, which the chip carries, and for sg13g2_IOPadOut30mA as a
+comparison. ``make sso`` runs it from the chip's pad list. The figures come
+from its run on the pad list of the release 1.3 build with the 16 mA pads
+(``runs/28_release_1_3.rst``), and ``runs/27_output_bounce.rst`` records the
 run.
 
 The I/O supply rails run through every pad cell and the corner cells, so all
@@ -685,9 +706,9 @@ rail, so sharing the supply leads of the whole ring helps far less than the
 count of outputs per supply pad suggests.
 
 The chip therefore carries sg13g2_IOPadOut16mA on ``out_data``,
-``out_valid``, ``out_start`` and ``out_clk_fwd`` (section Output pad ECO). It
-lowers the bounce at every side and corner, its delay into 10 pF is within
-0.16 ns of the 30 mA pad's at every corner in the kit's Liberty, and the clock
+``out_valid``, ``out_start`` and ``out_clk_fwd``. It lowers the bounce at
+every side and corner, its delay into 10 pF is within 0.16 ns of the 30 mA
+pad's at every corner in the kit's Liberty, and the clock
 and the data keep one pad type, so their skew stays the register and pad
 mismatch. It does not meet the budget at the typical and fast corners with
 5 nH a supply pad. With the pad order and the board as they are, a package
@@ -725,74 +746,9 @@ TopMetal2 and a grid of Metal5 and TopMetal1 straps. With the workload's
 activity the chip's static drop is 1.21% on VDD and 0.85% on VSS, and each
 lane's own drop is 0.07%, against the specification's 3% shared as 2% for the
 chip and 1% for each lane. The drop leaves the pads' own current out. The
-workload's power is 229.1 mW, of which the pads take 84.8 mW. The 30 mA
-output pads that the chip was built with gave 252.8 mW. These figures come
-from the sign-off runs of the ECO and of the chip in
-``runs/28_release_1_3.rst``.
-
-Output pad ECO
---------------
-
-The output bus and ``out_clk_fwd`` leave the chip through sg13g2_IOPadOut16mA
-pads, which an ECO on the signed-off chip put in place of the
-sg13g2_IOPadOut30mA pads that the chip was built with. The 16 mA pad has the
-same footprint and pins as the 30 mA pad, so the ECO changes the 35 pad cells
-and nothing else. ``irq`` keeps its 30 mA pad, because it changes rarely, on
-``core_clk`` and never with the bus, so it adds nothing to the bus's switching.
-
-The chip's RTL and flow are those of the signed-off chip, and ``make``
-still builds that chip in ``build/runnel``. The ECO is the patch
-``eco/runnel_eco1.patch``, which names the new pad cells in a copy of the RTL,
-and ``flow/eco_pads.tcl``, which swaps those cells in the chip's routed
-database. ``make eco`` builds it in ``build/runnel_eco1``. The script stops if a
-new cell's size or pin shapes differ from the old one's, since it reroutes
-nothing. The ECO is signed off by ``signoff/runnel_eco1.toml``, which holds
-the chip's limits and a frozen table that compares the ECO's layout with the
-chip's. The hand-off views of the chip are the ECO's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Frozen figure
-     - Target
-     - Release 1.3
-   * - Cells resized
-     - 35
-     - 35
-   * - Cells added, removed or moved
-     - 0
-     - 0
-   * - Nets rerouted
-     - 0
-     - 0
-
-The output bus keeps its window against ``out_clk_fwd`` at every corner. The
-table gives sign-off's worst output setup and hold of the chip and of the ECO
-in release 1.3 (``runs/28_release_1_3.rst``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Setup, 30 mA pads (ns)
-     - Setup, 16 mA pads (ns)
-     - Hold, 30 mA pads (ns)
-     - Hold, 16 mA pads (ns)
-   * - slow
-     - +0.393
-     - +0.378
-     - +0.565
-     - +0.531
-   * - typical
-     - +0.728
-     - +0.720
-     - +0.700
-     - +0.700
-   * - fast
-     - +0.900
-     - +0.898
-     - +0.825
-     - +0.852
+workload's power is 229.1 mW, of which the pads take 84.8 mW, against
+252.8 mW with sg13g2_IOPadOut30mA on the bus. These figures come from the
+sign-off runs of the release 1.3 build (``runs/28_release_1_3.rst``).
 
 Hand-off views
 --------------
@@ -801,8 +757,8 @@ The layout, the netlists, the parasitics and the timing views are build
 results and are not kept in the repository. ``make handoff`` builds them from
 a clean checkout and copies each level's set into ``build/handoff/vlane`` and
 ``build/handoff/runnel``, with ``manifest.txt``, which gives each file's size
-and SHA-256 checksum. The chip's set comes from the output pad ECO's database
-(section Output pad ECO).
+and SHA-256 checksum. The chip's set comes from its routed database in
+``build/runnel``.
 
 .. list-table::
    :header-rows: 1
@@ -942,10 +898,10 @@ Macro                                  Pin   Clock    Flops in Flops out Pin (ns
 Open items
 ----------
 
-The chip's and the ECO's whole and release sign-off runs pass in release 1.3.
-These items are still open
-and concern you as an integrator. ``signoff/pending`` lists the open items of
-the sign-off rows with their figures.
+Every whole and release sign-off run of release 1.3 passes
+(``runs/28_release_1_3.rst``). These items are still open and concern you as
+an integrator. ``signoff/pending`` lists the open items of the sign-off rows
+with their figures.
 
 .. list-table::
    :header-rows: 1

@@ -684,11 +684,9 @@ rising edge of ``out_clk_fwd`` at the pads, into 10 pF each. The bus is
 therefore edge-aligned with that edge, and the receiver captures it between
 two rising edges (interface guide, section Output timing). Data and
 forwarded clock are launched by the same ``out_clk`` edge and leave through
-the same pad cell (sg13g2_IOPadOut30mA), so only what differs between their
-paths spends the window. The output pad ECO changes that cell to
-sg13g2_IOPadOut16mA on the bus and the forwarded clock alike (integration
-notes, section Output pad ECO). The pad's delay into 10 pF is taken from its Liberty
-tables at an input slew of about 0.1 ns.
+the same pad cell (sg13g2_IOPadOut16mA), so only what differs between their
+paths spends the window. The pad's delay into 10 pF is taken from its Liberty
+tables at an input slew of 0.1 ns.
 
 .. list-table::
    :header-rows: 1
@@ -698,17 +696,17 @@ tables at an input slew of about 0.1 ns.
      - Pad delay, fall (ns)
      - Window for ``s`` (ns)
    * - slow
-     - 4.115
-     - 3.907
-     - -0.84 to +0.87
+     - 4.268
+     - 4.048
+     - -0.81 to +0.85
    * - typical
-     - 2.529
-     - 2.183
-     - -0.87 to +1.03
+     - 2.604
+     - 2.260
+     - -0.86 to +1.02
    * - fast
-     - 1.814
-     - 1.448
-     - -0.92 to +1.10
+     - 1.841
+     - 1.498
+     - -0.94 to +1.10
 
 Here ``s`` is the delay of the data from the point where its clock leaves the
 forwarded clock's path to its pad's input, less the clock's delay over the
@@ -779,14 +777,16 @@ The chip is built with the output clock of section "Clock tree budget" and
 the launch described above. The 34 bus registers and the launch hang in
 eight groups of four or five on the bus branch, and the rest of the domain
 on the tree builder's branch. The table gives the bus in the release 1.1
-build. The margins are sign-off's, each corner timed on its own, and the
-clock and pad pin times come from the flow's bus timing of the final stage,
-one corner a session on the extracted wires. A register
-clock is the arrival at the clock pin of the bit's register, or for the
-forwarded clock at the input of its launch buffer. A pad pin time is the
-arrival at the chip's output pin. Both are counted from the ``out_clk`` pin.
-The run record *Output clock rebuilt as a matched structure* gives the bus
-of this structure on the detailed route, before sign-off.
+build, which had sg13g2_IOPadOut30mA on the bus. The margins are sign-off's,
+each corner timed on its own, and the clock and pad pin times come from the
+flow's bus timing of the final stage, one corner a session on the extracted
+wires. A register clock is the arrival at the clock pin of the bit's
+register, or for the forwarded clock at the input of its launch buffer. A pad
+pin time is the arrival at the chip's output pin. Both are counted from the
+``out_clk`` pin. The run record *Output clock rebuilt as a matched structure*
+gives the bus of this structure on the detailed route, before sign-off, and
+the integration notes (section Output bus on the board) give sign-off's
+margins with the 16 mA pads.
 
 .. list-table::
    :header-rows: 1
