@@ -96,13 +96,21 @@ release 1.1 build.
      - Hold at both corners on the ``pix_*`` ports
      - passes (sign-off, every corner)
    * - R9
-     - A stopped core clock lets the pixel domain overwrite unread rows
+     - A stopped core clock lets the pixel domain overwrite unread rows. With
+       the handshakes below, the core frees a row's slot when it starts the
+       row's level-1 pass, and the pixel domain writes the next row but one
+       into that slot at once. If ``core_clk`` stops outside reset during the
+       128-cycle read, the core reads the rest of the row from that later
+       row, and nothing but the input overrun flag of a dropped row shows
+       it.
      - medium
      - Per-slot release and free handshakes, whole rows dropped with the
-       input overrun flag, restart at the next tile
-     - Bench runs ``core_stop``, ``core_reset``, ``out_reset`` and
-       ``first_cycle``
-     - passes
+       input overrun flag, restart at the next tile. The interface guide
+       (section Reset) allows ``core_clk`` to stop only while ``rst_n`` is
+       low.
+     - Bench runs ``core_reset``, ``out_reset`` and ``first_cycle``
+     - fixed in the documents, and the runs pass. Bench run ``core_stop``
+       stops ``core_clk`` outside reset and leaves that tile unchecked.
    * - S1
      - One closing pass cannot finish a 9/7 column of odd length
      - high
@@ -127,9 +135,10 @@ release 1.1 build.
      - After an input overrun the core holds a tile with no last row
      - medium
      - The row released before a dropped row is marked last, so the tile
-       closes as a short tile
+       closes as a short tile. ``core_clk`` stops only while ``rst_n`` is
+       low (R9).
      - Bench run ``core_stop``
-     - passes
+     - passes, with the tile in which ``core_clk`` stops left unchecked
    * - A1
      - The lanes wrote a stripe macro in every cycle of a pass, so the reader
        stalled for up to 128 cycles, the link idled 7% of the time, and
@@ -336,13 +345,11 @@ release 1.1 build.
        lead, gave 2.26 V of ground bounce on the south side at the fast
        corner, against an assumed budget of 0.4 V.
      - medium
-     - The output pad ECO puts sg13g2_IOPadOut16mA on ``out_data``,
-       ``out_valid``, ``out_start`` and ``out_clk_fwd`` of the signed-off
-       chip, with the pad order kept, and its own sign-off
-       (``signoff/runnel_eco1.toml``) times the bus on the new pads. The
-       integration notes (sections Simultaneous switching of the outputs and
-       Output pad ECO) give the simulation, the ECO and the package
-       inductance at which each side meets the budget.
+     - The chip carries sg13g2_IOPadOut16mA on ``out_data``, ``out_valid``,
+       ``out_start`` and ``out_clk_fwd``, with the pad order kept, and
+       sign-off times the bus on these pads. The integration notes (section
+       Simultaneous switching of the outputs) give the simulation and the
+       package inductance at which each side meets the budget.
      - ``make sso``, an ngspice simulation of each side's pads with the kit's
        pad netlist and models, held to the kit's Liberty within 10%, and
        ``make checks``, which holds the chip's pads to 0.4 V. At 5 nH the
@@ -350,8 +357,9 @@ release 1.1 build.
        30 mA pads (south and east, fast).
      - open, over the budget at the typical and fast corners with the 16 mA
        pads at 5 nH; met at every corner at 1.5 nH or less a supply pad;
-       pad adjacency not analysed. The ECO's whole and release sign-off runs
-       pass (``runs/28_release_1_3.rst``).
+       pad adjacency not analysed. The whole and release sign-off runs of
+       the routed chip with the 16 mA pads pass in the release 1.3 build
+       (``runs/28_release_1_3.rst``).
    * - C12
      - The README's output bus figure and the closure run's record describe
        the database before the ECO stage, and the ECO stage's record gave no
