@@ -225,6 +225,102 @@ def case_badconfig(stimulus):
     stimulus.config(clear_word(0x7))
 
 
+def frame_with_config(stimulus, rows, config_row, word):
+    """Send a frame with a configuration word in the middle of row ``config_row``."""
+    half = TILE_WIDTH // 2
+    stimulus.start_frame()
+    for index, pixels in enumerate(rows):
+        if index == config_row:
+            stimulus.row_part(pixels[:half])
+            stimulus.config(word)
+            stimulus.row_part(pixels[half:])
+        else:
+            stimulus.row(pixels)
+    stimulus.end_frame()
+
+
+def case_hold_short_tile(stimulus):
+    # End a 9/7 frame with one short tile of 27 rows, then send a full tile in the next frame
+    stimulus.config(config_word(FILTER_97, 5, 128))
+    stimulus.frame(make_rows(27, seed=40))
+    stimulus.frame(make_rows(128, seed=41))
+
+
+def case_short_tile_slow(stimulus):
+    # Send a full 5/3 tile, then a frame of tiles of 96 and 27 rows, then a frame of a full tile and 13 rows
+    stimulus.config(config_word(FILTER_53, 2, 128))
+    stimulus.frame(make_rows(128, seed=42))
+    stimulus.config(config_word(FILTER_53, 2, 96))
+    stimulus.frame(make_rows(123, seed=43))
+    stimulus.config(config_word(FILTER_53, 2, 128))
+    stimulus.frame(make_rows(141, seed=44))
+
+
+def case_hold_short_levels(stimulus):
+    # End a two-level 5/3 frame with a 38-row tile, then send a three-level frame
+    stimulus.config(config_word(FILTER_53, 2, 128))
+    stimulus.frame(make_rows(166, seed=45))
+    stimulus.config(config_word(FILTER_53, 3, 128))
+    stimulus.frame(make_rows(128, seed=46))
+
+
+def case_level_increase(stimulus):
+    # Raise the level count at a tile boundary inside each frame: one to two levels, then two to five levels in
+    # a last tile of four rows
+    stimulus.config(config_word(FILTER_97, 1, 64))
+    frame_with_config(stimulus, make_rows(170, seed=47), 63, config_word(FILTER_53, 2, 128))
+    frame_with_config(stimulus, make_rows(132, seed=48), 127, config_word(FILTER_53, 5, 64))
+
+
+def case_level_increase_frame(stimulus):
+    # Send the four-row five-level tile of level_increase as a frame of its own after a frame of one full tile
+    stimulus.config(config_word(FILTER_97, 1, 64))
+    frame_with_config(stimulus, make_rows(170, seed=47), 63, config_word(FILTER_53, 2, 128))
+    rows = make_rows(132, seed=48)
+    frame_with_config(stimulus, rows[:128], 127, config_word(FILTER_53, 5, 64))
+    stimulus.frame(rows[128:])
+
+
+def case_short_last_tile(stimulus):
+    # End a 9/7 frame of four levels with a 6-row tile after a full 96-row tile
+    stimulus.config(config_word(FILTER_97, 4, 96))
+    frame_with_config(stimulus, make_rows(102, seed=49), 95, config_word(FILTER_97, 4, 256))
+
+
+def case_short_last_tile53(stimulus):
+    # End a one-level frame with a 9-row 5/3 tile after a full 160-row 9/7 tile
+    stimulus.config(config_word(FILTER_97, 1, 160))
+    frame_with_config(stimulus, make_rows(169, seed=50), 159, config_word(FILTER_53, 1, 224))
+
+
+def case_ll_copy_levels(stimulus):
+    # Follow a five-level 160-row tile with a one-level tile in the same frame, after a two-level frame, four
+    # times over
+    for repeat in range(4):
+        stimulus.config(config_word(FILTER_97, 2, 64))
+        stimulus.frame(make_rows(88, seed=51 + 2 * repeat))
+        stimulus.config(config_word(FILTER_97, 5, 160))
+        frame_with_config(stimulus, make_rows(244, seed=52 + 2 * repeat), 159, config_word(FILTER_97, 1, 96))
+
+
+def case_ll_copy_rows(stimulus):
+    # Send two one-row one-level frames after a five-level frame
+    stimulus.config(config_word(FILTER_97, 5, 64))
+    stimulus.frame(make_rows(64, seed=59))
+    stimulus.config(config_word(FILTER_97, 1, 224))
+    stimulus.frame(make_rows(1, seed=60))
+    stimulus.config(config_word(FILTER_97, 1, 256))
+    stimulus.frame(make_rows(1, seed=61))
+
+
+def case_hold_stripe_free(stimulus):
+    # Send a one-level frame, then a four-level frame
+    stimulus.config(config_word(FILTER_97, 1, 128))
+    stimulus.frame(make_rows(128, seed=62))
+    stimulus.config(config_word(FILTER_97, 4, 128))
+    stimulus.frame(make_rows(128, seed=63))
+
+
 CASES = {
     "workload": case_workload,
     "capacity": case_capacity,
@@ -246,6 +342,16 @@ CASES = {
     "one_row_level": case_one_row_level,
     "short_frame": case_short_frame,
     "frame1080": case_frame1080,
+    "hold_short_tile": case_hold_short_tile,
+    "short_tile_slow": case_short_tile_slow,
+    "hold_short_levels": case_hold_short_levels,
+    "level_increase": case_level_increase,
+    "level_increase_frame": case_level_increase_frame,
+    "short_last_tile": case_short_last_tile,
+    "short_last_tile53": case_short_last_tile53,
+    "ll_copy_levels": case_ll_copy_levels,
+    "ll_copy_rows": case_ll_copy_rows,
+    "hold_stripe_free": case_hold_stripe_free,
 }
 
 

@@ -98,11 +98,15 @@ to = ["u_core.u_vlane0.scan_in", "u_core.u_vlane1.scan_in"]
 reason = "the lanes' scan inputs, read only in shift mode, where the core clock times the pixel pads; the scan enable holds them unread in functional mode"
 
 # Bench runs beyond the twelve of design.json: frame gaps after short tiles and short frames, each at the
-# interface guide's least gap and below it, and short last tiles of one level
+# interface guide's least gap and below it, and short last tiles of one level; a hold or a slow output clock
+# over the end of a frame whose last tile is short; level count increases and short last tiles behind full
+# tiles with the gap kept; the LL copy after level count decreases; and holds that end as a stripe's buffer
+# is freed
 [[extra_bench]]
 top = "runnel_tb"
 files = ["tb/runnel_tb.sv"]
-plusargs = ["+test=short_tile_gap", "+test=short_frame_gap", "+test=short_tile_levels"]
+plusargs = ["+test=short_tile_gap", "+test=short_frame_gap", "+test=short_tile_levels", "+test=hold_short_tile",
+            "+test=level_increase", "+test=short_last_tile", "+test=ll_copy", "+test=hold_stripe_free"]
 
 # Lockup latches of the scan chains
 [[allow]]

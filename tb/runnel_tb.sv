@@ -5,8 +5,8 @@
 module runnel_tb;
 
   // Sizes
-  localparam int StimulusLimit = 1 << 17;
-  localparam int ExpectedLimit = 1 << 17;
+  localparam int StimulusLimit = 1 << 18;
+  localparam int ExpectedLimit = 1 << 18;
   localparam int ChunkLimit = 1 << 13;
   localparam int RowWords = 128;
   localparam int PrintLimit = 25;
@@ -15,6 +15,12 @@ module runnel_tb;
   // Frame gap and line blanking that the interface guide asks for around short tiles, in pixel clock cycles
   localparam int FrameGap = 1456;
   localparam int OneRowBlanking = 256;
+
+  // Hold of the hold_stripe_free run: its first start after the first word of the second frame, its steps and
+  // its length, in ns
+  localparam realtime HoldSweepStart = 15613.1;
+  localparam int HoldSweepSteps = 16;
+  localparam realtime HoldSweepLength = 7000.0;
 
   // Configuration words
   localparam logic [23:0] BadKindWord = 24'h5A_0000;
@@ -90,9 +96,12 @@ module runnel_tb;
   int chunk_count = 0;
   int chunk_start [ChunkLimit];
   int chunk_seen [ChunkLimit];
+  logic [2:0] chunk_flags [ChunkLimit];
   int chunk_of [bit [28:0]];
   bit [255:0] unchecked_tiles = '0;
   bit [255:0] optional_tiles = '0;
+  bit [5:1] optional_levels [256];
+  bit any_optional = 1'b0;
   int required_total = 0;
   int required_seen = 0;
 
@@ -126,6 +135,8 @@ module runnel_tb;
   int blank_cycles = 0;
   int frame_lead = 2;
   int frame_gap = 8;
+  int frame_gap_list [$];
+  int frames_ended = 0;
   bit frame_open = 1'b0;
   int rows_driven = 0;
   int word_in_row = 0;
@@ -296,6 +307,10 @@ module runnel_tb;
     end
     unchecked_tiles = '0;
     optional_tiles = '0;
+    any_optional = 1'b0;
+    for (int tile = 0; tile < 256; tile++) begin
+      optional_levels[tile] = '0;
+    end
     for (index = 0; index < chunk_count; index++) begin
       chunk_seen[index] = 0;
     end
@@ -311,7 +326,7 @@ module runnel_tb;
     required_seen = 0;
     for (int index = 0; index < chunk_count; index++) begin
       header = expected_mem[chunk_start[index]];
-      if (!unchecked_tiles[header[27:20]] && !optional_tiles[header[27:20]]) begin
+      if (!unchecked_tiles[header[27:20]] && !is_optional(header)) begin
         required_total++;
         if (chunk_seen[index] != 0) required_seen++;
       end
@@ -332,8 +347,23 @@ module runnel_tb;
   // Mark a tile whose chunks are compared but need not all arrive
   task automatic set_optional_tile(int tile);
     optional_tiles[tile] = 1'b1;
+    any_optional = 1'b1;
     count_required();
   endtask
+
+  // Mark levels of a tile whose chunks are compared but need not all arrive
+  task automatic set_optional_levels(int tile, int first_level, int last_level);
+    for (int level = first_level; level <= last_level; level++) begin
+      optional_levels[tile][level] = 1'b1;
+    end
+    any_optional = 1'b1;
+    count_required();
+  endtask
+
+  // Tell whether a chunk need not arrive
+  function automatic bit is_optional(logic [31:0] header);
+    return optional_tiles[header[27:20]] || optional_levels[header[27:20]][header[18:16]];
+  endfunction
 
   // Mark a tile whose content the run changes on purpose
   task automatic set_unchecked_tile(int tile);
@@ -388,11 +418,12 @@ module runnel_tb;
     end
     index = chunk_of[key];
     chunk_seen[index]++;
+    chunk_flags[index] = header[2:0];
     if (chunk_seen[index] > 1) begin
       fail($sformatf("chunk %s arrives %0d times", describe(header), chunk_seen[index]));
       return;
     end
-    if (!optional_tiles[header[27:20]]) required_seen++;
+    if (!is_optional(header)) required_seen++;
 
     // Compare the payload
     base = chunk_start[index] + 1;
@@ -538,7 +569,8 @@ module runnel_tb;
     $display("%t configuration word %06h sent", $realtime, word);
   endtask
 
-  // Drive the case's stimulus; a row at or after abort_row ends the frame early
+  // Drive the case's stimulus; a row at or after abort_row ends the frame early, and frame_gap_list gives the
+  // gaps after the first frames where they differ from frame_gap
   task automatic drive_stimulus(int last_row);
     int entry;
     logic [31:0] word;
@@ -547,6 +579,7 @@ module runnel_tb;
     rows_driven = 0;
     word_in_row = 0;
     config_words_driven = 0;
+    frames_ended = 0;
     abort_row = last_row;
     for (entry = 1; entry <= stimulus_count; entry++) begin
       word = stimulus_mem[entry];
@@ -599,7 +632,8 @@ module runnel_tb;
             word_in_row = 0;
           end
           frame_open = 1'b0;
-          pix_idle(frame_gap);
+          pix_idle((frames_ended < frame_gap_list.size()) ? frame_gap_list[frames_ended] : frame_gap);
+          frames_ended++;
         end
       endcase
     end
@@ -652,13 +686,16 @@ module runnel_tb;
     wait_domains();
     flags_allowed = 3'b000;
     flags_required = 3'b000;
+
+    // Print the first faults of each part
+    printed = 0;
   endtask
 
   // Wait for every required chunk, or until the output has been quiet for a while
   task automatic wait_output(realtime quiet);
     forever begin
       #1000.0;
-      if (!stimulus_busy && optional_tiles == '0 && required_seen == required_total && !in_chunk) break;
+      if (!stimulus_busy && !any_optional && required_seen == required_total && !in_chunk) break;
       if (!stimulus_busy && $realtime - last_word_time > quiet && $realtime - stimulus_end_time > quiet) break;
     end
 
@@ -675,7 +712,7 @@ module runnel_tb;
     missing = 0;
     for (int index = 0; index < chunk_count; index++) begin
       header = expected_mem[chunk_start[index]];
-      if (chunk_seen[index] == 0 && !unchecked_tiles[header[27:20]] && !optional_tiles[header[27:20]]) begin
+      if (chunk_seen[index] == 0 && !unchecked_tiles[header[27:20]] && !is_optional(header)) begin
         missing++;
         if (missing <= 8) $display("%t chunk %s never arrives", $realtime, describe(header));
       end
@@ -697,6 +734,72 @@ module runnel_tb;
     end
     return missing;
   endfunction
+
+  // Count the expected chunks of one tile
+  function automatic int chunk_count_of_tile(int tile);
+    int count;
+    count = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      if (int'(expected_mem[chunk_start[index]][27:20]) == tile) count++;
+    end
+    return count;
+  endfunction
+
+  // Count the expected last stripes of one tile that never arrived
+  function automatic int missing_last_in_tile(int tile);
+    int missing;
+    logic [31:0] header;
+    missing = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      header = expected_mem[chunk_start[index]];
+      if (chunk_seen[index] == 0 && int'(header[27:20]) == tile && header[3]) begin
+        missing++;
+        if (missing <= 4) $display("%t last stripe chunk %s never arrives", $realtime, describe(header));
+      end
+    end
+    return missing;
+  endfunction
+
+  // Check that every later chunk of the level of each missing optional chunk carries the output overrun flag,
+  // that some header carries it and that irq is high; return the number of missing chunks
+  task automatic check_drops_flagged(output int missing);
+    logic [31:0] header;
+    logic [31:0] other;
+    int unflagged;
+    int reported;
+    missing = 0;
+    reported = 0;
+    for (int index = 0; index < chunk_count; index++) begin
+      header = expected_mem[chunk_start[index]];
+      if (chunk_seen[index] != 0 || !is_optional(header)) continue;
+      missing++;
+      if (verbose) $display("%t chunk %s never arrives", $realtime, describe(header));
+
+      // Look at the chunks of the same level sent after it
+      unflagged = 0;
+      for (int later = 0; later < chunk_count; later++) begin
+        other = expected_mem[chunk_start[later]];
+        if (chunk_seen[later] != 0 && other[18:16] == header[18:16] && order_of(other) > order_of(header)
+            && !chunk_flags[later][1]) begin
+          unflagged++;
+        end
+      end
+      if (unflagged > 0) begin
+        reported++;
+        if (reported <= 4) begin
+          fail($sformatf("chunk %s never arrives, and %0d later chunks of its level lack the output overrun flag",
+                         describe(header), unflagged));
+        end else begin
+          errors++;
+        end
+      end
+    end
+    $display("%t %0d optional chunks were dropped", $realtime, missing);
+    if (missing > 0) begin
+      if (flagged_headers[1] == 0) fail("stripes were dropped, but no header carries the output overrun flag");
+      expect_irq(1'b1, "after stripes were dropped");
+    end
+  endtask
 
   task automatic expect_irq(logic level, string when);
     if (irq !== level) begin
@@ -1232,6 +1335,218 @@ module runnel_tb;
     expect_irq(1'b0, "after the clear word");
   endtask
 
+  // Raise out_hold for a time, then release it
+  task automatic hold_output(realtime length);
+    out_hold = 1'b1;
+    $display("%t out_hold raised for %0.1f us", $realtime, length / 1000.0);
+    #(length);
+    out_hold = 1'b0;
+    $display("%t out_hold released", $realtime);
+  endtask
+
+  // Wait until the stimulus has sent a word of a row, counting the rows of every frame of the case
+  task automatic wait_pixel_word(int row, int word);
+    wait (rows_driven == row && word_in_row == word);
+  endtask
+
+  // Clear the output overrun flag and check that irq falls
+  task automatic clear_output_overrun();
+    send_config(ClearOutputOverrun);
+    #2000.0;
+    expect_irq(1'b0, "after the clear word");
+  endtask
+
+  // Hold after short tile: a hold over the end of a frame whose last tile is short, and a slow output clock
+  // with such frames, must not cost the next frame a row
+  task automatic run_hold_short_tile();
+    int missing;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+
+    // Hold from 20 us before the last word of a 27-row frame until 4 us after the next frame starts. The short
+    // tile's stripes and the next tile's first stripes may drop, but the next tile's last ones must arrive.
+    load_case("hold_short_tile");
+    set_optional_tile(0);
+    set_optional_tile(1);
+    flags_allowed = 3'b010;
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait_pixel_word(12, 119);
+        hold_output(40000.0);
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    check_drops_flagged(missing);
+    if (missing_last_in_tile(1) > 0) fail("last stripes of tile 1 never arrive");
+    clear_output_overrun();
+
+    // Send frames whose last tiles are short with the output clock at 17.1 MHz, which drops most stripes. Every
+    // chunk that arrives must be right, and no input row may be lost.
+    out_period = 58.5;
+    $display("%t output clock period %0.1f ns", $realtime, out_period);
+    reset_between();
+    load_case("short_tile_slow");
+    for (int tile = 0; tile < 5; tile++) begin
+      set_optional_tile(tile);
+    end
+    flags_allowed = 3'b010;
+    drive_stimulus(1 << 30);
+    wait_output(40000.0);
+    check_complete();
+    check_drops_flagged(missing);
+    if (missing_in_tile(3) == chunk_count_of_tile(3)) fail("no chunk of tile 3 arrives");
+    clear_output_overrun();
+    out_period = 10.0;
+    $display("%t output clock period %0.1f ns", $realtime, out_period);
+    reset_between();
+
+    // Hold from 19 us before the end of a frame that ends in a 38-row tile, for 54 us, into a frame with more
+    // levels. The next frame's first stripes may drop, but its last ones must arrive.
+    load_case("hold_short_levels");
+    set_optional_tile(1);
+    set_optional_tile(2);
+    flags_allowed = 3'b010;
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait_pixel_word(152, 81);
+        hold_output(54000.0);
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    check_drops_flagged(missing);
+    if (missing_last_in_tile(2) > 0) fail("last stripes of tile 2 never arrive");
+    clear_output_overrun();
+  endtask
+
+  // Level increase: tiles with more levels after tiles with fewer, with out_hold low and the interface guide's
+  // gap after each short tile, lose no stripe
+  task automatic run_level_increase();
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+    run_plain("level_increase", 0);
+    reset_between();
+
+    // Send the five-level tile as a frame of its own, one cycle after a frame that ends in a full tile
+    frame_gap_list = '{FrameGap, 1};
+    run_plain("level_increase_frame", 0);
+    frame_gap_list.delete();
+  endtask
+
+  // Short last tile: frames whose last tile has a few rows behind a full tile, with the gap, lose no stripe
+  task automatic run_short_last_tile();
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+
+    // Send a 6-row four-level tile after a 96-row tile
+    run_plain("short_last_tile", 0);
+    reset_between();
+
+    // Send a 9-row 5/3 tile after a 160-row 9/7 tile, with one level
+    run_plain("short_last_tile53", 0);
+  endtask
+
+  // LL copy: level count decreases, after which the LL copy must never read an LL buffer word in the cycle that
+  // lane 0 writes it. The LL buffer's wrapper asserts this, and every chunk is compared.
+  task automatic run_ll_copy();
+    int missing;
+    power_on();
+    frame_lead = 0;
+
+    // Follow a five-level tile with a one-level tile in its frame, four times, with 3000 idle cycles after
+    // each gap. The five-level tile may lose stripes of levels 2 to 5 and the one-level tile any stripe
+    // (interface guide, section Drops at a level count decrease), each with the output overrun flag.
+    frame_gap = FrameGap + 3000;
+    load_case("ll_copy_levels");
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      set_optional_levels(4 * repeat_index + 2, 2, 5);
+      set_optional_tile(4 * repeat_index + 3);
+    end
+    flags_allowed = 3'b010;
+    drive_stimulus(1 << 30);
+    wait_output(40000.0);
+    check_complete();
+    check_drops_flagged(missing);
+    if (missing > 0) clear_output_overrun();
+    reset_between();
+
+    // Hold from 1.85 us before the first of two one-row frames until ten words into the second
+    frame_gap = FrameGap;
+    load_case("ll_copy_rows");
+    set_optional_tile(1);
+    set_optional_tile(2);
+    flags_allowed = 3'b010;
+    fork
+      drive_stimulus(1 << 30);
+      begin
+        wait (rows_driven == 64);
+        wait (!frame_open);
+        #((FrameGap + 2 + frame_lead) * pix_period - 1850.0);
+        out_hold = 1'b1;
+        $display("%t out_hold raised before the first one-row frame", $realtime);
+        wait_pixel_word(65, 10);
+        out_hold = 1'b0;
+        $display("%t out_hold released", $realtime);
+      end
+    join
+    wait_output(40000.0);
+    check_complete();
+    check_drops_flagged(missing);
+    if (missing > 0) clear_output_overrun();
+  endtask
+
+  // Hold at stripe free: a short hold that keeps the second tile's first level-1 stripe in its buffer until
+  // about the time that the level's third stripe starts in the same buffer. The start of the hold steps by a
+  // quarter of a pixel clock cycle across that time. The third stripe may drop, but only with the output overrun
+  // flag and irq.
+  task automatic run_hold_stripe_free();
+    realtime start_ns;
+    realtime step_ns;
+    realtime length_ns;
+    realtime delay_ns;
+    int steps;
+    int missing;
+    int dropped_steps;
+    if (!$value$plusargs("hold_start_ns=%f", start_ns)) start_ns = HoldSweepStart;
+    if (!$value$plusargs("hold_step_ns=%f", step_ns)) step_ns = pix_period / 4.0;
+    if (!$value$plusargs("hold_steps=%d", steps)) steps = HoldSweepSteps;
+    if (!$value$plusargs("hold_ns=%f", length_ns)) length_ns = HoldSweepLength;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+    load_case("hold_stripe_free");
+    dropped_steps = 0;
+    for (int step = 0; step < steps; step++) begin
+      if (step > 0) reset_between();
+      clear_scoreboard();
+      set_optional_tile(1);
+      flags_allowed = 3'b010;
+      flagged_headers[1] = 0;
+      delay_ns = start_ns + step * step_ns;
+      $display("%t hold step %0d: out_hold rises %0.3f ns after the first word of the second frame", $realtime,
+               step, delay_ns);
+      fork
+        drive_stimulus(1 << 30);
+        begin
+          wait (rows_driven == 128 && word_in_row == 1);
+          #(delay_ns);
+          hold_output(length_ns);
+        end
+      join
+      wait_output(20000.0);
+      check_complete();
+      check_drops_flagged(missing);
+      if (missing > 0) dropped_steps++;
+    end
+    $display("%t %0d of %0d hold steps dropped a stripe", $realtime, dropped_steps, steps);
+  endtask
+
   // Any case with the timing given by plusargs, for debugging
   task automatic run_any_case();
     string name;
@@ -1267,7 +1582,9 @@ module runnel_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "capacity", "frame_short": watchdog_ns = 3000000.0;
+      "capacity", "frame_short", "hold_short_tile": watchdog_ns = 3000000.0;
+      "ll_copy": watchdog_ns = 4000000.0;
+      "hold_stripe_free": watchdog_ns = 10000000.0;
       "short_tile_gap", "short_frame_gap": watchdog_ns = 4000000.0;
       default: watchdog_ns = 1500000.0;
     endcase
@@ -1299,6 +1616,11 @@ module runnel_tb;
       "short_tile_gap": run_short_tile_gap();
       "short_frame_gap": run_short_frame_gap();
       "short_tile_levels": run_short_tile_levels();
+      "hold_short_tile": run_hold_short_tile();
+      "level_increase": run_level_increase();
+      "short_last_tile": run_short_last_tile();
+      "ll_copy": run_ll_copy();
+      "hold_stripe_free": run_hold_stripe_free();
       "case": run_any_case();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
