@@ -178,8 +178,9 @@ release 1.1 build.
      - medium
      - The interface guide asks for 1,456 cycles after such a frame and 256
        cycles of line blanking before a last tile of one or two rows. The
-       scheduler holds a tile's last pass that would open a stripe on an
-       unsent stripe of the same tile.
+       scheduler holds a pass that would open a stripe on an unsent stripe
+       of the same tile at the tile's end, or of an older tile of full
+       height, while no input row waits for it.
      - Bench runs ``short_tile_gap`` and ``short_tile_levels``, at the gap
        and blanking and below them
      - passes

@@ -144,7 +144,7 @@ Gaps after short tiles
 
 The gaps follow from the stripe buffers and the output bus. Each level has
 two stripe buffers, which its stripes use in turn, and a stripe that finds
-its buffer still waiting to be sent is dropped. At the full rate a row time
+its buffer still waiting to be sent is dropped (section Output hold). At the full rate a row time
 is 128 pixel clock cycles, in which the output bus carries 142.2 words. The
 reader serves the lowest level first and finishes the chunk in progress
 before it turns to another stripe.
@@ -197,25 +197,24 @@ needs a gap of 6.16 row times (788 cycles).
 A last tile of only one row with the 9/7 filter opens its level-2 stripe as
 soon as the full tile before it has closed its level-2 columns. That stripe
 takes the buffer of the full tile's second last level-2 stripe, which waits
-behind the full tile's second last level-1 stripe. Sent at once, the single
-row opens its level-2 stripe 3.0 row times after the full tile's last row,
-while that level-2 stripe has left only after 3.6 row times. Half a row time
-of line blanking before the single row is therefore the least with five
-levels. With one level the single row opens its level-1 stripe at once, in
-the buffer of the full tile's second last level-1 stripe, which is still
-being sent. It needs between 192 and 224 cycles of blanking, two levels
-need between 128 and 192 cycles, and a last tile of two rows with one level
-needs up to 128 cycles. The guide asks for two row times before every last
-tile of one or two rows.
+behind the full tile's second last level-1 stripe. The chip holds the single
+row's level-2 pass until that stripe has left, so with five levels the row
+needs no line blanking. With one level the single row opens its level-1
+stripe at once, in the buffer of the full tile's second last level-1 stripe,
+which is still being sent. That pass holds the row's input buffer, which the
+chip never keeps waiting for a stripe, so the row needs between 192 and 208
+cycles of blanking. The guide asks for two row times before every last tile
+of one or two rows.
 
 The testbench runs ``short_tile_gap``, ``short_frame_gap`` and
 ``short_tile_levels`` send each of these cases at the guide's gap and
 blanking, where every stripe arrives, and below its own least gap or
-blanking (1,440, 554, 1,200 and 736 cycles of gap, and 64 cycles of blanking
-with five levels and 192 with one), where a stripe is dropped with the
-output overrun flag and ``irq``. ``short_tile_levels`` also sends a one-level
-frame that ends in an 18-row tile. The times in row times above are taken
-from these runs with ``+verbose``. The cases were found with the testbench's
+blanking (1,440, 554, 1,200 and 736 cycles of gap, and 192 cycles of
+blanking with one level), where a stripe is dropped with the output overrun
+flag and ``irq``. ``short_tile_gap`` also sends the five-level one-row tile
+with no blanking, where every stripe arrives. ``short_tile_levels`` also sends
+a one-level frame that ends in an 18-row tile. The times in row times above
+are taken from these runs with ``+verbose``. The cases were found with the testbench's
 ``case`` run, which takes the gap from ``+gap`` and the blanking before one
 row from ``+pause_row`` and ``+pause``. It was run over last tiles of 1 to 83
 rows (9/7, 128-row tiles), of 8m + 1 and 8m + 2 rows (5/3, tile heights of
@@ -224,7 +223,9 @@ larger tiles followed by a one-row frame, over last tiles of 1, 2, 3, 9, 17,
 18, 34 and 66 rows with one, two, three and five levels of either filter, and
 over last tiles of one and two rows with one to five levels of 9/7 at tile
 heights of 64, 128 and 256, with 0, 128, 192 and 256 cycles of blanking. The
-search was not exhaustive.
+search was not exhaustive. It was made before the chip held passes for the
+stripes of older tiles, so on the current design the gaps above are enough
+but can be more than the least.
 
 Configuration words
 -------------------
@@ -382,10 +383,17 @@ reach you after ``out_hold`` rises at its pin, and you must take every one of
 them. No word is lost or repeated. When ``out_hold`` falls the stream
 continues where it stopped.
 
-The chip keeps two stripe buffers for each level. If you hold the output so
-long that a level finishes a stripe while both of its buffers still wait to be
-sent, that new stripe is dropped (its chunks are never sent), the stripes
-already waiting are kept, and the output overrun flag is set.
+The chip keeps two stripe buffers for each level, and the stripes of a level
+take them in turn, also a stripe that is dropped. A new stripe is dropped (its
+chunks are never sent) when the buffer it takes still holds a stripe that
+waits to be sent, or when the unsent LL stripe of a tile with fewer levels
+holds its words, and the output overrun flag is set. A stripe of an older tile
+still goes in ahead of a newer tile's LL stripe whose copy has not begun
+(section Drops at a level count decrease). The stripes already waiting are
+kept. At the end of a tile, and where a tile follows one of full height, the
+chip delays such a stripe's start until its buffer is free, but never while
+an input row waits for it. If you hold the output long, new stripes are
+therefore dropped, and no input row is.
 
 At the full pixel rate the stream fills 91.5% of the output bus. When a tile
 with fewer levels follows one with more, the older tile's last stripes and the

@@ -511,7 +511,8 @@ holds up the LL copy, which happens only when the level count drops. Its
 has. With one level the stripe also carries LL (1,040 words, 7.3 row times),
 and no other level competes with it. A 5/3 tile after a 9/7 tile starts its
 first stripe two rows earlier, which leaves 8 row times, still enough in both
-cases. A stripe of level ``k`` gets its buffer back ``8 * 2^(k-1)`` rows after
+cases. A short last tile can start its stripes sooner than that, and the
+scheduler then holds the pass that starts one (see below). A stripe of level ``k`` gets its buffer back ``8 * 2^(k-1)`` rows after
 it becomes urgent. These periods divide each other, so serving the lower
 level first among the urgent stripes keeps every level in time while the
 stream stays below the bus rate.
@@ -526,15 +527,24 @@ row of that stripe has been copied. Otherwise, and for a stripe of a newer
 tile, the overlapping stripe is dropped, so that no copied LL word is
 overwritten.
 
-A stripe whose buffer is still occupied when it starts is dropped, and the
-output overrun flag is set. With the 9/7 filter the last row pass and the
-closing passes of a tile emit its last LL rows closer together than its other
-passes do, so the last stripe of a level can start before the bus has sent the
-stripe two before it. To keep that stripe, the scheduler holds such a pass
-while the stripe two before it, of the same tile, is still in its buffer (see
-Scheduling rules). An LL stripe is also dropped when the copy falls
-four rows behind. If some of its chunks have already been sent, the stripe
-ends after the chunk in progress.
+A stripe is dropped when, as it starts, the buffer it takes still holds an
+unsent stripe, or the unsent LL stripe of an older tile with fewer levels
+holds its words and the stripe may not go in ahead of it (above). The
+output overrun flag is then set. A level's stripes take its two buffers in
+turn, also a stripe that is dropped. A stripe that starts in the cycle in
+which its buffer's last read is done takes the buffer. An LL stripe is also
+dropped when the copy falls four rows behind. If some of its chunks have
+already been sent, the stripe ends after the chunk in progress.
+
+Two cases start a stripe sooner than the deadlines above allow. With the 9/7
+filter the last row pass and the closing passes of a tile emit its last LL
+rows closer together than its other passes do, so the last stripe of a level
+can start before the bus has sent the stripe two before it. A short last
+tile emits its stripes faster than its rows arrive, so its stripe of a level
+can start while the full tile before it still has a stripe in the same
+buffer, or while that tile's LL stripe still holds the words of a level that
+the short tile has and it has not. To keep such a stripe, the scheduler holds
+the pass that starts it (see Scheduling rules).
 
 Row budget
 ----------
@@ -571,20 +581,34 @@ the same level started at least 16 cycles before.
   level).
 - Among ready passes, a level-1 row that has waited 32 cycles or more goes
   first, and otherwise the highest level goes first.
-- A tile's last row pass or closing pass that emits the first row of a
-  stripe waits while that level's other stripe buffer holds an unsent stripe
-  of the same tile. ``cb_asm`` gives the scheduler, for each level, whether
-  that buffer is occupied and the tile number of its stripe, from registers.
-  Stripes of other tiles never hold a pass, so a frame sent with less than
-  the interface guide's gap or line blanking still loses a stripe, and the
-  input is never held up by an older frame.
+- A pass that emits the first row of a stripe waits while the buffer that
+  the stripe takes holds an unsent stripe of an older tile of full height,
+  or of the same tile when the pass is the tile's last row pass or a closing
+  pass. It also waits while the unsent LL stripe of an older tile of full
+  height with fewer levels holds the stripe's words. ``cb_asm`` gives the
+  scheduler, from registers, whether each level's next buffer is occupied
+  and the tile number of its stripe, and for each LL stripe of levels 1 to 4
+  whether it is unsent and its tile number. The scheduler marks a tile that
+  ends before its configured height when its last row arrives, and the
+  stripes of such a tile hold no pass of a later tile, so a frame sent with
+  less than the interface guide's gap after a short tile still loses a
+  stripe.
+- No pass waits for a stripe while a level-1 row that has waited 32 cycles or
+  more cannot start. Once that happens, passes go ahead until the row's pass
+  has started, and their stripes are dropped if their buffers are still
+  taken. The input is therefore never held up by a stripe, and a long output
+  hold loses only stripes.
 - A new pass can start in the cycle after the last pair of the previous one.
 
 Level 1 gets its place because its row slot must be read before the pixel
 domain needs it again, one row time after the release. A lone closing pass of
 level 1 (128 cycles) can delay a released row by at most 130 cycles, well
 within that time. The higher levels give way only for a while, because a
-level-1 pass that would fill an LL slot waits for level 2 to read it.
+level-1 pass that would fill an LL slot waits for level 2 to read it. When a
+held pass keeps such a slot, the holds end 32 cycles after the row was
+accepted, and the held passes of the levels above then start in turn, each
+freeing the LL slot that the level below waits for. At five levels that takes
+at most 8 + 16 + 32 + 64 = 120 cycles of pairs.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
@@ -650,9 +674,12 @@ The order in which the reader serves stripes is given under "Stripe
 buffers". Each level has a ping and a pong buffer, so a finished level-1
 stripe has about one stripe time (eight rows, 11.4 us) before its buffer is
 needed again. This is the slack that a hold on the output can use before a
-stripe is dropped. The capacity run of the bench found 176 core cycles a row
-sustained and 170 not, which puts the bus at 99.8% and 103% of its rate, so
-the output bus and not the core sets the chip's capacity.
+stripe is dropped. The capacity run of the bench sustains its lowest step,
+170 core cycles a row, at which the stream needs 103% of the bus. Over the
+run's three 64-row tiles the stripe buffers, and the scheduler's holds at the
+tile boundaries, take up the excess. Over a long run the output bus, which
+the stream fills at about 176 core cycles a row, and not the core sets the
+chip's capacity.
 
 SRAM read path
 --------------

@@ -93,6 +93,9 @@ module cb_asm (
 
   output logic [4:0]  stripe_wait,
   output logic [39:0] stripe_wait_tile,
+  output logic [4:0]  stripe_next_buffer,
+  output logic [7:0]  ll_stripe_wait,
+  output logic [23:0] ll_stripe_tile,
 
   output logic        output_overrun_event
 );
@@ -388,6 +391,12 @@ module cb_asm (
       level_buffer <= '1;
     end else begin
       for (int i = 0; i < 10; i++) begin
+        // Free the slot once its last read is done. A stripe that opens in the same cycle takes the slot, so
+        // the open below must come after the free.
+        if (stripe_done && (done_slot == 4'(i))) begin
+          slot_state[i] <= SLOT_FREE;
+        end
+
         // Open a stripe in a free slot
         if (start_accept && (lane1_slot == 4'(i))) begin
           slot_state[i] <= SLOT_FILL;
@@ -450,11 +459,6 @@ module cb_asm (
           slot_chunk[i] <= offer_next_chunk;
         end
 
-        // Free the slot once its last read is done
-        if (stripe_done && (done_slot == 4'(i))) begin
-          slot_state[i] <= SLOT_FREE;
-        end
-
         // Give up a stripe whose LL rows could not be copied in time. One that has begun to go out is cut
         // at its next chunk.
         if (copy_abort && (copy_abort_slot == 4'(i))) begin
@@ -494,6 +498,26 @@ module cb_asm (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       stripe_wait_tile[8 * k +: 8] <= slot_tile[{3'(k), !level_buffer[k]}];
+    end
+  end
+
+  // Tell the scheduler which LL stripes of levels 1 to 4 still hold words of the higher levels, so that it can
+  // hold a pass whose stripe would be refused on one of them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_next_buffer <= '0;
+      ll_stripe_wait <= '0;
+    end else begin
+      stripe_next_buffer <= ~level_buffer;
+      for (int i = 0; i < 8; i++) begin
+        ll_stripe_wait[i] <= slot_has_ll[i] && slot_occupied[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      ll_stripe_tile[3 * i +: 3] <= slot_tile[i][2:0];
     end
   end
 

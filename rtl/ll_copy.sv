@@ -197,8 +197,10 @@ module ll_copy (
   assign copy_buffer = current_buffer;
 
   // Read two columns a word, at most four words ahead, which covers the two-cycle read latency.
-  // Every LL row has an even number of words, so a pair never straddles two rows.
-  assign copy_read_request = active && !reads_done && (data_count + {2'b00, inflight_first} + {2'b00, inflight_second} < 3'd4);
+  // Every LL row has an even number of words, so a pair never straddles two rows. An aborted row reads
+  // nothing, because lane 0 may already be writing a newer row into the same words.
+  assign copy_read_request = active && !reads_done && !current_aborted
+                             && (data_count + {2'b00, inflight_first} + {2'b00, inflight_second} < 3'd4);
   assign copy_read_address = ring_address(current_level, current_slot, read_word);
   assign read_go = copy_read_request && copy_read_grant;
   assign data_arrive = inflight_second;
@@ -209,8 +211,11 @@ module ll_copy (
   assign write_buffer = current_buffer;
   assign write_address = stripe_address(current_level, current_slot, write_group);
   assign write_data = {data_word[data_read_pointer + 2'd1], data_word[data_read_pointer]};
-  assign write_advance = active && data_pair && (write_grant || current_aborted);
-  assign row_finish = write_advance && (write_group == last_group(current_level));
+  assign write_advance = active && data_pair && !current_aborted && write_grant;
+
+  // Finish an aborted row at once when no read of it is in flight
+  assign row_finish = (write_advance && (write_group == last_group(current_level)))
+                      || (active && current_aborted && !inflight_first && !inflight_second);
 
   // Queue a finished LL row, or give up its stripe when the queue is full
   always_comb begin
@@ -362,8 +367,11 @@ module ll_copy (
 
       data_count <= data_count + {2'b00, data_arrive} - {1'b0, write_advance, 1'b0};
 
+      // Drop the words that an aborted row read before it was aborted
       if (row_finish) begin
         active <= 1'b0;
+        data_count <= 3'd0;
+        data_read_pointer <= data_write_pointer + {1'b0, data_arrive};
       end
     end
   end

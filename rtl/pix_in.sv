@@ -159,10 +159,10 @@ module pix_in (
     end
 
     // End the tile at the held row as soon as a row finds no slot, so that the core can close the tile
-    // before the next one starts
+    // before the next one starts. Bit 5 marks a tile that ends before its configured height.
     if (deny && held_valid) begin
       release_valid = 1'b1;
-      release_info = {held_epoch, held_first, 1'b1, 1'b0, held_blank, held_filter, held_levels};
+      release_info = {held_epoch, held_first, 1'b1, ~held_last, held_blank, held_filter, held_levels};
     end
 
     // Release the last row of a frame, as a blank row if it was cut short
@@ -170,10 +170,10 @@ module pix_in (
       if (row_open && row_keep) begin
         release_valid = 1'b1;
         release_slot = open_slot;
-        release_info = {open_epoch, open_first, 1'b1, 1'b1, 1'b1, open_filter, open_levels};
+        release_info = {open_epoch, open_first, 1'b1, ~open_last, 1'b1, open_filter, open_levels};
       end else if (held_valid) begin
         release_valid = 1'b1;
-        release_info = {held_epoch, held_first, 1'b1, 1'b1, held_blank, held_filter, held_levels};
+        release_info = {held_epoch, held_first, 1'b1, ~held_last, held_blank, held_filter, held_levels};
       end
     end
   end

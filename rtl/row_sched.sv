@@ -27,6 +27,9 @@ module row_sched #(
   input  logic        ll_row_last,
   input  logic [4:0]  stripe_wait,
   input  logic [39:0] stripe_wait_tile,
+  input  logic [4:0]  stripe_next_buffer,
+  input  logic [7:0]  ll_stripe_wait,
+  input  logic [23:0] ll_stripe_tile,
 
   output logic        pair_valid,
   output logic [15:0] pair_even,
@@ -134,11 +137,13 @@ module row_sched #(
   logic       head_first;
   logic       head_last;
   logic       head_blank;
+  logic       head_short;
   logic       head_filter;
   logic [2:0] head_levels;
 
   assign head_first = head_info[7];
   assign head_last = head_info[6];
+  assign head_short = head_info[5];
   assign head_blank = head_info[4];
   assign head_filter = head_info[3];
   assign head_levels = head_info[2:0];
@@ -149,6 +154,8 @@ module row_sched #(
   logic [2:0]             bank_levels_table [4];
   logic [3:0]             bank_filter_table;
   logic [7:0]             bank_tile_table [4];
+  logic [3:0]             bank_known;
+  logic [3:0]             bank_short;
   logic [3:0]             bank_successor_known;
   logic [2:0]             bank_successor_levels [4];
   logic [3:0]             bank_releasing;
@@ -180,6 +187,7 @@ module row_sched #(
   logic [1:0] queue_last [1:4];
 
   logic [1:0] slot_busy [4];
+  logic       input_waiting;
 
   // Commit of a pass, declared here for the state updates
 
@@ -274,6 +282,8 @@ module row_sched #(
     if (!rst_n) begin
       bank_used <= 4'd0;
       bank_filter_table <= 4'd0;
+      bank_known <= 4'd0;
+      bank_short <= 4'd0;
       bank_successor_known <= 4'd0;
       bank_releasing <= 4'd0;
       bank_pointer <= 2'd0;
@@ -322,6 +332,8 @@ module row_sched #(
         bank_levels_table[free_bank] <= head_levels;
         bank_filter_table[free_bank] <= head_filter;
         bank_tile_table[free_bank] <= tile_count;
+        bank_known[free_bank] <= 1'b1;
+        bank_short[free_bank] <= 1'b0;
         bank_successor_known[free_bank] <= 1'b0;
         bank_pointer <= free_bank + 2'd1;
         newest_valid <= 1'b1;
@@ -340,6 +352,12 @@ module row_sched #(
       // Age the waiting level 1 row
       if (level1_ready && level1_age != 7'd127) begin
         level1_age <= level1_age + 7'd1;
+      end
+
+      // Mark a tile that ends before its configured height. The mark stays after the bank is freed, until a
+      // new tile takes the bank, because the tile's stripes can wait for the bus that long.
+      if (accept && head_last && head_short) begin
+        bank_short[accept_bank] <= 1'b1;
       end
 
       // Hold an accepted row for its level 1 pass
@@ -399,7 +417,14 @@ module row_sched #(
       logic       slot_clear;
       logic       ring_clear;
       logic [1:0] emit_bank;
+      logic [7:0] emit_tile;
       logic       tail;
+      logic       buffer_taken;
+      logic       region_taken;
+      logic [2:0] tile_distance;
+      logic       wait_full;
+      logic [2:0] region_tile;
+      logic       region_full;
 
       closing = (close_due[i] != 2'd0);
       bank_of_close = close_bank[i];
@@ -473,12 +498,42 @@ module row_sched #(
         end
       end
 
-      // Hold a pass at the end of a tile that opens a stripe on an unsent stripe of the same tile. The 9/7
-      // filter emits a tile's last rows faster than its rows arrive, so that stripe can open before the bus
-      // has sent the one two before it, and a stripe refused at its start is lost.
+      // Hold a pass that opens a stripe on a buffer that still holds an unsent stripe, since a stripe refused
+      // at its start is lost. The 9/7 filter emits a tile's last rows faster than its rows arrive, and a short
+      // tile emits its stripes faster than the full tile before it, so either can catch up with a stripe that
+      // the bus has not sent. A stripe of the same tile holds only the tile's last passes, and one of an older
+      // tile only while that tile is known to have its full height, so that a frame sent with less than the
+      // interface guide's gap after a short tile still loses a stripe.
+      emit_tile = bank_tile_table[emit_bank];
       tail = merged_comb[i] | close_comb[i] | in_last[i];
-      if (emits && (place == 2'd0) && tail && stripe_wait[i]
-          && (stripe_wait_tile[8 * i +: 8] == bank_tile_table[emit_bank])) begin
+      wait_full = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        if (bank_known[b] && !bank_short[b] && (bank_tile_table[b] == stripe_wait_tile[8 * i +: 8])) begin
+          wait_full = 1'b1;
+        end
+      end
+      buffer_taken = stripe_wait[i] & ((stripe_wait_tile[8 * i +: 8] == emit_tile) ? tail : wait_full);
+
+      // Hold it too while the unsent LL stripe of an older full tile with fewer levels covers the stripe's
+      // words, because the assembler refuses the stripe for it
+      region_taken = 1'b0;
+      for (int m = 0; m < i; m++) begin
+        region_tile = ll_stripe_tile[3 * (2 * m + int'(stripe_next_buffer[i])) +: 3];
+        tile_distance = region_tile - emit_tile[2:0];
+        region_full = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          if (bank_known[b] && !bank_short[b] && (bank_tile_table[b][2:0] == region_tile)) begin
+            region_full = 1'b1;
+          end
+        end
+        if (ll_stripe_wait[2 * m + int'(stripe_next_buffer[i])] && tile_distance[2] && region_full) begin
+          region_taken = 1'b1;
+        end
+      end
+
+      // Hold nothing while an urgent level 1 row cannot start, so that its input row buffer slot is freed in
+      // time and a hold loses only stripes
+      if (emits && (place == 2'd0) && !input_waiting && (buffer_taken || region_taken)) begin
         slot_clear = 1'b0;
       end
 
@@ -488,6 +543,18 @@ module row_sched #(
   end
 
   assign urgent_comb = level1_ready & (level1_age >= 7'(URGENT_AGE));
+
+  // Release every hold once an urgent level 1 row is not ready, until that row's pass starts. The release
+  // holds until then because the row becomes ready only once the holds are gone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_waiting <= 1'b0;
+    end else if (level1_take || !level1_ready) begin
+      input_waiting <= 1'b0;
+    end else if (urgent_a && !ready_a[0]) begin
+      input_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -175,6 +175,9 @@ module runnel_core (
   logic        read_grant;
   logic [4:0]  stripe_wait;
   logic [39:0] stripe_wait_tile;
+  logic [4:0]  stripe_next_buffer;
+  logic [7:0]  ll_stripe_wait;
+  logic [23:0] ll_stripe_tile;
 
   // Flags
   logic        input_overrun_event;
@@ -307,6 +310,9 @@ module runnel_core (
     .ll_row_last(ll_row_last),
     .stripe_wait(stripe_wait),
     .stripe_wait_tile(stripe_wait_tile),
+    .stripe_next_buffer(stripe_next_buffer),
+    .ll_stripe_wait(ll_stripe_wait),
+    .ll_stripe_tile(ll_stripe_tile),
     .pair_valid(pair_valid),
     .pair_even(pair_even),
     .pair_odd(pair_odd),
@@ -512,6 +518,9 @@ module runnel_core (
     .read_grant(read_grant),
     .stripe_wait(stripe_wait),
     .stripe_wait_tile(stripe_wait_tile),
+    .stripe_next_buffer(stripe_next_buffer),
+    .ll_stripe_wait(ll_stripe_wait),
+    .ll_stripe_tile(ll_stripe_tile),
     .output_overrun_event(output_overrun_event)
   );
 

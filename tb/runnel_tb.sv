@@ -1029,8 +1029,12 @@ module runnel_tb;
     pause_cycles = OneRowBlanking;
     run_plain("one_row_tile", 0);
     reset_between();
-    pause_cycles = 64;
-    run_below_gap("one_row_tile", FrameGap, 1, 2);
+
+    // Send the one-row tile with no blanking, where every stripe must arrive at five levels, because the
+    // scheduler holds the single row's level-2 pass until the full tile's stripe in its buffer has left
+    pause_row = -1;
+    pause_cycles = 0;
+    run_plain("one_row_tile", 0);
   endtask
 
   // Short frame gap: frames of fewer than 64 rows after the interface guide's gap and below their least gap

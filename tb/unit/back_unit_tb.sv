@@ -181,6 +181,9 @@ module back_unit_tb;
     .read_grant               (read_grant),
     .stripe_wait              (),
     .stripe_wait_tile         (),
+    .stripe_next_buffer       (),
+    .ll_stripe_wait           (),
+    .ll_stripe_tile           (),
     .output_overrun_event     (output_overrun_event)
   );
 
