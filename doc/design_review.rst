@@ -8,6 +8,10 @@ with a failing case. The table gives the fix that the specification now
 contains and the test or run that covers it. The column "Status" gives the
 outcome of the latest run of the named test.
 
+Cases F1 to F5 are faults of the RTL that simulation of the release 1.3
+design showed, each with its failing case run on the testbench. Their fix is
+in the RTL and in the specification.
+
 Cases C1 to C13 come from the first review of the output channel change,
 which placed the output registers in a channel beside their pads, gave the
 output clock a last level of group buffers balanced by delay buffers, and
@@ -377,3 +381,48 @@ release 1.1 build.
      - Cases C1 to C12
      - This review
      - fixed in the documents
+   * - F1
+     - A long ``out_hold`` or a slow ``out_clk`` over the end of a frame
+       whose last tile is short (9/7, five levels, a 27-row frame, the
+       interface guide's gap, a 128-row frame) cut the next frame's tile to
+       one or two rows with the input overrun flag. A pass held for an
+       unsent stripe of its tile kept an input row slot or an LL row slot.
+     - high
+     - The scheduler releases every hold while an urgent level-1 row cannot
+       start, until that row's pass starts (specification, "Scheduling
+       rules").
+     - Bench run ``hold_short_tile``
+     - passes
+   * - F2
+     - A four-row five-level tile after a 128-row two-level tile lost its
+       stripes of levels 3 to 5 with ``out_hold`` low and the gaps kept,
+       on the older tile's unsent LL stripes, which hold those levels' words.
+     - medium
+     - The scheduler holds a pass whose stripe the unsent LL stripe of an
+       older tile of full height covers.
+     - Bench run ``level_increase``
+     - passes
+   * - F3
+     - A short last tile of 6 or 9 rows behind a full tile of its frame lost
+       a stripe with the gap kept, on the full tile's unsent stripe in the
+       same buffer.
+     - medium
+     - The scheduler holds a pass whose stripe would open on an unsent
+       stripe of an older tile of full height.
+     - Bench run ``short_last_tile``
+     - passes
+   * - F4
+     - After a change to fewer levels, the LL copy read LL buffer words
+       that lane 0 wrote in the same cycle, which the macro does not define.
+     - high
+     - An aborted copy row reads nothing and ends once no read is in
+       flight.
+     - Bench run ``ll_copy``, with the LL buffer wrapper's assertion
+     - passes
+   * - F5
+     - A stripe that opened in the cycle in which its buffer's last read was
+       done was lost without the output overrun flag.
+     - medium
+     - The stripe takes the buffer.
+     - Bench run ``hold_stripe_free``
+     - passes
