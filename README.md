@@ -204,18 +204,16 @@ its SIGNOFF PASS counts as signed off.
 | `make ci` | The checks of every landing (the test command), including the unit benches and both proofs |
 | `make vectors` | Regenerates the testbench cases from the reference model |
 | `make gds-vlane abstract-vlane`, `make gds-runnel` | Flow of each level to GDS, the lane first |
-| `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip beside the output pad ECO's build, then of the ECO, with `--record` |
-| `make eco` | The output pad ECO on the chip's routed database: the RTL copy with `eco/runnel_eco1.patch`, its synthesis, the pad swap, the final views and the GDS in `build/runnel_eco1/` |
-| `make eco-rtl` | Only the ECO's RTL copy and design file, which CI checks against the patch |
+| `make signoff` | Whole `signoff run` of the lane beside the chip's layout, then of the chip, with `--record` |
 | `make checks` | The project's own checks of the targets that sign-off does not measure |
 | `make unit-benches` | Unit benches of the assembler and output link, the pixel input and scheduler, and the horizontal unit, with a PASS or FAIL line for each test |
 | `make row-sched-proof` | Proof that the row scheduler with its candidate close flag never reset equals the design from reset |
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
-| `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the ECO's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
+| `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the chip's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back; the chip's views come from the ECO's database |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
 A rebuild from a clean checkout took about 7 minutes for the lane and 33
 minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 18
@@ -223,5 +221,12 @@ minutes in all (`runs/28_release_1_3.rst`). Keep `THREADS` the same for every ta
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
+
+The chip carries sg13g2_IOPadOut16mA pads on the output bus and `out_clk_fwd`
+in its RTL. Release 1.3 put them there by an ECO on its routed database, and
+the ECO's patch and scripts stay in the tree outside the build and CI:
+`eco/runnel_eco1.patch`, `flow/eco_pads.tcl`, `scripts/eco_rtl.py` and
+`signoff/runnel_eco1.toml`. They run at commit 8ea37ed, with `make eco` and
+`make signoff`.
 The project's own checks stand in `scripts/checks/` and are described in its
 README.
