@@ -27,6 +27,9 @@ CORNER_UM = 180.0
 SRAM_COUNT = 12
 # The core's edges snap to rows and sites, and the floorplan keeps two rows of allowance.
 SNAP_ALLOWANCE_UM = 10.0
+# Cell and SRAM area of the synthesized netlists at RTL freeze (commit 270087d), chip and two lanes, which
+# fixed the die. Later RTL changes leave the die as it is.
+FREEZE_AREA_UM2 = 406163.0 + 352247.0 + 1136683.0
 
 # Layers of each level: signals, grid straps and ring
 SIGNAL_TOP = {"runnel": "TopMetal1", "vlane": "Metal5"}
@@ -102,7 +105,7 @@ def sram_area(block):
 
 
 def synthesized_area(level):
-    """The cell and SRAM area of a level's synthesized netlist, the area at RTL freeze."""
+    """The cell and SRAM area of a level's synthesized netlist."""
     report = os.path.join(ROOT, "build", level, "1_synth_stat.rpt")
     match = re.search(r"Chip area for module '\\[^']+': ([0-9.]+)", open(report).read())
     if match is None:
@@ -127,8 +130,9 @@ def check_die(checker, chip, lane):
     print(f"  utilization of the placed databases {utilization:.4f}")
 
     # Size the die by the rule, from the area at RTL freeze
-    frozen = (synthesized_area("runnel") + len(lanes) * synthesized_area("vlane"))
+    frozen = FREEZE_AREA_UM2
     frozen_utilization = frozen / core_area
+    synthesized = synthesized_area("runnel") + len(lanes) * synthesized_area("vlane")
     die = chip.getDieArea()
     side = um(chip, die.dx())
     checker.report(die.dx() == die.dy(), f"die {side:.1f} x {um(chip, die.dy()):.1f} um is square")
@@ -142,7 +146,8 @@ def check_die(checker, chip, lane):
     margin = um(chip, die.dx() - core.dx())
     core_limited = math.sqrt(frozen / UTILIZATION) + margin
     rule = max(pad_limited, core_limited)
-    print(f"  synthesized cells and SRAMs {frozen:.0f} um2 fill {frozen_utilization:.4f} of the core")
+    print(f"  synthesized cells and SRAMs at RTL freeze {frozen:.0f} um2 fill {frozen_utilization:.4f} of the core; "
+          f"now {synthesized:.0f} um2, {synthesized / core_area:.4f}")
     print(f"  pad ring {pad_limited:.1f} um ({offset:.0f} um bond pads and seal ring each side), "
           f"core at {UTILIZATION:.0%} {core_limited:.1f} um with the {margin / 2:.1f} um ring each side")
     checker.report(0.0 <= side - rule <= SNAP_ALLOWANCE_UM,
