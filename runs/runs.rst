@@ -349,6 +349,33 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no antenna net
      - 531,133 (cells, sign-off)
+   * - ``29_rtl_faults.rst``
+     - ``runnel``
+     - testbench on the RTL before and after the five faults' mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``30_release_1_4.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - n/a
+     - 0 (sign-off)
+     - not measured
+   * - ``30_release_1_4.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout with the 16 mA pads in the RTL, and the release run
+     - +0.393 (sign-off)
+     - 0.00 (sign-off)
+     - +0.063 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no antenna net
+     - 544,422 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

@@ -9,31 +9,60 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.3 build
-(`runs/28_release_1_3.rst`), the whole `signoff run`s and the release runs of
-the lane, the chip and the chip's output pad ECO end in SIGNOFF PASS. The
-hand-off views of the chip come from the ECO, which puts 16 mA pads on the
-output bus. `signoff/pending` lists the items that are still open, each with
-its figure. The table gives each target of the specification against the
-latest measured figure, with the run and the commit that made it.
+The lane and the chip are signed off. On the release 1.4 build
+(`runs/30_release_1_4.rst`), the whole `signoff run`s and the release runs of
+the lane and the chip end in SIGNOFF PASS. `signoff/pending` lists the items
+that are still open, each with its figure. The table gives each target of the
+specification against the latest measured figure, with the run and the commit
+that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 176 (`FIGURE row_cycles`); every bench run passes on the RTL | `runs/28_release_1_3.rst` | 85cb36d |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.348 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/28_release_1_3.rst` | 85cb36d |
-| Hold at every corner, both modes | lane +0.064 ns; chip +0.058 ns (fast corner, both modes) | `runs/28_release_1_3.rst` | 85cb36d |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/28_release_1_3.rst` | 85cb36d |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the ECO's 16 mA pads with at least +0.378 ns setup and +0.531 ns hold (slow) | `runs/28_release_1_3.rst` | 85cb36d |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/28_release_1_3.rst` | 85cb36d |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.215 ns, skew 0.450 ns (slow); 1.470 ns, 0.280 ns (fast), own check | `runs/28_release_1_3.rst` | 85cb36d |
-| Hold buffers under 8% of cell area | 2.21% | `runs/28_release_1_3.rst` | 85cb36d |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,015 to 1,016 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/28_release_1_3.rst` | 85cb36d |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.581 | `runs/28_release_1_3.rst` | 85cb36d |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/28_release_1_3.rst` | 85cb36d |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.21%, VSS 0.85%; lane 0.07% | `runs/28_release_1_3.rst` | 85cb36d |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels and on the ECO | `runs/28_release_1_3.rst` | 85cb36d |
-| About 31,000 cells | 35,440 synthesized cells (top 20,194, each lane 7,623), 14% over the estimate | `runs/28_release_1_3.rst` | 85cb36d |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.1%, mutants 93.3% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/28_release_1_3.rst` | 85cb36d |
+| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/30_release_1_4.rst` | dc8ea67 |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.393 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/30_release_1_4.rst` | dc8ea67 |
+| Hold at every corner, both modes | lane +0.064 ns; chip +0.063 ns (fast corner, both modes) | `runs/30_release_1_4.rst` | dc8ea67 |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/30_release_1_4.rst` | dc8ea67 |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.393 ns setup and +0.515 ns hold (slow) | `runs/30_release_1_4.rst` | dc8ea67 |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/30_release_1_4.rst` | dc8ea67 |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.163 ns, skew 0.444 ns (slow); 1.399 ns, 0.234 ns (fast), own check | `runs/30_release_1_4.rst` | dc8ea67 |
+| Hold buffers under 8% of cell area | 2.11% | `runs/30_release_1_4.rst` | dc8ea67 |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/30_release_1_4.rst` | dc8ea67 |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.584 (floorplan check at 32f51f3 on this build) | `runs/30_release_1_4.rst` | dc8ea67 |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/30_release_1_4.rst` | dc8ea67 |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.16%, VSS 0.83%; lane 0.07% | `runs/30_release_1_4.rst` | dc8ea67 |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/30_release_1_4.rst` | dc8ea67 |
+| About 31,000 cells | 36,493 synthesized cells (top 21,247, each lane 7,623), 18% over the estimate | `runs/30_release_1_4.rst` | dc8ea67 |
+| Coverage 90% and mutants | chip lines 98.5%, branches 98.0%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/30_release_1_4.rst` | dc8ea67 |
+
+## Release 1.4
+
+Release 1.4 is commit dc8ea67. It mends the five RTL faults of
+`runs/29_rtl_faults.rst`, and the chip's RTL carries the 16 mA output pads
+that release 1.3 put in by an ECO, so the chip was laid out again from its
+RTL. A clean clone of dc8ea67, with an empty `build/` and an empty `HOME`, ran
+`make signoff` at 8 threads without a stop in 1 hour and 5 minutes, and both
+levels' whole runs end in SIGNOFF PASS. `make checks`, `make handoff` and the
+release runs of the lane and the chip followed in the same checkout at the
+same thread count, one after the other, and both release runs pass
+(`runs/30_release_1_4.rst`). `make checks` failed only the output bounce
+check, which is on the pending list, and the floorplan check, which took the
+area at RTL freeze from the current netlists. Commit 32f51f3 gives that check
+the area at freeze, and on the same build it passes. The chip meets setup at
++0.393 ns and hold at +0.063 ns, and the output bus keeps at least +0.393 ns
+of setup and +0.515 ns of hold against `out_clk_fwd`. Flat timing on the
+kit's newer cell Liberty (+0.031 ns against 0.05 ns) stays open, and so does
+the global route correlation, which now reads 0.32 ns less setup at global
+route than on the routed database before repair, against 0.1 ns.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff`, both levels from an empty `build/` | 1 h 5 min |
+| of which the chip's layout, floorplan to GDS | 40 min |
+| of which the chip's whole sign-off run | 19 min |
+| `make checks`, with `make sso` | 6.5 min |
+| `make handoff` | 31 s |
+| `signoff run signoff/vlane.toml --release` | 4.7 min |
+| `signoff run signoff/runnel.toml --release` | 16 min |
 
 ## Release 1.3
 
@@ -173,6 +202,18 @@ The first buffer stands in for the registers' clock-to-output
 passes its bench, gate simulation, coverage, mutant and equivalence checks with
 it.
 
+Five faults found in simulation of the release 1.3 RTL changed the scheduler,
+the code-block assembler, the LL copy and the pixel input, each after a bench
+run that failed on it (`runs/29_rtl_faults.rst`, design review F1 to F5). The
+scheduler holds a pass whose stripe would open on an unsent stripe of an older
+tile of full height or on such a tile's LL stripe, as well as on an unsent
+stripe of its own tile at the tile's end, and it releases every hold while a
+level-1 row waits. The pixel input marks a tile that ends before its height,
+the assembler reports its LL stripes and each level's next buffer, an aborted
+LL copy row reads nothing, and a stripe that opens in the cycle its buffer is
+freed keeps the buffer. The chip's synthesized cells rose from 20,194 to
+21,247.
+
 | Outline | Value |
 | --- | --- |
 | Die | 2,599 um square (6.755 mm2) |
@@ -215,9 +256,9 @@ its SIGNOFF PASS counts as signed off.
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took about 7 minutes for the lane and 33
-minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 18
-minutes in all (`runs/28_release_1_3.rst`). Keep `THREADS` the same for every target
+A rebuild from a clean checkout took about 6 minutes for the lane and 40
+minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 5
+minutes in all (`runs/30_release_1_4.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
