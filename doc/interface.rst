@@ -223,9 +223,8 @@ larger tiles followed by a one-row frame, over last tiles of 1, 2, 3, 9, 17,
 18, 34 and 66 rows with one, two, three and five levels of either filter, and
 over last tiles of one and two rows with one to five levels of 9/7 at tile
 heights of 64, 128 and 256, with 0, 128, 192 and 256 cycles of blanking. The
-search was not exhaustive. It was made before the chip held passes for the
-stripes of older tiles, so on the current design the gaps above are enough
-but can be more than the least.
+search was not exhaustive. On this design the gaps above are enough, but they
+need not be the least.
 
 Configuration words
 -------------------
@@ -456,7 +455,7 @@ Error flags and interrupt
      - A pixel row that finds no free row buffer, a short row, or a tile that
        finds no free configuration bank
    * - Output overrun
-     - A stripe dropped because its level's buffers were full
+     - A dropped stripe (section Output hold)
    * - Bad configuration
      - A configuration word of unknown kind or with a field out of range
 
