@@ -580,7 +580,9 @@ the same level started at least 16 cycles before.
   a row pass that it cannot merge with (a row that is itself the last of its
   level).
 - Among ready passes, a level-1 row that has waited 32 cycles or more goes
-  first, and otherwise the highest level goes first.
+  first, and otherwise the highest level goes first. While the holds are
+  released for a waiting level-1 row (below), the lowest ready level goes
+  first.
 - A pass that emits the first row of a stripe waits while the buffer that
   the stripe takes holds an unsent stripe of an older tile of full height,
   or of the same tile when the pass is the tile's last row pass or a closing
@@ -604,11 +606,16 @@ Level 1 gets its place because its row slot must be read before the pixel
 domain needs it again, one row time after the release. A lone closing pass of
 level 1 (128 cycles) can delay a released row by at most 130 cycles, well
 within that time. The higher levels give way only for a while, because a
-level-1 pass that would fill an LL slot waits for level 2 to read it. When a
-held pass keeps such a slot, the holds end 32 cycles after the row was
-accepted, and the held passes of the levels above then start in turn, each
-freeing the LL slot that the level below waits for. At five levels that takes
-at most 8 + 16 + 32 + 64 = 120 cycles of pairs.
+level-1 pass that would fill an LL slot waits for level 2 to read it. A held
+pass keeps the LL slots of the level below, and while the hold lasts the
+passes of every level under it can fill their slots and queue up until the
+level-1 row cannot start. The holds then end 32 cycles after the row was
+accepted. Because the lowest ready level goes first, one pass of each level
+from the held one down starts in turn, each freeing the LL slot that the
+level below waits for, and the passes queued at the higher levels wait until
+the row's pass has started. At five levels that takes at most
+8 + 16 + 32 + 64 = 120 cycles of pairs, so the row's pass starts about 160
+cycles after the row was accepted, inside the row time.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~

@@ -573,7 +573,9 @@ module row_sched #(
   end
 
   // Stage B: highest ready level first, unless level 1 is urgent, and a waiting closing pass only when no
-  // other pass is ready
+  // other pass is ready. While the holds are released for a waiting level 1 row, the lowest ready level goes
+  // first, so that the passes between that row and its LL slot run once a level and not behind every queued
+  // pass of the levels above.
 
   logic       select_valid;
   logic [2:0] select_level;
@@ -594,11 +596,21 @@ module row_sched #(
       select_level <= 3'd0;
       select_merged <= merged_a[0];
       select_close <= close_a[0];
-      for (int i = 1; i < 5; i++) begin
-        if (eligible[i] && !(eligible[0] && urgent_a)) begin
-          select_level <= 3'(i);
-          select_merged <= merged_a[i];
-          select_close <= close_a[i];
+      if (input_waiting) begin
+        for (int i = 4; i > 0; i--) begin
+          if (eligible[i] && !eligible[0]) begin
+            select_level <= 3'(i);
+            select_merged <= merged_a[i];
+            select_close <= close_a[i];
+          end
+        end
+      end else begin
+        for (int i = 1; i < 5; i++) begin
+          if (eligible[i] && !(eligible[0] && urgent_a)) begin
+            select_level <= 3'(i);
+            select_merged <= merged_a[i];
+            select_close <= close_a[i];
+          end
         end
       end
     end
