@@ -321,6 +321,26 @@ def case_hold_stripe_free(stimulus):
     stimulus.frame(make_rows(128, seed=63))
 
 
+def case_full_tile_frames(stimulus):
+    # Send three frames of one full tile each: 9/7 with one level, 5/3 with three levels, 9/7 with four levels
+    stimulus.config(config_word(FILTER_97, 1, 128))
+    stimulus.frame(make_rows(128, seed=64))
+    stimulus.config(config_word(FILTER_53, 3, 128))
+    stimulus.frame(make_rows(128, seed=65))
+    stimulus.config(config_word(FILTER_97, 4, 128))
+    stimulus.frame(make_rows(128, seed=66))
+
+
+def case_slow_output_short_tile(stimulus):
+    # End a five-level 9/7 frame with a 2-row tile, clear the output overrun flag, then send a 64-row 5/3 frame
+    # of three levels
+    stimulus.config(config_word(FILTER_97, 5, 128))
+    stimulus.frame(make_rows(130, seed=67))
+    stimulus.config(clear_word(0x2))
+    stimulus.config(config_word(FILTER_53, 3, 64))
+    stimulus.frame(make_rows(64, seed=68))
+
+
 CASES = {
     "workload": case_workload,
     "capacity": case_capacity,
@@ -352,6 +372,8 @@ CASES = {
     "ll_copy_levels": case_ll_copy_levels,
     "ll_copy_rows": case_ll_copy_rows,
     "hold_stripe_free": case_hold_stripe_free,
+    "full_tile_frames": case_full_tile_frames,
+    "slow_output_short_tile": case_slow_output_short_tile,
 }
 
 
