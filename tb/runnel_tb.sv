@@ -22,6 +22,16 @@ module runnel_tb;
   localparam int HoldSweepSteps = 16;
   localparam realtime HoldSweepLength = 7000.0;
 
+  // Duty-cycled hold of the duty_hold run, in ns, and the number of hold phases that it steps over
+  localparam realtime DutyHoldHigh = 2000.0;
+  localparam realtime DutyHoldPeriod = 3000.0;
+  localparam int DutyHoldSteps = 12;
+
+  // Output clock periods of the slow_output runs, in ns, and their steps
+  localparam realtime SlowOutputPeriod = 29.773;
+  localparam realtime SlowShortTilePeriod = 52.872;
+  localparam int SlowOutputSteps = 4;
+
   // Configuration words
   localparam logic [23:0] BadKindWord = 24'h5A_0000;
   localparam logic [23:0] ClearInputOverrun = 24'hE0_0001;
@@ -77,6 +87,7 @@ module runnel_tb;
   realtime core_period = 7.407;
   realtime pix_period = 11.111;
   realtime out_period = 10.0;
+  realtime out_phase = 0.0;
   bit core_running = 1'b0;
   bit pix_running = 1'b0;
   bit out_running = 1'b0;
@@ -97,6 +108,7 @@ module runnel_tb;
   int chunk_start [ChunkLimit];
   int chunk_seen [ChunkLimit];
   logic [2:0] chunk_flags [ChunkLimit];
+  realtime chunk_time [ChunkLimit];
   int chunk_of [bit [28:0]];
   bit [255:0] unchecked_tiles = '0;
   bit [255:0] optional_tiles = '0;
@@ -110,6 +122,12 @@ module runnel_tb;
   logic [2:0] flags_required = 3'b000;
   int flagged_headers [3];
 
+  // Time of the stimulus's first word that clears the output overrun flag, and the first tile that starts
+  // after its last such word, which the run gives
+  realtime first_clear_time = 0.0;
+  bit stimulus_clears = 1'b0;
+  int cleared_tile = 0;
+
   // Receiver
   bit receive_enable = 1'b0;
   bit in_chunk = 1'b0;
@@ -122,6 +140,7 @@ module runnel_tb;
   int received_chunks = 0;
   int unchecked_chunks = 0;
   int cut_chunks = 0;
+  int wrong_chunks = 0;
   int last_order [6];
   realtime last_word_time = 0.0;
 
@@ -402,6 +421,7 @@ module runnel_tb;
     // Check the order within the level
     order = order_of(header);
     if (order <= last_order[level]) begin
+      wrong_chunks++;
       fail($sformatf("%s arrives after a later chunk of its level", describe(header)));
     end
     last_order[level] = order;
@@ -413,13 +433,16 @@ module runnel_tb;
       return;
     end
     if (!chunk_of.exists(key)) begin
+      wrong_chunks++;
       fail($sformatf("unexpected chunk %s", describe(header)));
       return;
     end
     index = chunk_of[key];
     chunk_seen[index]++;
     chunk_flags[index] = header[2:0];
+    chunk_time[index] = $realtime;
     if (chunk_seen[index] > 1) begin
+      wrong_chunks++;
       fail($sformatf("chunk %s arrives %0d times", describe(header), chunk_seen[index]));
       return;
     end
@@ -436,6 +459,7 @@ module runnel_tb;
       end
     end
     if (differences != 0) begin
+      wrong_chunks++;
       fail($sformatf("chunk %s: %0d of %0d words differ, first word %0d is %08h, expected %08h",
                      describe(header), differences, chunk_length, first_difference,
                      chunk_words[first_difference], expected_mem[base + first_difference]));
@@ -576,6 +600,7 @@ module runnel_tb;
     logic [31:0] word;
 
     stimulus_busy = 1'b1;
+    stimulus_clears = 1'b0;
     rows_driven = 0;
     word_in_row = 0;
     config_words_driven = 0;
@@ -615,6 +640,10 @@ module runnel_tb;
 
         // Configuration word, inside a row when one is open
         2'd1: begin
+          if (word[23:20] == 4'hE && word[1] && !stimulus_clears) begin
+            stimulus_clears = 1'b1;
+            first_clear_time = $realtime;
+          end
           pix_cycle(frame_open, word_in_row != 0, 1'b1, word[23:0]);
           config_words_driven++;
         end
@@ -667,9 +696,15 @@ module runnel_tb;
   // Start the clocks at unrelated phases and apply the first reset
   task automatic power_on();
     rst_n = 1'b0;
-    #0.9;
-    out_running = 1'b1;
-    #0.4;
+
+    // Start out_clk later by out_phase
+    fork
+      begin
+        #(0.9 + out_phase);
+        out_running = 1'b1;
+      end
+    join_none
+    #1.3;
     core_running = 1'b1;
     #1.4;
     pix_running = 1'b1;
@@ -761,26 +796,33 @@ module runnel_tb;
   endfunction
 
   // Check that every later chunk of the level of each missing optional chunk carries the output overrun flag,
-  // that some header carries it and that irq is high; return the number of missing chunks
+  // that some header carries it and that irq is high; return the number of missing chunks. When the stimulus
+  // clears the output overrun flag, a chunk of a tile before cleared_tile may have been dropped before the clear,
+  // so only the chunks that arrived before the first clear word must then carry the flag.
   task automatic check_drops_flagged(output int missing);
     logic [31:0] header;
     logic [31:0] other;
     int unflagged;
     int reported;
+    int dropped_after_clear;
+    bit after_clear;
     missing = 0;
     reported = 0;
+    dropped_after_clear = 0;
     for (int index = 0; index < chunk_count; index++) begin
       header = expected_mem[chunk_start[index]];
       if (chunk_seen[index] != 0 || !is_optional(header)) continue;
       missing++;
       if (verbose) $display("%t chunk %s never arrives", $realtime, describe(header));
+      after_clear = !stimulus_clears || int'(header[27:20]) >= cleared_tile;
+      if (after_clear) dropped_after_clear++;
 
       // Look at the chunks of the same level sent after it
       unflagged = 0;
       for (int later = 0; later < chunk_count; later++) begin
         other = expected_mem[chunk_start[later]];
         if (chunk_seen[later] != 0 && other[18:16] == header[18:16] && order_of(other) > order_of(header)
-            && !chunk_flags[later][1]) begin
+            && !chunk_flags[later][1] && (after_clear || chunk_time[later] < first_clear_time)) begin
           unflagged++;
         end
       end
@@ -795,7 +837,7 @@ module runnel_tb;
       end
     end
     $display("%t %0d optional chunks were dropped", $realtime, missing);
-    if (missing > 0) begin
+    if (dropped_after_clear > 0) begin
       if (flagged_headers[1] == 0) fail("stripes were dropped, but no header carries the output overrun flag");
       expect_irq(1'b1, "after stripes were dropped");
     end
@@ -1551,18 +1593,153 @@ module runnel_tb;
     $display("%t %0d of %0d hold steps dropped a stripe", $realtime, dropped_steps, steps);
   endtask
 
+  // Raise out_hold for hold_high of every hold_period, starting hold_phase after the call, while duty_on is set
+  bit duty_on = 1'b0;
+
+  task automatic duty_hold_output(realtime hold_high, realtime hold_period, realtime hold_phase);
+    #(hold_phase);
+    while (duty_on) begin
+      out_hold = 1'b1;
+      #(hold_high);
+      out_hold = 1'b0;
+      if (duty_on) #(hold_period - hold_high);
+    end
+  endtask
+
+  // Drive the loaded case, with a duty-cycled hold from its start when hold_high is above zero, and check that
+  // every chunk that arrives is right and that no input row is lost. Stripes may drop, each with the output
+  // overrun flag. Return whether the input overrun flag was seen.
+  task automatic run_with_drops(realtime hold_high, realtime hold_period, realtime hold_phase, output bit lost);
+    int missing;
+    clear_scoreboard();
+    for (int tile = 0; tile < 256; tile++) begin
+      set_optional_tile(tile);
+    end
+    flags_allowed = 3'b010;
+    flagged_headers[0] = 0;
+    flagged_headers[1] = 0;
+    wrong_chunks = 0;
+    if (hold_high > 0.0) begin
+      $display("%t out_hold high for %0.3f us of every %0.3f us from %0.3f ns after the stimulus starts",
+               $realtime, hold_high / 1000.0, hold_period / 1000.0, hold_phase);
+    end
+
+    // Keep the hold going until the output is complete
+    duty_on = (hold_high > 0.0);
+    fork
+      begin
+        drive_stimulus(1 << 30);
+        wait_output(40000.0);
+        duty_on = 1'b0;
+      end
+      if (hold_high > 0.0) duty_hold_output(hold_high, hold_period, hold_phase);
+    join
+    out_hold = 1'b0;
+    check_complete();
+    check_drops_flagged(missing);
+
+    // Clear the output overrun flag, after which irq must fall, because no input row may have been lost
+    send_config(ClearOutputOverrun);
+    #2000.0;
+    $display("%t case %s: %0d chunks dropped, %0d wrong chunks, %0d headers with the input overrun flag, irq %b",
+             $realtime, case_name, missing, wrong_chunks, flagged_headers[0], irq);
+    lost = (flagged_headers[0] > 0) || (irq !== 1'b0);
+    expect_irq(1'b0, "after the output overrun flag is cleared");
+  endtask
+
+  // Duty hold: three frames of one full tile each, 9/7 with one level, 5/3 with three levels and 9/7 with four
+  // levels, with the interface guide's gap and out_hold high for 2 us of every 3 us, as a receiver that takes a
+  // third of the bus holds it. The hold starts later by a twelfth of its period in each step. Stripes may drop
+  // with the output overrun flag, but every row of every tile must be transformed.
+  task automatic run_duty_hold();
+    realtime phase;
+    bit lost;
+    int lost_steps;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+    load_case("full_tile_frames");
+    lost_steps = 0;
+    for (int step = 0; step < DutyHoldSteps; step++) begin
+      if (step > 0) reset_between();
+      phase = step * DutyHoldPeriod / DutyHoldSteps;
+      $display("%t duty hold step %0d: hold phase %0.1f ns", $realtime, step, phase);
+      run_with_drops(DutyHoldHigh, DutyHoldPeriod, phase, lost);
+      if (lost) lost_steps++;
+    end
+    $display("%t %0d of %0d duty hold steps lost input rows", $realtime, lost_steps, DutyHoldSteps);
+  endtask
+
+  // Drive a case with out_hold low and a slow output clock, starting the stimulus later by a quarter of an
+  // output period in each step
+  task automatic run_slow_steps(string name, realtime period);
+    realtime delay;
+    bit lost;
+    int lost_steps;
+    out_period = period;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+    load_case(name);
+    lost_steps = 0;
+    for (int step = 0; step < SlowOutputSteps; step++) begin
+      if (step > 0) reset_between();
+      delay = step * out_period / SlowOutputSteps;
+      $display("%t slow output step %0d: output clock period %0.3f ns, stimulus delayed by %0.3f ns", $realtime,
+               step, out_period, delay);
+      #(delay);
+      run_with_drops(0.0, 0.0, 0.0, lost);
+      if (lost) lost_steps++;
+    end
+    $display("%t %0d of %0d slow output steps lost input rows", $realtime, lost_steps, SlowOutputSteps);
+  endtask
+
+  // Slow output: the three frames of the duty hold run with out_hold low and out_clk at 33.6 MHz. Stripes may
+  // drop with the output overrun flag, but every row of every tile must be transformed.
+  task automatic run_slow_output();
+    run_slow_steps("full_tile_frames", SlowOutputPeriod);
+  endtask
+
+  // Slow output after a short tile: a five-level 9/7 frame of 130 rows, whose last tile has two rows, then a
+  // clear word of the output overrun flag and a three-level 5/3 frame of 64 rows, with out_hold low and out_clk
+  // at 18.9 MHz. Stripes may drop with the output overrun flag, but all 64 rows of the last tile must be
+  // transformed.
+  task automatic run_slow_output_short_tile();
+    cleared_tile = 2;
+    run_slow_steps("slow_output_short_tile", SlowShortTilePeriod);
+  endtask
+
   // Any case with the timing given by plusargs, for debugging
   task automatic run_any_case();
     string name;
     int blank;
+    realtime hold_high;
+    realtime hold_period;
+    realtime hold_phase;
+    bit lost;
     if (!$value$plusargs("case=%s", name)) name = "workload";
     if (!$value$plusargs("blank=%d", blank)) blank = 0;
     void'($value$plusargs("lead=%d", frame_lead));
     void'($value$plusargs("gap=%d", frame_gap));
     void'($value$plusargs("pause_row=%d", pause_row));
     void'($value$plusargs("pause=%d", pause_cycles));
+    if ($value$plusargs("out_ns=%f", out_period)) out_period = round_period(out_period);
+    void'($value$plusargs("out_phase_ns=%f", out_phase));
+    void'($value$plusargs("clear_tile=%d", cleared_tile));
+    if (!$value$plusargs("hold_high_ns=%f", hold_high)) hold_high = 0.0;
+    if (!$value$plusargs("hold_period_ns=%f", hold_period)) hold_period = DutyHoldPeriod;
+    if (!$value$plusargs("hold_phase_ns=%f", hold_phase)) hold_phase = 0.0;
+    $display("%t output clock period %0.3f ns, started %0.3f ns late", $realtime, out_period, out_phase);
     power_on();
-    run_plain(name, blank);
+
+    // Allow dropped stripes with +drops or a hold, and check every chunk that arrives
+    if ($test$plusargs("drops") || hold_high > 0.0) begin
+      load_case(name);
+      blank_cycles = blank;
+      run_with_drops(hold_high, hold_period, hold_phase, lost);
+    end else begin
+      run_plain(name, blank);
+    end
   endtask
 
   // Watchdog
@@ -1589,6 +1766,9 @@ module runnel_tb;
       "capacity", "frame_short", "hold_short_tile": watchdog_ns = 3000000.0;
       "ll_copy": watchdog_ns = 4000000.0;
       "hold_stripe_free": watchdog_ns = 10000000.0;
+      "duty_hold": watchdog_ns = 15000000.0;
+      "slow_output": watchdog_ns = 6000000.0;
+      "case", "slow_output_short_tile": watchdog_ns = 4000000.0;
       "short_tile_gap", "short_frame_gap": watchdog_ns = 4000000.0;
       default: watchdog_ns = 1500000.0;
     endcase
@@ -1625,6 +1805,9 @@ module runnel_tb;
       "short_last_tile": run_short_last_tile();
       "ll_copy": run_ll_copy();
       "hold_stripe_free": run_hold_stripe_free();
+      "duty_hold": run_duty_hold();
+      "slow_output": run_slow_output();
+      "slow_output_short_tile": run_slow_output_short_tile();
       "case": run_any_case();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
