@@ -341,6 +341,16 @@ def case_slow_output_short_tile(stimulus):
     stimulus.frame(make_rows(64, seed=68))
 
 
+def case_short_tile_one_level(stimulus):
+    # End a three-level 9/7 frame with a 30-row tile, clear the output overrun flag, then send a one-level 9/7
+    # frame of a 64-row tile and a 9-row tile
+    stimulus.config(config_word(FILTER_97, 3, 128))
+    stimulus.frame(make_rows(158, seed=70))
+    stimulus.config(clear_word(0x2))
+    stimulus.config(config_word(FILTER_97, 1, 64))
+    stimulus.frame(make_rows(73, seed=71))
+
+
 CASES = {
     "workload": case_workload,
     "capacity": case_capacity,
@@ -374,6 +384,7 @@ CASES = {
     "hold_stripe_free": case_hold_stripe_free,
     "full_tile_frames": case_full_tile_frames,
     "slow_output_short_tile": case_slow_output_short_tile,
+    "short_tile_one_level": case_short_tile_one_level,
 }
 
 

@@ -30,6 +30,7 @@ module runnel_tb;
   // Output clock periods of the slow_output runs, in ns, and their steps
   localparam realtime SlowOutputPeriod = 29.773;
   localparam realtime SlowShortTilePeriod = 52.872;
+  localparam realtime SlowOneLevelPeriod = 57.1;
   localparam int SlowOutputSteps = 4;
 
   // Configuration words
@@ -1670,16 +1671,12 @@ module runnel_tb;
     $display("%t %0d of %0d duty hold steps lost input rows", $realtime, lost_steps, DutyHoldSteps);
   endtask
 
-  // Drive a case with out_hold low and a slow output clock, starting the stimulus later by a quarter of an
+  // Drive a case with out_hold low and the output clock as set, starting the stimulus later by a quarter of an
   // output period in each step
-  task automatic run_slow_steps(string name, realtime period);
+  task automatic run_slow_steps(string name);
     realtime delay;
     bit lost;
     int lost_steps;
-    out_period = period;
-    power_on();
-    frame_lead = 0;
-    frame_gap = FrameGap;
     load_case(name);
     lost_steps = 0;
     for (int step = 0; step < SlowOutputSteps; step++) begin
@@ -1697,7 +1694,11 @@ module runnel_tb;
   // Slow output: the three frames of the duty hold run with out_hold low and out_clk at 33.6 MHz. Stripes may
   // drop with the output overrun flag, but every row of every tile must be transformed.
   task automatic run_slow_output();
-    run_slow_steps("full_tile_frames", SlowOutputPeriod);
+    out_period = SlowOutputPeriod;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+    run_slow_steps("full_tile_frames");
   endtask
 
   // Slow output after a short tile: a five-level 9/7 frame of 130 rows, whose last tile has two rows, then a
@@ -1705,8 +1706,18 @@ module runnel_tb;
   // at 18.9 MHz. Stripes may drop with the output overrun flag, but all 64 rows of the last tile must be
   // transformed.
   task automatic run_slow_output_short_tile();
+    out_period = SlowShortTilePeriod;
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
     cleared_tile = 2;
-    run_slow_steps("slow_output_short_tile", SlowShortTilePeriod);
+    run_slow_steps("slow_output_short_tile");
+
+    // Send a one-level frame after a three-level frame that ends in a 30-row tile, with out_clk at 17.5 MHz.
+    // The random sequences of three frames lose the rows of the one-level frame's first tile here.
+    out_period = SlowOneLevelPeriod;
+    reset_between();
+    run_slow_steps("short_tile_one_level");
   endtask
 
   // Any case with the timing given by plusargs, for debugging
@@ -1768,7 +1779,8 @@ module runnel_tb;
       "hold_stripe_free": watchdog_ns = 10000000.0;
       "duty_hold": watchdog_ns = 15000000.0;
       "slow_output": watchdog_ns = 6000000.0;
-      "case", "slow_output_short_tile": watchdog_ns = 4000000.0;
+      "slow_output_short_tile": watchdog_ns = 6000000.0;
+      "case": watchdog_ns = 4000000.0;
       "short_tile_gap", "short_frame_gap": watchdog_ns = 4000000.0;
       default: watchdog_ns = 1500000.0;
     endcase
