@@ -391,9 +391,9 @@ holds its words, and the output overrun flag is set. A stripe of an older tile
 still goes in ahead of a newer tile's LL stripe whose copy has not begun
 (section Drops at a level count decrease). The stripes already waiting are
 kept. At the end of a tile, and where a tile follows one of full height, the
-chip delays such a stripe's start until its buffer is free, but never while
-an input row waits for it. If you hold the output long, new stripes are
-therefore dropped, and no input row is.
+chip delays such a stripe's start until its buffer is free, but not past the
+first row of the next tile, and never while an input row waits for it. If you
+hold the output long, new stripes are therefore dropped, and no input row is.
 
 At the full pixel rate the stream fills 91.5% of the output bus. When a tile
 with fewer levels follows one with more, the older tile's last stripes and the

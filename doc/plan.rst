@@ -583,8 +583,9 @@ the same level started at least 16 cycles before.
   first, and otherwise the highest level goes first. While the holds are
   released for a waiting level-1 row (below), the lowest ready level goes
   first.
-- A pass that emits the first row of a stripe waits while the buffer that
-  the stripe takes holds an unsent stripe of an older tile of full height,
+- A pass of the newest tile that emits the first row of a stripe waits while
+  the buffer that the stripe takes holds an unsent stripe of an older tile of
+  full height,
   or of the same tile when the pass is the tile's last row pass or a closing
   pass. It also waits while the unsent LL stripe of an older tile of full
   height with fewer levels holds the stripe's words. ``cb_asm`` gives the
@@ -594,7 +595,9 @@ the same level started at least 16 cycles before.
   ends before its configured height when its last row arrives, and the
   stripes of such a tile hold no pass of a later tile, so a frame sent with
   less than the interface guide's gap after a short tile still loses a
-  stripe.
+  stripe. A pass of an older tile never waits, because once a newer tile has
+  started, the older tile's remaining passes free the LL slots and LL words
+  that the newer tile's level-1 passes need.
 - No pass waits for a stripe while a level-1 row that has waited 32 cycles or
   more cannot start. Once that happens, passes go ahead until the row's pass
   has started, and their stripes are dropped if their buffers are still
@@ -614,8 +617,9 @@ accepted. Because the lowest ready level goes first, one pass of each level
 from the held one down starts in turn, each freeing the LL slot that the
 level below waits for, and the passes queued at the higher levels wait until
 the row's pass has started. At five levels that takes at most
-8 + 16 + 32 + 64 = 120 cycles of pairs, so the row's pass starts about 160
-cycles after the row was accepted, inside the row time.
+8 + 16 + 32 + 64 = 120 cycles of pairs, so with the 32 cycles of age and a
+few cycles of selection the row's pass starts about 160 cycles after the row
+was accepted, inside the row time.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~

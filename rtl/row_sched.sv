@@ -425,6 +425,7 @@ module row_sched #(
       logic       wait_full;
       logic [2:0] region_tile;
       logic       region_full;
+      logic       newest_pass;
 
       closing = (close_due[i] != 2'd0);
       bank_of_close = close_bank[i];
@@ -531,9 +532,14 @@ module row_sched #(
         end
       end
 
+      // Hold only a pass of the newest tile. Once a newer tile has started, the older tile's remaining passes
+      // free the LL slots and ring words that the newer tile's level 1 passes need, so holding them would let
+      // that work pile up in front of the input.
+      newest_pass = newest_valid & (emit_bank == newest_bank);
+
       // Hold nothing while an urgent level 1 row cannot start, so that its input row buffer slot is freed in
       // time and a hold loses only stripes
-      if (emits && (place == 2'd0) && !input_waiting && (buffer_taken || region_taken)) begin
+      if (emits && (place == 2'd0) && newest_pass && !input_waiting && (buffer_taken || region_taken)) begin
         slot_clear = 1'b0;
       end
 
