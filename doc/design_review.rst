@@ -9,8 +9,9 @@ contains and the test or run that covers it. The column "Status" gives the
 outcome of the latest run of the named test.
 
 Cases F1 to F5 are faults of the RTL that simulation of the release 1.3
-design showed, each with its failing case run on the testbench. Their fix is
-in the RTL and in the specification.
+design showed, each with its failing case run on the testbench. Simulation of
+the release 1.4 design showed more failing cases of F1. The fixes are in the
+RTL and in the specification.
 
 Cases C1 to C13 come from the first review of the output channel change,
 which placed the output registers in a channel beside their pads, gave the
@@ -387,11 +388,21 @@ release 1.1 build.
        interface guide's gap, a 128-row frame) cut the next frame's tile to
        one or two rows with the input overrun flag. A pass held for an
        unsent stripe of its tile kept an input row slot or an LL row slot.
+       Three frames of one full tile each (9/7 with one level, 5/3 with
+       three, 9/7 with four, the gap) under ``out_hold`` high for 2 us of
+       every 3 us or with ``out_clk`` at 33.6 MHz cut the third tile to 90
+       rows. After the holds were released, the higher levels' queued passes
+       ran before the level-2 pass that freed level 1's LL slot. A one-level
+       frame after a frame that ends in a short tile, with a slow
+       ``out_clk``, lost rows behind the older tile's held closing passes,
+       whose LL rows hold the ring words that the new tile's level 1 writes.
      - high
-     - The scheduler releases every hold while an urgent level-1 row cannot
-       start, until that row's pass starts (specification, "Scheduling
-       rules").
-     - Bench run ``hold_short_tile``
+     - The scheduler holds only passes of the newest tile, releases every
+       hold while an urgent level-1 row cannot start, until that row's pass
+       starts, and meanwhile starts the lowest ready level first
+       (specification, "Scheduling rules").
+     - Bench runs ``hold_short_tile``, ``duty_hold``, ``slow_output`` and
+       ``slow_output_short_tile``
      - passes
    * - F2
      - A four-row five-level tile after a 128-row two-level tile lost its
