@@ -425,6 +425,7 @@ module row_sched #(
       logic       wait_full;
       logic [2:0] region_tile;
       logic       region_full;
+      logic       newest_pass;
 
       closing = (close_due[i] != 2'd0);
       bank_of_close = close_bank[i];
@@ -531,9 +532,14 @@ module row_sched #(
         end
       end
 
+      // Hold only a pass of the newest tile. Once a newer tile has started, the older tile's remaining passes
+      // free the LL slots and ring words that the newer tile's level 1 passes need, so holding them would let
+      // that work pile up in front of the input.
+      newest_pass = newest_valid & (emit_bank == newest_bank);
+
       // Hold nothing while an urgent level 1 row cannot start, so that its input row buffer slot is freed in
       // time and a hold loses only stripes
-      if (emits && (place == 2'd0) && !input_waiting && (buffer_taken || region_taken)) begin
+      if (emits && (place == 2'd0) && newest_pass && !input_waiting && (buffer_taken || region_taken)) begin
         slot_clear = 1'b0;
       end
 
@@ -573,7 +579,9 @@ module row_sched #(
   end
 
   // Stage B: highest ready level first, unless level 1 is urgent, and a waiting closing pass only when no
-  // other pass is ready
+  // other pass is ready. While the holds are released for a waiting level 1 row, the lowest ready level goes
+  // first, so that the passes between that row and its LL slot run once a level and not behind every queued
+  // pass of the levels above.
 
   logic       select_valid;
   logic [2:0] select_level;
@@ -594,11 +602,21 @@ module row_sched #(
       select_level <= 3'd0;
       select_merged <= merged_a[0];
       select_close <= close_a[0];
-      for (int i = 1; i < 5; i++) begin
-        if (eligible[i] && !(eligible[0] && urgent_a)) begin
-          select_level <= 3'(i);
-          select_merged <= merged_a[i];
-          select_close <= close_a[i];
+      if (input_waiting) begin
+        for (int i = 4; i > 0; i--) begin
+          if (eligible[i] && !eligible[0]) begin
+            select_level <= 3'(i);
+            select_merged <= merged_a[i];
+            select_close <= close_a[i];
+          end
+        end
+      end else begin
+        for (int i = 1; i < 5; i++) begin
+          if (eligible[i] && !(eligible[0] && urgent_a)) begin
+            select_level <= 3'(i);
+            select_merged <= merged_a[i];
+            select_close <= close_a[i];
+          end
         end
       end
     end
