@@ -492,6 +492,14 @@ row-sched-proof:
 vlane-proof:
 	$(PYTHON_EXE) scripts/vlane_proof.py
 
+# Random sequences of three frames on the chip testbench that sign-off builds, under a slow output clock, a
+# duty-cycled hold and the rated clocks, which may drop stripes but no input row
+# RANDOM_FRAMES_FLAGS can set --cases, --seed, --jobs and --variants.
+.PHONY: random-frames
+RANDOM_FRAMES_FLAGS ?=
+random-frames:
+	$(PYTHON_EXE) scripts/random_frames.py $(RANDOM_FRAMES_FLAGS)
+
 # Scan shift through every chain of the routed lane and chip
 .PHONY: scan-shift
 scan-shift: $(V)/final.odb $(R)/final.odb
