@@ -376,6 +376,15 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no antenna net
      - 544,422 (cells, sign-off)
+   * - ``31_rows_under_hold.rst``
+     - ``runnel``
+     - testbench and random frame sequences on the RTL before and after the mend of input rows lost under output back-pressure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
