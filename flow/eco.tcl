@@ -127,6 +127,34 @@ proc split_net {net index} {
   puts "Split [$net getName] with eco_split_$index at $x $y um"
 }
 
+# Give a clock leaf whose register clock pins are slow a clock buffer in the middle of its sinks
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, about 184 ps at the slow
+# corner here. The tree can put a leaf buffer in the channel beside its sinks' channel, so that it drives them
+# across an SRAM (in one build 189 ps at the slow corner over 336 um). A leaf is buffered from 170 ps.
+proc slow_clock_leaves {slew_ns} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] < $slew_ns} continue
+    set name [get_full_name [get_nets -of_objects $pin]]
+    dict set nets $name [$::block findNet $name]
+  }
+  return [dict values $nets]
+}
+proc buffer_clock_leaf {net index} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y]
+    }
+  }
+  set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]]
+  set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::clock_leaf_buffer -location [list $x $y] \
+    -buffer_name clock_leaf_$index -net_name clock_leaf_net_$index
+  puts "Buffered clock leaf [$net getName] with clock_leaf_$index at $x $y um for [llength $sinks] sinks"
+}
+
 # Repair the mode's misses on the extracted wires
 # A slew of 1 ns is four times a good stage's and marks a wire too long for its driver. The round's repair
 # estimates the nets it changes by wire load models (EST-0027), so a buffer that it adds can be far too weak for
@@ -135,6 +163,12 @@ proc split_net {net index} {
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set_dont_use $weak_buffers
 if {$mode eq "func"} {
+  set clock_leaf_buffer sg13g2_buf_16
+  set index 0
+  foreach net [slow_clock_leaves 0.170] {
+    buffer_clock_leaf $net [incr index]
+  }
+  puts "Buffered $index slow clock leaves"
   size_weak_drivers 1.0
   set split_buffer sg13g2_buf_4
   set index 0
