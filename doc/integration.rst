@@ -132,8 +132,8 @@ With ``test_mode`` high every clock domain runs from ``core_clk``, and with
      - ``out_data[4]`` to ``out_data[7]``
      - The chip's own flops only
 
-In the release 1.4 build every chain holds 1,021 or 1,022 flops
-(``runs/30_release_1_4.rst``), so a load takes 1,022 shift cycles, which also
+In the release 1.5 build every chain holds 1,021 or 1,022 flops
+(``runs/32_release_1_5.rst``), so a load takes 1,022 shift cycles, which also
 unload the previous contents. The tester drives the inputs 10 to 20 ns after
 the rising edge of ``core_clk`` and strobes the outputs 10 ns before the next
 edge. Lockup latches join the segments where a chain passes from one clock
@@ -201,8 +201,8 @@ the outputs.
      - 0.34
 
 The next table gives sign-off's worst output setup and hold against
-``out_clk_fwd`` with 10 pF on every line, from the release 1.4 build
-(``runs/30_release_1_4.rst``).
+``out_clk_fwd`` with 10 pF on every line, from the release 1.5 build
+(``runs/32_release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +211,14 @@ The next table gives sign-off's worst output setup and hold against
      - Setup (ns)
      - Hold (ns)
    * - slow
-     - +0.393
-     - +0.515
+     - +0.400
+     - +0.507
    * - typical
-     - +0.735
-     - +0.693
+     - +0.736
+     - +0.687
    * - fast
-     - +0.910
-     - +0.847
+     - +0.909
+     - +0.844
 
 The slow corner leaves the least margin. From that margin and the delays per
 pF, a load on ``out_clk_fwd`` 3.1 pF above a data line's uses up the hold
@@ -236,9 +236,9 @@ time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
 plus your receiver's hold time before the next one. The table gives the high
 and low times of ``out_clk_fwd`` at its pad with 10 pF, for an ``out_clk``
 of 100 MHz with a duty cycle of 50% at its pin. They are the flow's timing of
-the routed chip in the release 1.4 build, one corner a session, with late
-arrivals and late delays (``runs/30_release_1_4.rst``). The early figures
-differ from them by 0.047 ns at most. The input pad and the
+the routed chip in the release 1.5 build, one corner a session, with late
+arrivals and late delays (``runs/32_release_1_5.rst``). The early figures
+differ from them by 0.049 ns at most. The input pad and the
 clock tree lengthen the high time at the slow corner, and the 16 mA pad's
 rising delay shortens it again by the table's rising less falling delay. Choose the duty cycle of ``out_clk`` to keep the falling edge
 inside the bounds above.
@@ -250,14 +250,14 @@ inside the bounds above.
      - High time (ns)
      - Low time (ns)
    * - slow
-     - 5.421
-     - 4.579
+     - 5.419
+     - 4.581
    * - typical
-     - 5.092
-     - 4.908
+     - 5.090
+     - 4.910
    * - fast
-     - 4.959
-     - 5.041
+     - 4.958
+     - 5.042
 
 The delay from ``out_clk`` to ``out_clk_fwd`` and the words that still arrive
 after ``out_hold`` rises are given in the interface guide (sections Output
@@ -279,8 +279,9 @@ kit's own netlist of the pad cells with the kit's device models, for
 sg13g2_IOPadOut16mA, which the chip carries, and for sg13g2_IOPadOut30mA as a
 comparison. ``make sso`` runs it from the chip's pad list. The figures come
 from its run on the pad list of the release 1.4 build
-(``runs/30_release_1_4.rst``), and ``runs/27_output_bounce.rst`` records how
-the simulation is built.
+(``runs/30_release_1_4.rst``). The release 1.5 build has the same pads in the
+same order, and its run gave the same figures (``runs/32_release_1_5.rst``).
+``runs/27_output_bounce.rst`` records how the simulation is built.
 
 The I/O supply rails run through every pad cell and the corner cells, so all
 five IOVSS pads feed one ring and all five IOVDD pads another. An output's
@@ -743,12 +744,12 @@ Supplies and power
 
 The core takes its supply from its twelve VDD and VSS pads through a ring on
 TopMetal2 and a grid of Metal5 and TopMetal1 straps. With the workload's
-activity the chip's static drop is 1.16% on VDD and 0.83% on VSS, and each
+activity the chip's static drop is 1.29% on VDD and 0.83% on VSS, and each
 lane's own drop is 0.07%, against the specification's 3% shared as 2% for the
 chip and 1% for each lane. The drop leaves the pads' own current out. The
-workload's power is 229.4 mW, of which the pads take 84.9 mW. These figures
-come from the sign-off runs of the release 1.4 build
-(``runs/30_release_1_4.rst``). With sg13g2_IOPadOut30mA on the bus the pads
+workload's power is 229.0 mW, of which the pads take 84.8 mW. These figures
+come from the sign-off runs of the release 1.5 build
+(``runs/32_release_1_5.rst``). With sg13g2_IOPadOut30mA on the bus the pads
 took 108.5 mW in release 1.3 (``runs/28_release_1_3.rst``).
 
 Hand-off views
@@ -838,9 +839,9 @@ and enable pins or take its read data, at the slow and fast corners. A
 negative offset means that the SRAM is clocked ahead of its flops. Arrivals
 are nominal, from each clock's pad.
 
-.. Generated by scripts/checks/macro_clock_table.py from the databases of runs/30_release_1_4.rst at commit dc8ea67. Do not edit by hand.
+.. Generated by scripts/checks/macro_clock_table.py from the databases of runs/32_release_1_5.rst at commit 4a8fbab. Do not edit by hand.
 
-The arrivals below come from runs/30_release_1_4.rst at commit dc8ea67.
+The arrivals below come from runs/32_release_1_5.rst at commit 4a8fbab.
 
 Slow corner
 ^^^^^^^^^^^
@@ -848,24 +849,24 @@ Slow corner
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 Macro                                  Pin   Clock    Flops in Flops out Pin (ns) Earliest flop (ns) Flop mean (ns) Latest flop (ns) Pin - mean (ns)
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
-``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         1.346    1.339              1.346          1.351            +0.000
-``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        2.839    2.900              2.907          2.914            -0.068
-``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         2.848    2.829              2.854          2.864            -0.006
-``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        2.847    2.810              2.861          2.922            -0.014
-``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        2.896    2.833              2.858          2.903            +0.038
-``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        2.916    2.833              2.857          2.903            +0.058
-``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        2.871    2.845              2.868          2.901            +0.003
-``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        2.879    2.845              2.868          2.901            +0.010
-``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        2.929    2.812              2.865          2.905            +0.064
-``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        2.901    2.812              2.867          2.905            +0.034
-``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.842    2.725              2.831          2.845            +0.011
-``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.843    2.826              2.835          2.845            +0.008
-``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         2.854    2.829              2.838          2.850            +0.015
-``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        2.854    2.829              2.837          2.850            +0.017
-``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.923    2.806              2.912          2.926            +0.011
-``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.924    2.907              2.916          2.926            +0.008
-``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         2.934    2.910              2.919          2.931            +0.015
-``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        2.935    2.910              2.918          2.930            +0.017
+``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         1.343    1.324              1.342          1.349            +0.001
+``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        2.963    2.945              2.958          2.965            +0.005
+``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         2.990    2.994              3.002          3.009            -0.012
+``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        2.990    2.850              2.995          3.010            -0.005
+``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        3.026    2.938              2.955          2.988            +0.071
+``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        2.991    2.938              2.955          2.988            +0.036
+``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        3.033    2.914              2.968          3.044            +0.065
+``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        3.014    2.914              2.967          3.002            +0.047
+``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        2.993    2.940              2.981          3.107            +0.013
+``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        2.998    2.940              2.983          3.107            +0.015
+``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.992    2.875              2.981          2.995            +0.011
+``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.993    2.976              2.985          2.995            +0.008
+``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         3.003    2.979              2.988          3.000            +0.015
+``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        3.004    2.979              2.987          3.000            +0.017
+``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         3.031    2.914              3.020          3.034            +0.011
+``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        3.032    3.015              3.024          3.034            +0.008
+``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         3.042    3.018              3.027          3.039            +0.015
+``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        3.043    3.018              3.026          3.038            +0.017
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 
 Fast corner
@@ -874,24 +875,24 @@ Fast corner
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 Macro                                  Pin   Clock    Flops in Flops out Pin (ns) Earliest flop (ns) Flop mean (ns) Latest flop (ns) Pin - mean (ns)
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
-``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         0.561    0.558              0.562          0.566            -0.001
-``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        1.221    1.262              1.268          1.276            -0.047
-``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         1.214    1.229              1.241          1.248            -0.027
-``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        1.214    1.201              1.242          1.287            -0.028
-``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        1.251    1.253              1.276          1.289            -0.024
-``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        1.260    1.251              1.275          1.289            -0.014
-``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        1.224    1.224              1.260          1.306            -0.037
-``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        1.224    1.224              1.260          1.306            -0.036
-``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        1.262    1.209              1.271          1.302            -0.010
-``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        1.251    1.209              1.272          1.303            -0.021
-``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.227    1.173              1.219          1.227            +0.008
-``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.227    1.217              1.222          1.227            +0.005
-``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.236    1.220              1.225          1.233            +0.011
-``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.236    1.218              1.224          1.233            +0.013
-``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.255    1.202              1.248          1.255            +0.008
-``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.256    1.246              1.250          1.255            +0.005
-``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.264    1.248              1.253          1.262            +0.011
-``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.265    1.247              1.252          1.261            +0.013
+``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         0.562    0.554              0.561          0.566            +0.001
+``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        1.296    1.302              1.311          1.316            -0.015
+``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         1.301    1.326              1.330          1.334            -0.030
+``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        1.300    1.264              1.327          1.336            -0.027
+``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        1.342    1.311              1.345          1.359            -0.003
+``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        1.325    1.311              1.345          1.359            -0.020
+``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        1.316    1.280              1.310          1.374            +0.006
+``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        1.304    1.276              1.306          1.334            -0.003
+``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        1.324    1.294              1.344          1.409            -0.019
+``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        1.326    1.294              1.345          1.409            -0.019
+``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.308    1.254              1.300          1.308            +0.008
+``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.308    1.299              1.303          1.308            +0.005
+``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.317    1.301              1.306          1.314            +0.011
+``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.317    1.300              1.305          1.314            +0.013
+``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.314    1.260              1.307          1.314            +0.008
+``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.315    1.305              1.309          1.314            +0.005
+``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.323    1.307              1.312          1.320            +0.011
+``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.324    1.306              1.311          1.320            +0.013
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 
 .. End of the generated tables
@@ -899,8 +900,8 @@ Macro                                  Pin   Clock    Flops in Flops out Pin (ns
 Open items
 ----------
 
-Every whole and release sign-off run of release 1.4 passes
-(``runs/30_release_1_4.rst``). These items are still open and concern you as
+Every whole and release sign-off run of release 1.5 passes
+(``runs/32_release_1_5.rst``). These items are still open and concern you as
 an integrator. ``signoff/pending`` lists the open items of the sign-off rows
 with their figures.
 

@@ -385,6 +385,24 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - n/a
+   * - ``32_release_1_5.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - n/a
+     - 0 (sign-off)
+     - not measured
+   * - ``32_release_1_5.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout at d457397 (clock slew miss of 153.7 ps), then from the ECO stage at 4a8fbab, and the release run
+     - +0.290 (sign-off)
+     - 0.00 (sign-off)
+     - +0.058 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no antenna net
+     - 543,930 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

@@ -9,8 +9,8 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.4 build
-(`runs/30_release_1_4.rst`), the whole `signoff run`s and the release runs of
+The lane and the chip are signed off. On the release 1.5 build
+(`runs/32_release_1_5.rst`), the whole `signoff run`s and the release runs of
 the lane and the chip end in SIGNOFF PASS. `signoff/pending` lists the items
 that are still open, each with its figure. The table gives each target of the
 specification against the latest measured figure, with the run and the commit
@@ -18,21 +18,51 @@ that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/30_release_1_4.rst` | dc8ea67 |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.393 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/30_release_1_4.rst` | dc8ea67 |
-| Hold at every corner, both modes | lane +0.064 ns; chip +0.063 ns (fast corner, both modes) | `runs/30_release_1_4.rst` | dc8ea67 |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/30_release_1_4.rst` | dc8ea67 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.393 ns setup and +0.515 ns hold (slow) | `runs/30_release_1_4.rst` | dc8ea67 |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/30_release_1_4.rst` | dc8ea67 |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.163 ns, skew 0.444 ns (slow); 1.399 ns, 0.234 ns (fast), own check | `runs/30_release_1_4.rst` | dc8ea67 |
-| Hold buffers under 8% of cell area | 2.11% | `runs/30_release_1_4.rst` | dc8ea67 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/30_release_1_4.rst` | dc8ea67 |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.584 (floorplan check at 32f51f3 on this build) | `runs/30_release_1_4.rst` | dc8ea67 |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/30_release_1_4.rst` | dc8ea67 |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.16%, VSS 0.83%; lane 0.07% | `runs/30_release_1_4.rst` | dc8ea67 |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/30_release_1_4.rst` | dc8ea67 |
-| About 31,000 cells | 36,493 synthesized cells (top 21,247, each lane 7,623), 18% over the estimate | `runs/30_release_1_4.rst` | dc8ea67 |
-| Coverage 90% and mutants | chip lines 98.5%, branches 98.0%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/30_release_1_4.rst` | dc8ea67 |
+| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/32_release_1_5.rst` | 4a8fbab |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.290 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/32_release_1_5.rst` | 4a8fbab |
+| Hold at every corner, both modes | lane +0.064 ns; chip +0.058 ns (fast corner, both modes) | `runs/32_release_1_5.rst` | 4a8fbab |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/32_release_1_5.rst` | 4a8fbab |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.400 ns setup and +0.507 ns hold (slow) | `runs/32_release_1_5.rst` | 4a8fbab |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/32_release_1_5.rst` | 4a8fbab |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.315 ns, skew 0.489 ns (slow); 1.506 ns, 0.272 ns (fast), own check | `runs/32_release_1_5.rst` | 4a8fbab |
+| Hold buffers under 8% of cell area | 2.17% | `runs/32_release_1_5.rst` | 4a8fbab |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/32_release_1_5.rst` | 4a8fbab |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.584 | `runs/32_release_1_5.rst` | 4a8fbab |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/32_release_1_5.rst` | 4a8fbab |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.29%, VSS 0.83%; lane 0.07% | `runs/32_release_1_5.rst` | 4a8fbab |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/32_release_1_5.rst` | 4a8fbab |
+| About 31,000 cells | 36,338 synthesized cells (top 21,092, each lane 7,623), 17% over the estimate | `runs/32_release_1_5.rst` | 4a8fbab |
+| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/32_release_1_5.rst` | 4a8fbab |
+
+## Release 1.5
+
+Release 1.5 is commit 4a8fbab. It mends the loss of input rows under output
+back-pressure of `runs/31_rows_under_hold.rst`, so the chip was laid out
+again from its RTL. A clean clone of d457397, with an empty `build/` and an
+empty `HOME`, ran `make signoff` at 8 threads in 1 hour and 3 minutes. The
+lane passed, and the chip failed only the clock slew item of its whole run,
+where one leaf drove five flops across an SRAM at 153.7 ps against 150 ps at
+the typical corner. Commit 4a8fbab gives the routed ECO round a clock leaf
+repair, and the same checkout went on at 4a8fbab with `make signoff`, which
+rebuilt the chip from its ECO stage in 31 minutes. Both levels' whole runs
+then end in SIGNOFF PASS. `make checks`, `make handoff` and the release runs
+of the lane and the chip followed in the same checkout, and both release
+runs pass (`runs/32_release_1_5.rst`). `make checks` failed only the output
+bounce check, which is on the pending list. The chip meets setup at +0.290
+ns and hold at +0.058 ns. Flat timing on the kit's newer cell Liberty
+(+0.031 ns against 0.05 ns) stays open, and so does the global route
+correlation, which now reads 0.38 ns more setup at global route than on the
+routed database before repair, against 0.1 ns.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff` at d457397, both levels from an empty `build/` | 1 h 3 min |
+| of which the chip's layout, floorplan to GDS | about 43 min |
+| `make signoff` at 4a8fbab, the chip from its ECO stage and both whole runs | 31 min |
+| `make checks`, with `make sso` | 8 min |
+| `make handoff` | 28 s |
+| `signoff run signoff/vlane.toml --release` | 4 min |
+| `signoff run signoff/runnel.toml --release` | 14 min |
 
 ## Release 1.4
 
@@ -214,6 +244,13 @@ LL copy row reads nothing, and a stripe that opens in the cycle its buffer is
 freed keeps the buffer. The chip's synthesized cells rose from 20,194 to
 21,247.
 
+Simulation of the release 1.4 RTL then lost input rows under a long or
+duty-cycled output hold and under a slow `out_clk`, where only stripes may
+drop (`runs/31_rows_under_hold.rst`, design review F1). The scheduler now
+holds only passes of the newest tile, and while the holds are released for a
+waiting level-1 row it starts the lowest ready level first. The chip's
+synthesized cells fell from 21,247 to 21,092.
+
 | Outline | Value |
 | --- | --- |
 | Die | 2,599 um square (6.755 mm2) |
@@ -257,9 +294,9 @@ its SIGNOFF PASS counts as signed off.
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took about 6 minutes for the lane and 40
-minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 5
-minutes in all (`runs/30_release_1_4.rst`). Keep `THREADS` the same for every target
+A rebuild from a clean checkout took about 6 minutes for the lane and 43
+minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 3
+minutes in all (`runs/32_release_1_5.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
