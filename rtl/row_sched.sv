@@ -424,7 +424,7 @@ module row_sched #(
       logic [2:0] tile_distance;
       logic       wait_full;
       logic [2:0] region_tile;
-      logic       region_full;
+      logic       region_known;
       logic       newest_pass;
 
       closing = (close_due[i] != 2'd0);
@@ -515,19 +515,20 @@ module row_sched #(
       end
       buffer_taken = stripe_wait[i] & ((stripe_wait_tile[8 * i +: 8] == emit_tile) ? tail : wait_full);
 
-      // Hold it too while the unsent LL stripe of an older full tile with fewer levels covers the stripe's
-      // words, because the assembler refuses the stripe for it
+      // Hold it too while the unsent LL stripe of an older tile with fewer levels covers the stripe's words,
+      // because the assembler refuses the stripe for it. A short tile holds the pass as well, since the reader
+      // sends its LL stripe after all its other stripes, later than the interface guide's gap allows for.
       region_taken = 1'b0;
       for (int m = 0; m < i; m++) begin
         region_tile = ll_stripe_tile[3 * (2 * m + int'(stripe_next_buffer[i])) +: 3];
         tile_distance = region_tile - emit_tile[2:0];
-        region_full = 1'b0;
+        region_known = 1'b0;
         for (int b = 0; b < 4; b++) begin
-          if (bank_known[b] && !bank_short[b] && (bank_tile_table[b][2:0] == region_tile)) begin
-            region_full = 1'b1;
+          if (bank_known[b] && (bank_tile_table[b][2:0] == region_tile)) begin
+            region_known = 1'b1;
           end
         end
-        if (ll_stripe_wait[2 * m + int'(stripe_next_buffer[i])] && tile_distance[2] && region_full) begin
+        if (ll_stripe_wait[2 * m + int'(stripe_next_buffer[i])] && tile_distance[2] && region_known) begin
           region_taken = 1'b1;
         end
       end
