@@ -8,10 +8,10 @@ with a failing case. The table gives the fix that the specification now
 contains and the test or run that covers it. The column "Status" gives the
 outcome of the latest run of the named test.
 
-Cases F1 to F5 are faults of the RTL that simulation of the release 1.3
-design showed, each with its failing case run on the testbench. Simulation of
-the release 1.4 design showed more failing cases of F1. The fixes are in the
-RTL and in the specification.
+Cases F1 to F6 are faults of the RTL that simulation showed, each with its
+failing case run on the testbench. F1 to F5 were found on the release 1.3
+design, more failing cases of F1 on the release 1.4 design, and F6 on the
+release 1.5 design. The fixes are in the RTL and in the specification.
 
 Cases C1 to C13 come from the first review of the output channel change,
 which placed the output registers in a channel beside their pads, gave the
@@ -410,7 +410,7 @@ release 1.1 build.
        on the older tile's unsent LL stripes, which hold those levels' words.
      - medium
      - The scheduler holds a pass whose stripe the unsent LL stripe of an
-       older tile of full height covers.
+       older tile covers.
      - Bench run ``level_increase``
      - passes
    * - F3
@@ -436,4 +436,15 @@ release 1.1 build.
      - medium
      - The stripe takes the buffer.
      - Bench run ``hold_stripe_free``
+     - passes
+   * - F6
+     - A two-row five-level 5/3 frame after a 147-row four-level 9/7 frame
+       (224-row tiles) lost its level-5 stripe with ``out_hold`` low and the
+       interface guide's gap kept, on the older tile's unsent level-4 LL
+       stripe. The hold of F2 left out tiles shorter than their configured
+       height, and the reader sends such a tile's LL stripe after its other
+       stripes, 22 row times after its last row here.
+     - medium
+     - The hold of F2 covers the LL stripe of a short tile too.
+     - Bench run ``short_tile_level_increase``
      - passes

@@ -206,6 +206,21 @@ chip never keeps waiting for a stripe, so the row needs between 192 and 208
 cycles of blanking. The guide asks for two row times before every last tile
 of one or two rows.
 
+When the next frame has more levels than the short tile, its stripes of the
+levels above the tile's last level take the words that the LL stripe of that
+last level uses in the same buffer (design specification, section Stripe
+buffers). That can be the short tile's own LL stripe, which the reader sends
+after every other stripe of the tile. After a 147-row 9/7 tile of four
+levels at a tile height of 224, it leaves about 22 row times after the
+tile's last row, later than the gap allows for. The chip holds the pass that
+opens the new frame's stripe until the LL stripe has left, so such a frame
+needs no more gap than the others. The testbench run
+``short_tile_level_increase`` sends six such cases at the guide's gap, where
+every stripe arrives. They are the 147-row tile followed by frames of two rows
+and of one row, the same tile with three levels followed by four, and frames
+of 34 to 36 rows with one, two and four levels followed by a short frame of
+one level more.
+
 The testbench runs ``short_tile_gap``, ``short_frame_gap`` and
 ``short_tile_levels`` send each of these cases at the guide's gap and
 blanking, where every stripe arrives, and below its own least gap or
@@ -389,9 +404,10 @@ waits to be sent, or when the unsent LL stripe of a tile with fewer levels
 holds its words, and the output overrun flag is set. A stripe of an older tile
 still goes in ahead of a newer tile's LL stripe whose copy has not begun
 (section Drops at a level count decrease). The stripes already waiting are
-kept. At the end of a tile, and where a tile follows one of full height, the
-chip delays such a stripe's start until its buffer is free, but not past the
-first row of the next tile, and never while an input row waits for it. If you
+kept. At the end of a tile, where a tile follows one of full height, and
+where an older tile's LL stripe holds the words, the chip delays such a
+stripe's start until its buffer is free, but not past the first row of the
+next tile, and never while an input row waits for it. If you
 hold the output long, new stripes are therefore dropped, and no input row is.
 
 At the full pixel rate the stream fills 91.5% of the output bus. When a tile

@@ -536,15 +536,18 @@ which its buffer's last read is done takes the buffer. An LL stripe is also
 dropped when the copy falls four rows behind. If some of its chunks have
 already been sent, the stripe ends after the chunk in progress.
 
-Two cases start a stripe sooner than the deadlines above allow. With the 9/7
-filter the last row pass and the closing passes of a tile emit its last LL
-rows closer together than its other passes do, so the last stripe of a level
-can start before the bus has sent the stripe two before it. A short last
-tile emits its stripes faster than its rows arrive, so its stripe of a level
-can start while the full tile before it still has a stripe in the same
+Three cases start a stripe sooner than the deadlines above allow. With the
+9/7 filter the last row pass and the closing passes of a tile emit its last
+LL rows closer together than its other passes do, so the last stripe of a
+level can start before the bus has sent the stripe two before it. A short
+last tile emits its stripes faster than its rows arrive, so its stripe of a
+level can start while the full tile before it still has a stripe in the same
 buffer, or while that tile's LL stripe still holds the words of a level that
-the short tile has and it has not. To keep such a stripe, the scheduler holds
-the pass that starts it (see Scheduling rules).
+the short tile has and it has not. A short frame after a short tile with
+fewer levels can start a stripe of a level above that tile's last level while
+the tile's LL stripe, which the reader sends after the tile's other stripes,
+still holds its words. To keep such a stripe, the scheduler holds the pass
+that starts it (see Scheduling rules).
 
 Row budget
 ----------
@@ -585,19 +588,20 @@ the same level started at least 16 cycles before.
   first.
 - A pass of the newest tile that emits the first row of a stripe waits while
   the buffer that the stripe takes holds an unsent stripe of an older tile of
-  full height,
-  or of the same tile when the pass is the tile's last row pass or a closing
-  pass. It also waits while the unsent LL stripe of an older tile of full
-  height with fewer levels holds the stripe's words. ``cb_asm`` gives the
-  scheduler, from registers, whether each level's next buffer is occupied
-  and the tile number of its stripe, and for each LL stripe of levels 1 to 4
-  whether it is unsent and its tile number. The scheduler marks a tile that
-  ends before its configured height when its last row arrives, and the
-  stripes of such a tile hold no pass of a later tile, so a frame sent with
-  less than the interface guide's gap after a short tile still loses a
-  stripe. A pass of an older tile never waits, because once a newer tile has
-  started, the older tile's remaining passes free the LL slots and LL words
-  that the newer tile's level-1 passes need.
+  full height, or of the same tile when the pass is the tile's last row pass
+  or a closing pass. It also waits while the unsent LL stripe of an older
+  tile with fewer levels holds the stripe's words, whatever that tile's
+  height. ``cb_asm`` gives the scheduler, from registers, whether each
+  level's next buffer is occupied and the tile number of its stripe, and for
+  each LL stripe of levels 1 to 4 whether it is unsent and its tile number.
+  The scheduler marks a tile that ends before its configured height when its
+  last row arrives. The stripes of such a tile hold no pass of a later tile
+  that would open a stripe in their own buffers, which the interface guide's
+  gap after a short tile leaves the bus time to send, so a frame sent with
+  less than that gap can lose a stripe there. A pass of an older tile never
+  waits, because once a newer tile has started, the older tile's remaining
+  passes free the LL slots and LL words that the newer tile's level-1 passes
+  need.
 - No pass waits for a stripe while a level-1 row that has waited 32 cycles or
   more cannot start. Once that happens, passes go ahead until the row's pass
   has started, and their stripes are dropped if their buffers are still
