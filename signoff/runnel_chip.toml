@@ -100,15 +100,16 @@ reason = "the lanes' scan inputs, read only in shift mode, where the core clock 
 # Bench runs beyond the twelve of design.json: frame gaps after short tiles and short frames, each at the
 # interface guide's least gap and below it, and short last tiles of one level; a hold or a slow output clock
 # over the end of a frame whose last tile is short; level count increases and short last tiles behind full
-# tiles with the gap kept; the LL copy after level count decreases; holds that end as a stripe's buffer is
-# freed; and frames of full tiles under a duty-cycled hold or a slow output clock, and a frame after a short
-# last tile under a slow output clock, which may lose stripes but no input row
+# tiles with the gap kept; short frames with one level more after frames that end in a short tile, with the
+# gap kept; the LL copy after level count decreases; holds that end as a stripe's buffer is freed; and frames
+# of full tiles under a duty-cycled hold or a slow output clock, and a frame after a short last tile under a
+# slow output clock, which may lose stripes but no input row
 [[extra_bench]]
 top = "runnel_tb"
 files = ["tb/runnel_tb.sv"]
 plusargs = ["+test=short_tile_gap", "+test=short_frame_gap", "+test=short_tile_levels", "+test=hold_short_tile",
-            "+test=level_increase", "+test=short_last_tile", "+test=ll_copy", "+test=hold_stripe_free",
-            "+test=duty_hold", "+test=slow_output", "+test=slow_output_short_tile"]
+            "+test=level_increase", "+test=short_tile_level_increase", "+test=short_last_tile", "+test=ll_copy",
+            "+test=hold_stripe_free", "+test=duty_hold", "+test=slow_output", "+test=slow_output_short_tile"]
 
 # Lockup latches of the scan chains
 [[allow]]

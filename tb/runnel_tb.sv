@@ -1485,6 +1485,33 @@ module runnel_tb;
     frame_gap_list.delete();
   endtask
 
+  // Short tile level increase: a frame with one level more after a frame that ends in a short tile, sent after
+  // the interface guide's gap with out_hold low at the rated clocks, loses no stripe
+  task automatic run_short_tile_level_increase();
+    power_on();
+    frame_lead = 0;
+    frame_gap = FrameGap;
+
+    // Send a two-row five-level 5/3 frame after a four-level 9/7 frame of one 147-row tile
+    run_plain("level_rise_short_tile", 0);
+    reset_between();
+
+    // Send a one-row frame after the same 147-row frame
+    run_plain("level_rise_one_row", 0);
+    reset_between();
+
+    // Send a two-row four-level frame after a three-level 147-row frame
+    run_plain("level_rise_three_four", 0);
+    reset_between();
+
+    // Send short frames of one level more after frames of 34 to 36 rows, from one, two and four levels
+    run_plain("level_rise_one_two", 0);
+    reset_between();
+    run_plain("level_rise_two_three", 0);
+    reset_between();
+    run_plain("level_rise_four_five", 0);
+  endtask
+
   // Short last tile: frames whose last tile has a few rows behind a full tile, with the gap, lose no stripe
   task automatic run_short_last_tile();
     power_on();
@@ -1782,6 +1809,7 @@ module runnel_tb;
       "slow_output_short_tile": watchdog_ns = 6000000.0;
       "case": watchdog_ns = 4000000.0;
       "short_tile_gap", "short_frame_gap": watchdog_ns = 4000000.0;
+      "short_tile_level_increase": watchdog_ns = 3000000.0;
       default: watchdog_ns = 1500000.0;
     endcase
     $display("%t run %s: core %0.3f ns, pixel %0.3f ns, output %0.3f ns", $realtime, test_name, core_period,
@@ -1814,6 +1842,7 @@ module runnel_tb;
       "short_tile_levels": run_short_tile_levels();
       "hold_short_tile": run_hold_short_tile();
       "level_increase": run_level_increase();
+      "short_tile_level_increase": run_short_tile_level_increase();
       "short_last_tile": run_short_last_tile();
       "ll_copy": run_ll_copy();
       "hold_stripe_free": run_hold_stripe_free();
