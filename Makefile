@@ -493,8 +493,10 @@ vlane-proof:
 	$(PYTHON_EXE) scripts/vlane_proof.py
 
 # Random sequences of three frames on the chip testbench that sign-off builds, under a slow output clock, a
-# duty-cycled hold and the rated clocks, which may drop stripes but no input row
-# RANDOM_FRAMES_FLAGS can set --cases, --seed, --jobs and --variants.
+# duty-cycled hold and the rated clocks, which may drop stripes but no input row. With --draw short the
+# sequences are of short frames at the rated clocks, each with its own gap, and may drop stripes only when
+# their level count has decreased.
+# RANDOM_FRAMES_FLAGS can set --cases, --seed, --jobs, --variants, --draw and --frames.
 .PHONY: random-frames
 RANDOM_FRAMES_FLAGS ?=
 random-frames:

@@ -123,6 +123,9 @@ module runnel_tb;
   logic [2:0] flags_required = 3'b000;
   int flagged_headers [3];
 
+  // Frame of the stimulus that had started last when a header first carried the output overrun flag
+  int overrun_frame = -1;
+
   // Time of the stimulus's first word that clears the output overrun flag, and the first tile that starts
   // after its last such word, which the run gives
   realtime first_clear_time = 0.0;
@@ -157,6 +160,7 @@ module runnel_tb;
   int frame_gap = 8;
   int frame_gap_list [$];
   int frames_ended = 0;
+  int frames_started = 0;
   bit frame_open = 1'b0;
   int rows_driven = 0;
   int word_in_row = 0;
@@ -412,6 +416,7 @@ module runnel_tb;
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
       if (header[bit_index]) flagged_headers[bit_index]++;
     end
+    if (header[1] && overrun_frame < 0) overrun_frame = frames_started - 1;
     if ((header[2:0] & ~flags_allowed) != 3'b000) begin
       fail_flags($sformatf("flags %03b not expected in %s", header[2:0], describe(header)));
     end
@@ -606,6 +611,7 @@ module runnel_tb;
     word_in_row = 0;
     config_words_driven = 0;
     frames_ended = 0;
+    frames_started = 0;
     abort_row = last_row;
     for (entry = 1; entry <= stimulus_count; entry++) begin
       word = stimulus_mem[entry];
@@ -652,6 +658,7 @@ module runnel_tb;
         // Frame start
         2'd2: begin
           frame_open = 1'b1;
+          frames_started++;
           pix_idle(frame_lead);
         end
 
@@ -807,13 +814,22 @@ module runnel_tb;
     int reported;
     int dropped_after_clear;
     bit after_clear;
+    int tile_drops [256];
+    bit [5:1] tile_drop_levels [256];
+    string levels;
     missing = 0;
     reported = 0;
     dropped_after_clear = 0;
+    for (int tile = 0; tile < 256; tile++) begin
+      tile_drops[tile] = 0;
+      tile_drop_levels[tile] = '0;
+    end
     for (int index = 0; index < chunk_count; index++) begin
       header = expected_mem[chunk_start[index]];
       if (chunk_seen[index] != 0 || !is_optional(header)) continue;
       missing++;
+      tile_drops[header[27:20]]++;
+      tile_drop_levels[header[27:20]][header[18:16]] = 1'b1;
       if (verbose) $display("%t chunk %s never arrives", $realtime, describe(header));
       after_clear = !stimulus_clears || int'(header[27:20]) >= cleared_tile;
       if (after_clear) dropped_after_clear++;
@@ -838,6 +854,16 @@ module runnel_tb;
       end
     end
     $display("%t %0d optional chunks were dropped", $realtime, missing);
+
+    // Name the tiles and levels that lost chunks
+    for (int tile = 0; tile < 256; tile++) begin
+      if (tile_drops[tile] == 0) continue;
+      levels = "";
+      for (int level = 1; level <= 5; level++) begin
+        if (tile_drop_levels[tile][level]) levels = {levels, $sformatf(" %0d", level)};
+      end
+      $display("%t tile %0d: %0d chunks dropped, levels%s", $realtime, tile, tile_drops[tile], levels);
+    end
     if (dropped_after_clear > 0) begin
       if (flagged_headers[1] == 0) fail("stripes were dropped, but no header carries the output overrun flag");
       expect_irq(1'b1, "after stripes were dropped");
@@ -1646,6 +1672,7 @@ module runnel_tb;
     flags_allowed = 3'b010;
     flagged_headers[0] = 0;
     flagged_headers[1] = 0;
+    overrun_frame = -1;
     wrong_chunks = 0;
     if (hold_high > 0.0) begin
       $display("%t out_hold high for %0.3f us of every %0.3f us from %0.3f ns after the stimulus starts",
@@ -1665,6 +1692,10 @@ module runnel_tb;
     out_hold = 1'b0;
     check_complete();
     check_drops_flagged(missing);
+    if (overrun_frame >= 0) begin
+      $display("%t the first header with the output overrun flag arrived after frame %0d started", $realtime,
+               overrun_frame);
+    end
 
     // Clear the output overrun flag, after which irq must fall, because no input row may have been lost
     send_config(ClearOutputOverrun);
@@ -1747,9 +1778,26 @@ module runnel_tb;
     run_slow_steps("short_tile_one_level");
   endtask
 
-  // Any case with the timing given by plusargs, for debugging
+  // Read the gaps after the first frames from a comma-separated list into frame_gap_list
+  task automatic read_gap_list(string text);
+    int start;
+    frame_gap_list.delete();
+    start = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text.getc(position) == ",") begin
+        if (position > start) frame_gap_list.push_back(text.substr(start, position - 1).atoi());
+        start = position + 1;
+      end
+    end
+    $display("%t gaps of %s cycles after the first %0d frames, %0d after the others", $realtime, text,
+             frame_gap_list.size(), frame_gap);
+  endtask
+
+  // Any case with the timing given by plusargs, for debugging. +gaps gives the gaps after the first frames as a
+  // comma-separated list, and +gap the gap after the others.
   task automatic run_any_case();
     string name;
+    string gaps;
     int blank;
     realtime hold_high;
     realtime hold_period;
@@ -1759,6 +1807,7 @@ module runnel_tb;
     if (!$value$plusargs("blank=%d", blank)) blank = 0;
     void'($value$plusargs("lead=%d", frame_lead));
     void'($value$plusargs("gap=%d", frame_gap));
+    if ($value$plusargs("gaps=%s", gaps)) read_gap_list(gaps);
     void'($value$plusargs("pause_row=%d", pause_row));
     void'($value$plusargs("pause=%d", pause_cycles));
     if ($value$plusargs("out_ns=%f", out_period)) out_period = round_period(out_period);
