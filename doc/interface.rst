@@ -214,12 +214,7 @@ after every other stripe of the tile. After a 147-row 9/7 tile of four
 levels at a tile height of 224, it leaves about 22 row times after the
 tile's last row, later than the gap allows for. The chip holds the pass that
 opens the new frame's stripe until the LL stripe has left, so such a frame
-needs no more gap than the others. The testbench run
-``short_tile_level_increase`` sends six such cases at the guide's gap, where
-every stripe arrives. They are the 147-row tile followed by frames of two rows
-and of one row, the same tile with three levels followed by four, and frames
-of 34 to 36 rows with one, two and four levels followed by a short frame of
-one level more.
+needs no more gap than the others.
 
 The testbench runs ``short_tile_gap``, ``short_frame_gap`` and
 ``short_tile_levels`` send each of these cases at the guide's gap and
@@ -228,8 +223,13 @@ blanking (1,440, 554, 1,200 and 736 cycles of gap, and 192 cycles of
 blanking with one level), where a stripe is dropped with the output overrun
 flag and ``irq``. ``short_tile_gap`` also sends the five-level one-row tile
 with no blanking, where every stripe arrives. ``short_tile_levels`` also sends
-a one-level frame that ends in an 18-row tile. The times in row times above
-are taken from these runs with ``+verbose``. The cases were found with the testbench's
+a one-level frame that ends in an 18-row tile. The run
+``short_tile_level_increase`` sends six frames with more levels after a short
+tile at the guide's gap, where every stripe arrives. They are the 147-row
+tile followed by frames of two rows and of one row, the same tile with three
+levels followed by four, and frames of 34 to 36 rows with one, two and four
+levels followed by a short frame of one level more. The times in row times
+above are taken from these runs with ``+verbose``. The cases were found with the testbench's
 ``case`` run, which takes the gap from ``+gap`` and the blanking before one
 row from ``+pause_row`` and ``+pause``. It was run over last tiles of 1 to 83
 rows (9/7, 128-row tiles), of 8m + 1 and 8m + 2 rows (5/3, tile heights of
@@ -237,8 +237,12 @@ rows (9/7, 128-row tiles), of 8m + 1 and 8m + 2 rows (5/3, tile heights of
 larger tiles followed by a one-row frame, over last tiles of 1, 2, 3, 9, 17,
 18, 34 and 66 rows with one, two, three and five levels of either filter, and
 over last tiles of one and two rows with one to five levels of 9/7 at tile
-heights of 64, 128 and 256, with 0, 128, 192 and 256 cycles of blanking. The
-search was not exhaustive. On this design the gaps above are enough, but they
+heights of 64, 128 and 256, with 0, 128, 192 and 256 cycles of blanking.
+It was also run over first frames of 34 to 37 rows followed by a frame of one
+to four rows with one level more. ``make random-frames`` with ``--draw
+short`` sends random sequences of eight frames of 1 to 40 rows, each with its
+own configuration and followed by 1,456 to 1,755 cycles of gap, at the full
+rates. The search was not exhaustive. On this design the gaps above are enough, but they
 need not be the least.
 
 Configuration words

@@ -287,7 +287,7 @@ its SIGNOFF PASS counts as signed off.
 | `make unit-benches` | Unit benches of the assembler and output link, the pixel input and scheduler, and the horizontal unit, with a PASS or FAIL line for each test |
 | `make row-sched-proof` | Proof that the row scheduler with its candidate close flag never reset equals the design from reset |
 | `make vlane-proof` | Proofs that the lane's control mutants that only its unit bench kills equal the lane at its pins as the chip reads them |
-| `make random-frames` | Random sequences of three frames on the testbench that sign-off builds, under a slow output clock, a duty-cycled hold and the rated clocks, failing on a lost input row, a wrong chunk or a failed run (`RANDOM_FRAMES_FLAGS` sets `--cases`, `--seed`, `--jobs` and `--variants`; 100 cases took about 70 s with `--jobs 6` in `runs/31_rows_under_hold.rst`) |
+| `make random-frames` | Random sequences of three frames on the testbench that sign-off builds, under a slow output clock, a duty-cycled hold and the rated clocks, failing on a lost input row, a wrong chunk or a failed run (`RANDOM_FRAMES_FLAGS` sets `--cases`, `--seed`, `--jobs` and `--variants`; 100 cases took about 70 s with `--jobs 6` in `runs/31_rows_under_hold.rst`). With `--draw short`, sequences of eight frames of 1 to 40 rows at the rated clocks, each with its own gap, which also fail on a stripe dropped before the level count has decreased (`--frames` sets the count) |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
 | `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the chip's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
