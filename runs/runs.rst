@@ -403,6 +403,15 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no antenna net
      - 543,930 (cells, sign-off)
+   * - ``33_short_tile_level_rise.rst``
+     - ``runnel``
+     - testbench and random short-frame sequences on the RTL before and after the mend of stripes lost at a level count increase after a short tile
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in
