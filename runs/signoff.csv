@@ -1,19 +1,19 @@
 name,figure,value
 runnel,bench_row_cycles,170
-runnel,cell_area_um2,543930
+runnel,cell_area_um2,544855
 runnel,core_area_um2,3.59515e+06
 runnel,die_area_um2,6.7548e+06
 runnel,excepted_endpoints,429
 runnel,exceptions,20
-runnel,hold_slack_ns,0.057884
+runnel,hold_slack_ns,0.073358
 runnel,max_delays_ns,23.518
 runnel,multicycles,-1
 runnel,period_ns,7.407
-runnel,power_mw,229.023
-runnel,setup_slack_ns,0.290123
-runnel,synth_cells,21092
+runnel,power_mw,228.186
+runnel,setup_slack_ns,0.289947
+runnel,synth_cells,21057
 runnel,timed_endpoints,23260
-runnel,wire_length_um,2.19426e+06
+runnel,wire_length_um,2.19199e+06
 runnel_eco1,bench_row_cycles,176
 runnel_eco1,cell_area_um2,531133
 runnel_eco1,core_area_um2,3.59515e+06
