@@ -87,11 +87,11 @@ release 1.1 build.
      - medium
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
-     - closed: skew 0.489 ns at the slow corner and 0.272 ns at the fast one
-       in the release 1.5 build, and every SRAM pin of both levels within
-       0.071 ns of its flops' mean at both corners, after the long tap feeds
+     - closed: skew 0.404 ns at the slow corner and 0.248 ns at the fast one
+       in the release 1.6 build, and every SRAM pin of both levels within
+       0.079 ns of its flops' mean at both corners, after the long tap feeds
        were repeated and route repair stopped balancing to the latest tap
-       (``runs/32_release_1_5.rst``)
+       (``runs/34_release_1_6.rst``)
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window
@@ -364,8 +364,8 @@ release 1.1 build.
      - open, over the budget at the typical and fast corners with the 16 mA
        pads at 5 nH; met at every corner at 1.5 nH or less a supply pad;
        pad adjacency not analysed. The whole and release sign-off runs of
-       the routed chip with the 16 mA pads pass in the release 1.5 build
-       (``runs/32_release_1_5.rst``).
+       the routed chip with the 16 mA pads pass in the release 1.6 build
+       (``runs/34_release_1_6.rst``).
    * - C12
      - The README's output bus figure and the closure run's record describe
        the database before the ECO stage, and the ECO stage's record gave no

@@ -132,8 +132,8 @@ With ``test_mode`` high every clock domain runs from ``core_clk``, and with
      - ``out_data[4]`` to ``out_data[7]``
      - The chip's own flops only
 
-In the release 1.5 build every chain holds 1,021 or 1,022 flops
-(``runs/32_release_1_5.rst``), so a load takes 1,022 shift cycles, which also
+In the release 1.6 build every chain holds 1,021 or 1,022 flops
+(``runs/34_release_1_6.rst``), so a load takes 1,022 shift cycles, which also
 unload the previous contents. The tester drives the inputs 10 to 20 ns after
 the rising edge of ``core_clk`` and strobes the outputs 10 ns before the next
 edge. Lockup latches join the segments where a chain passes from one clock
@@ -201,8 +201,8 @@ the outputs.
      - 0.34
 
 The next table gives sign-off's worst output setup and hold against
-``out_clk_fwd`` with 10 pF on every line, from the release 1.5 build
-(``runs/32_release_1_5.rst``).
+``out_clk_fwd`` with 10 pF on every line, from the release 1.6 build
+(``runs/34_release_1_6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -211,18 +211,18 @@ The next table gives sign-off's worst output setup and hold against
      - Setup (ns)
      - Hold (ns)
    * - slow
-     - +0.400
-     - +0.507
+     - +0.413
+     - +0.510
    * - typical
-     - +0.736
-     - +0.687
+     - +0.745
+     - +0.689
    * - fast
-     - +0.909
-     - +0.844
+     - +0.914
+     - +0.845
 
 The slow corner leaves the least margin. From that margin and the delays per
 pF, a load on ``out_clk_fwd`` 3.1 pF above a data line's uses up the hold
-margin, and a data line's load 2.3 pF above that of ``out_clk_fwd`` uses up
+margin, and a data line's load 2.4 pF above that of ``out_clk_fwd`` uses up
 the setup margin. With equal loads on every line, up to the 15 pF at which the
 pad's tables end, the rising and falling delays grow almost alike, and their
 difference grows by only 0.03 ns at the slow corner. Whatever your traces add between a data line and
@@ -236,9 +236,9 @@ time after the rising edge of ``out_clk_fwd`` at its pin, and at least 1.5 ns
 plus your receiver's hold time before the next one. The table gives the high
 and low times of ``out_clk_fwd`` at its pad with 10 pF, for an ``out_clk``
 of 100 MHz with a duty cycle of 50% at its pin. They are the flow's timing of
-the routed chip in the release 1.5 build, one corner a session, with late
-arrivals and late delays (``runs/32_release_1_5.rst``). The early figures
-differ from them by 0.049 ns at most. The input pad and the
+the routed chip in the release 1.6 build, one corner a session, with late
+arrivals and late delays (``runs/34_release_1_6.rst``). The early figures
+differ from them by 0.051 ns at most. The input pad and the
 clock tree lengthen the high time at the slow corner, and the 16 mA pad's
 rising delay shortens it again by the table's rising less falling delay. Choose the duty cycle of ``out_clk`` to keep the falling edge
 inside the bounds above.
@@ -250,11 +250,11 @@ inside the bounds above.
      - High time (ns)
      - Low time (ns)
    * - slow
-     - 5.419
-     - 4.581
+     - 5.423
+     - 4.577
    * - typical
-     - 5.090
-     - 4.910
+     - 5.091
+     - 4.909
    * - fast
      - 4.958
      - 5.042
@@ -279,8 +279,8 @@ kit's own netlist of the pad cells with the kit's device models, for
 sg13g2_IOPadOut16mA, which the chip carries, and for sg13g2_IOPadOut30mA as a
 comparison. ``make sso`` runs it from the chip's pad list. The figures come
 from its run on the pad list of the release 1.4 build
-(``runs/30_release_1_4.rst``). The release 1.5 build has the same pads in the
-same order, and its run gave the same figures (``runs/32_release_1_5.rst``).
+(``runs/30_release_1_4.rst``). The release 1.6 build has the same pads in the
+same order, and its run gave the same figures (``runs/34_release_1_6.rst``).
 ``runs/27_output_bounce.rst`` records how the simulation is built.
 
 The I/O supply rails run through every pad cell and the corner cells, so all
@@ -744,12 +744,12 @@ Supplies and power
 
 The core takes its supply from its twelve VDD and VSS pads through a ring on
 TopMetal2 and a grid of Metal5 and TopMetal1 straps. With the workload's
-activity the chip's static drop is 1.29% on VDD and 0.83% on VSS, and each
+activity the chip's static drop is 1.13% on VDD and 0.85% on VSS, and each
 lane's own drop is 0.07%, against the specification's 3% shared as 2% for the
 chip and 1% for each lane. The drop leaves the pads' own current out. The
-workload's power is 229.0 mW, of which the pads take 84.8 mW. These figures
-come from the sign-off runs of the release 1.5 build
-(``runs/32_release_1_5.rst``). With sg13g2_IOPadOut30mA on the bus the pads
+workload's power is 228.2 mW, of which the pads take 84.9 mW. These figures
+come from the sign-off runs of the release 1.6 build
+(``runs/34_release_1_6.rst``). With sg13g2_IOPadOut30mA on the bus the pads
 took 108.5 mW in release 1.3 (``runs/28_release_1_3.rst``).
 
 Hand-off views
@@ -839,9 +839,9 @@ and enable pins or take its read data, at the slow and fast corners. A
 negative offset means that the SRAM is clocked ahead of its flops. Arrivals
 are nominal, from each clock's pad.
 
-.. Generated by scripts/checks/macro_clock_table.py from the databases of runs/32_release_1_5.rst at commit 4a8fbab. Do not edit by hand.
+.. Generated by scripts/checks/macro_clock_table.py from the databases of runs/34_release_1_6.rst at commit 04ef42d. Do not edit by hand.
 
-The arrivals below come from runs/32_release_1_5.rst at commit 4a8fbab.
+The arrivals below come from runs/34_release_1_6.rst at commit 04ef42d.
 
 Slow corner
 ^^^^^^^^^^^
@@ -849,24 +849,24 @@ Slow corner
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 Macro                                  Pin   Clock    Flops in Flops out Pin (ns) Earliest flop (ns) Flop mean (ns) Latest flop (ns) Pin - mean (ns)
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
-``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         1.343    1.324              1.342          1.349            +0.001
-``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        2.963    2.945              2.958          2.965            +0.005
-``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         2.990    2.994              3.002          3.009            -0.012
-``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        2.990    2.850              2.995          3.010            -0.005
-``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        3.026    2.938              2.955          2.988            +0.071
-``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        2.991    2.938              2.955          2.988            +0.036
-``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        3.033    2.914              2.968          3.044            +0.065
-``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        3.014    2.914              2.967          3.002            +0.047
-``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        2.993    2.940              2.981          3.107            +0.013
-``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        2.998    2.940              2.983          3.107            +0.015
-``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.992    2.875              2.981          2.995            +0.011
-``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.993    2.976              2.985          2.995            +0.008
-``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         3.003    2.979              2.988          3.000            +0.015
-``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        3.004    2.979              2.987          3.000            +0.017
-``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         3.031    2.914              3.020          3.034            +0.011
-``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        3.032    3.015              3.024          3.034            +0.008
-``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         3.042    3.018              3.027          3.039            +0.015
-``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        3.043    3.018              3.026          3.038            +0.017
+``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         1.368    1.352              1.369          1.402            -0.000
+``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        2.896    2.915              2.922          2.927            -0.026
+``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         2.946    2.925              2.932          2.937            +0.014
+``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        2.945    2.804              2.932          2.946            +0.014
+``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        2.906    2.856              2.887          2.917            +0.019
+``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        2.904    2.857              2.889          2.917            +0.015
+``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        2.952    2.780              2.873          2.985            +0.079
+``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        2.947    2.780              2.872          2.985            +0.075
+``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        2.933    2.850              2.896          2.937            +0.037
+``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        2.927    2.850              2.896          2.938            +0.031
+``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.945    2.828              2.934          2.948            +0.011
+``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.945    2.929              2.938          2.948            +0.008
+``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         2.956    2.932              2.941          2.953            +0.015
+``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        2.957    2.931              2.939          2.952            +0.017
+``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         2.927    2.810              2.916          2.930            +0.011
+``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        2.928    2.911              2.920          2.930            +0.008
+``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         2.938    2.914              2.923          2.935            +0.015
+``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        2.939    2.914              2.922          2.935            +0.017
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 
 Fast corner
@@ -875,33 +875,31 @@ Fast corner
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
 Macro                                  Pin   Clock    Flops in Flops out Pin (ns) Earliest flop (ns) Flop mean (ns) Latest flop (ns) Pin - mean (ns)
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
-``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         0.562    0.554              0.561          0.566            +0.001
-``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        1.296    1.302              1.311          1.316            -0.015
-``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         1.301    1.326              1.330          1.334            -0.030
-``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        1.300    1.264              1.327          1.336            -0.027
-``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        1.342    1.311              1.345          1.359            -0.003
-``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        1.325    1.311              1.345          1.359            -0.020
-``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        1.316    1.280              1.310          1.374            +0.006
-``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        1.304    1.276              1.306          1.334            -0.003
-``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        1.324    1.294              1.344          1.409            -0.019
-``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        1.326    1.294              1.345          1.409            -0.019
-``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.308    1.254              1.300          1.308            +0.008
-``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.308    1.299              1.303          1.308            +0.005
-``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.317    1.301              1.306          1.314            +0.011
-``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.317    1.300              1.305          1.314            +0.013
-``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.314    1.260              1.307          1.314            +0.008
-``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.315    1.305              1.309          1.314            +0.005
-``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.323    1.307              1.312          1.320            +0.011
-``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.324    1.306              1.311          1.320            +0.013
+``u_core.u_ibuf.u_macro``              A_CLK pix_clk  33       0         0.576    0.562              0.575          0.595            +0.001
+``u_core.u_ibuf.u_macro``              B_CLK core_clk 9        24        1.241    1.265              1.267          1.270            -0.025
+``u_core.u_llbuf.u_macro``             A_CLK core_clk 27       0         1.252    1.287              1.292          1.294            -0.040
+``u_core.u_llbuf.u_macro``             B_CLK core_clk 48       32        1.252    1.215              1.289          1.296            -0.037
+``u_core.u_sb_hh_ping.u_macro``        A_CLK core_clk 74       64        1.315    1.257              1.282          1.312            +0.033
+``u_core.u_sb_hh_pong.u_macro``        A_CLK core_clk 74       64        1.317    1.257              1.283          1.312            +0.034
+``u_core.u_sb_hl_ping.u_macro``        A_CLK core_clk 74       64        1.264    1.244              1.266          1.344            -0.002
+``u_core.u_sb_hl_pong.u_macro``        A_CLK core_clk 74       64        1.259    1.246              1.267          1.344            -0.008
+``u_core.u_sb_lh_ping.u_macro``        A_CLK core_clk 74       64        1.324    1.247              1.275          1.316            +0.050
+``u_core.u_sb_lh_pong.u_macro``        A_CLK core_clk 74       64        1.327    1.247              1.275          1.316            +0.053
+``u_core.u_vlane0/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.270    1.216              1.262          1.270            +0.008
+``u_core.u_vlane0/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.270    1.261              1.265          1.270            +0.005
+``u_core.u_vlane0/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.279    1.263              1.268          1.276            +0.011
+``u_core.u_vlane0/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.279    1.262              1.267          1.276            +0.013
+``u_core.u_vlane1/u_state_hi.u_macro`` A_CLK core_clk 43       0         1.253    1.199              1.245          1.253            +0.008
+``u_core.u_vlane1/u_state_hi.u_macro`` B_CLK core_clk 9        32        1.253    1.244              1.248          1.253            +0.005
+``u_core.u_vlane1/u_state_lo.u_macro`` A_CLK core_clk 43       0         1.262    1.246              1.251          1.259            +0.011
+``u_core.u_vlane1/u_state_lo.u_macro`` B_CLK core_clk 9        32        1.262    1.245              1.250          1.259            +0.013
 ====================================== ===== ======== ======== ========= ======== ================== ============== ================ ===============
-
-.. End of the generated tables
 
 Open items
 ----------
 
-Every whole and release sign-off run of release 1.5 passes
-(``runs/32_release_1_5.rst``). These items are still open and concern you as
+Every whole and release sign-off run of release 1.6 passes
+(``runs/34_release_1_6.rst``). These items are still open and concern you as
 an integrator. ``signoff/pending`` lists the open items of the sign-off rows
 with their figures.
 

@@ -351,52 +351,41 @@ def case_short_tile_one_level(stimulus):
     stimulus.frame(make_rows(73, seed=71))
 
 
+def send_frames(stimulus, *frames):
+    # Send each frame after its own configuration word, from (filter, levels, tile height, rows, seed)
+    for filter, levels, height, rows, seed in frames:
+        stimulus.config(config_word(filter, levels, height))
+        stimulus.frame(make_rows(rows, seed=seed))
+
+
 def case_level_rise_short_tile(stimulus):
     # Follow a four-level 9/7 frame of one 147-row tile at a tile height of 224 with a five-level 5/3 frame of two rows
-    stimulus.config(config_word(FILTER_97, 4, 224))
-    stimulus.frame(make_rows(147, seed=72))
-    stimulus.config(config_word(FILTER_53, 5, 96))
-    stimulus.frame(make_rows(2, seed=73))
+    send_frames(stimulus, (FILTER_97, 4, 224, 147, 72), (FILTER_53, 5, 96, 2, 73))
 
 
 def case_level_rise_one_row(stimulus):
     # Follow the 147-row frame of level_rise_short_tile with a five-level 5/3 frame of one row
-    stimulus.config(config_word(FILTER_97, 4, 224))
-    stimulus.frame(make_rows(147, seed=72))
-    stimulus.config(config_word(FILTER_53, 5, 96))
-    stimulus.frame(make_rows(1, seed=74))
+    send_frames(stimulus, (FILTER_97, 4, 224, 147, 72), (FILTER_53, 5, 96, 1, 74))
 
 
 def case_level_rise_three_four(stimulus):
     # Follow a three-level 9/7 frame of one 147-row tile at a tile height of 224 with a four-level 5/3 frame of two rows
-    stimulus.config(config_word(FILTER_97, 3, 224))
-    stimulus.frame(make_rows(147, seed=75))
-    stimulus.config(config_word(FILTER_53, 4, 96))
-    stimulus.frame(make_rows(2, seed=76))
+    send_frames(stimulus, (FILTER_97, 3, 224, 147, 75), (FILTER_53, 4, 96, 2, 76))
 
 
 def case_level_rise_one_two(stimulus):
     # Follow a one-level 9/7 frame of 35 rows at a tile height of 128 with a two-level 9/7 frame of two rows
-    stimulus.config(config_word(FILTER_97, 1, 128))
-    stimulus.frame(make_rows(35, seed=77))
-    stimulus.config(config_word(FILTER_97, 2, 96))
-    stimulus.frame(make_rows(2, seed=78))
+    send_frames(stimulus, (FILTER_97, 1, 128, 35, 77), (FILTER_97, 2, 96, 2, 78))
 
 
 def case_level_rise_two_three(stimulus):
     # Follow a two-level 9/7 frame of 36 rows at a tile height of 64 with a three-level 5/3 frame of four rows
-    stimulus.config(config_word(FILTER_97, 2, 64))
-    stimulus.frame(make_rows(36, seed=79))
-    stimulus.config(config_word(FILTER_53, 3, 96))
-    stimulus.frame(make_rows(4, seed=80))
+    send_frames(stimulus, (FILTER_97, 2, 64, 36, 79), (FILTER_53, 3, 96, 4, 80))
 
 
 def case_level_rise_four_five(stimulus):
     # Follow a four-level 9/7 frame of 34 rows at a tile height of 256 with a five-level 9/7 frame of one row
-    stimulus.config(config_word(FILTER_97, 4, 256))
-    stimulus.frame(make_rows(34, seed=81))
-    stimulus.config(config_word(FILTER_97, 5, 96))
-    stimulus.frame(make_rows(1, seed=82))
+    send_frames(stimulus, (FILTER_97, 4, 256, 34, 81), (FILTER_97, 5, 96, 1, 82))
 
 
 CASES = {

@@ -412,6 +412,24 @@ design area that the placer reports, macros included.
      - n/a
      - n/a
      - n/a
+   * - ``34_release_1_6.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.323
+     - 0.00
+     - +0.064 (fast)
+     - n/a
+     - 0 (sign-off)
+     - not measured
+   * - ``34_release_1_6.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout at 596873d, whole sign-off again at 63611dd, and the release run at 04ef42d
+     - +0.290 (sign-off)
+     - 0.00 (sign-off)
+     - +0.073 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no antenna net
+     - 544,855 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

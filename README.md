@@ -9,8 +9,8 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.5 build
-(`runs/32_release_1_5.rst`), the whole `signoff run`s and the release runs of
+The lane and the chip are signed off. On the release 1.6 build
+(`runs/34_release_1_6.rst`), the whole `signoff run`s and the release runs of
 the lane and the chip end in SIGNOFF PASS. `signoff/pending` lists the items
 that are still open, each with its figure. The table gives each target of the
 specification against the latest measured figure, with the run and the commit
@@ -18,21 +18,49 @@ that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/32_release_1_5.rst` | 4a8fbab |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.290 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/32_release_1_5.rst` | 4a8fbab |
-| Hold at every corner, both modes | lane +0.064 ns; chip +0.058 ns (fast corner, both modes) | `runs/32_release_1_5.rst` | 4a8fbab |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/32_release_1_5.rst` | 4a8fbab |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.400 ns setup and +0.507 ns hold (slow) | `runs/32_release_1_5.rst` | 4a8fbab |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/32_release_1_5.rst` | 4a8fbab |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.315 ns, skew 0.489 ns (slow); 1.506 ns, 0.272 ns (fast), own check | `runs/32_release_1_5.rst` | 4a8fbab |
-| Hold buffers under 8% of cell area | 2.17% | `runs/32_release_1_5.rst` | 4a8fbab |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/32_release_1_5.rst` | 4a8fbab |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.584 | `runs/32_release_1_5.rst` | 4a8fbab |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/32_release_1_5.rst` | 4a8fbab |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.29%, VSS 0.83%; lane 0.07% | `runs/32_release_1_5.rst` | 4a8fbab |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/32_release_1_5.rst` | 4a8fbab |
-| About 31,000 cells | 36,338 synthesized cells (top 21,092, each lane 7,623), 17% over the estimate | `runs/32_release_1_5.rst` | 4a8fbab |
-| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/32_release_1_5.rst` | 4a8fbab |
+| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/34_release_1_6.rst` | 04ef42d |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.290 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/34_release_1_6.rst` | 04ef42d |
+| Hold at every corner, both modes | lane +0.064 ns; chip +0.073 ns (fast corner, both modes) | `runs/34_release_1_6.rst` | 04ef42d |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/34_release_1_6.rst` | 04ef42d |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.413 ns setup and +0.510 ns hold (slow) | `runs/34_release_1_6.rst` | 04ef42d |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/34_release_1_6.rst` | 04ef42d |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.186 ns, skew 0.404 ns (slow); 1.438 ns, 0.248 ns (fast), own check | `runs/34_release_1_6.rst` | 04ef42d |
+| Hold buffers under 8% of cell area | 2.33% | `runs/34_release_1_6.rst` | 04ef42d |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/34_release_1_6.rst` | 04ef42d |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.585 | `runs/34_release_1_6.rst` | 04ef42d |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/34_release_1_6.rst` | 04ef42d |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.13%, VSS 0.85%; lane 0.07% | `runs/34_release_1_6.rst` | 04ef42d |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/34_release_1_6.rst` | 04ef42d |
+| About 31,000 cells | 36,303 synthesized cells (top 21,057, each lane 7,623), 17% over the estimate | `runs/34_release_1_6.rst` | 04ef42d |
+| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/34_release_1_6.rst` | 04ef42d |
+
+## Release 1.6
+
+Release 1.6 is commit 04ef42d. It mends the stripes lost at a level count
+increase after a short tile of `runs/33_short_tile_level_rise.rst`, so the
+chip was laid out again from its RTL. A clean clone of 596873d, with an empty
+`build/` and an empty `HOME`, ran `make signoff` at 8 threads without a stop
+in 1 hour and 3 minutes, and both levels' whole runs end in SIGNOFF PASS. The
+same checkout went on at 63611dd, which adds the new bench run, with `make
+signoff`, which ran only the two whole sign-off runs again, since no layout
+stage's inputs had changed, and both pass. `make checks`, `make handoff` and
+the release runs of the lane and the chip followed at 04ef42d in the same
+checkout, and both release runs pass (`runs/34_release_1_6.rst`). `make
+checks` failed only the output bounce check, which is on the pending list.
+The chip meets setup at +0.290 ns and hold at +0.073 ns. Flat timing on the
+kit's newer cell Liberty (+0.031 ns against 0.05 ns) stays open, and so does
+the global route correlation, which now reads 0.48 ns more setup at global
+route than on the routed database before repair, against 0.1 ns.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff` at 596873d, both levels from an empty `build/` | 1 h 3 min |
+| of which the chip's layout, floorplan to GDS | 38 min |
+| `make signoff` at 63611dd, both whole runs | 25 min |
+| `make checks`, with `make sso` | 7 min |
+| `make handoff` | 27 s |
+| `signoff run signoff/vlane.toml --release` | 4.7 min |
+| `signoff run signoff/runnel.toml --release` | 14 min |
 
 ## Release 1.5
 
@@ -251,6 +279,13 @@ holds only passes of the newest tile, and while the holds are released for a
 waiting level-1 row it starts the lowest ready level first. The chip's
 synthesized cells fell from 21,247 to 21,092.
 
+Simulation of the release 1.5 RTL then lost a stripe at a level count
+increase after a short tile, with `out_hold` low and the interface guide's
+gap kept (`runs/33_short_tile_level_rise.rst`, design review F6). The
+scheduler now holds a pass whose stripe the unsent LL stripe of an older
+tile covers also when that tile is short. The chip's synthesized cells fell
+from 21,092 to 21,057.
+
 | Outline | Value |
 | --- | --- |
 | Die | 2,599 um square (6.755 mm2) |
@@ -294,9 +329,9 @@ its SIGNOFF PASS counts as signed off.
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took about 6 minutes for the lane and 43
+A rebuild from a clean checkout took about 6 minutes for the lane and 38
 minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 3
-minutes in all (`runs/32_release_1_5.rst`). Keep `THREADS` the same for every target
+minutes in all (`runs/34_release_1_6.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
