@@ -514,6 +514,35 @@ antenna-stop: $(V)/final.odb
 	LEVEL=vlane TOP=vlane OUT=$(BUILD)/checks/antenna_stop SDC=constraints/vlane_func.sdc INPUT_DB=$(V)/final.odb \
 	  $(OPENROAD) -log $(BUILD)/checks/antenna_stop/antenna_stop.log tests/cases/antenna_over_ratio.tcl
 
+# Antenna ratios of each level's GDS with the metal and gates inside its macros, by a strict copy of the kit's
+# deck that counts a diode or driver only from the metal that joins it
+.PHONY: antenna-gds antenna-gds-stop
+ANTENNA_GDS := $(BUILD)/checks/antenna_gds
+antenna-gds: $(V)/final.gds $(R)/final.gds
+	@failed=""; \
+	$(PYTHON_EXE) $(CHECKS)/antenna_gds.py --gds $(V)/final.gds --top vlane --odb $(V)/final.odb \
+	  --out $(ANTENNA_GDS)/vlane --threads $(THREADS) || failed="$$failed vlane"; \
+	$(PYTHON_EXE) $(CHECKS)/antenna_gds.py --gds $(R)/final.gds --top runnel_chip --odb $(R)/final.odb \
+	  --out $(ANTENNA_GDS)/runnel --threads $(THREADS) || failed="$$failed runnel"; \
+	if [ -n "$$failed" ]; then echo "antenna-gds failed:$$failed"; exit 1; fi
+
+# The same check on small layouts of an inverter with a long Metal2 wire on its input, which must fail without a
+# diode and with a diode that only Metal3 joins, and pass with a diode that Metal2 joins
+antenna-gds-stop:
+	@mkdir -p $(ANTENNA_GDS)/cases
+	$(PYTHON_EXE) tests/cases/antenna_gds/draw_cases.py --out $(ANTENNA_GDS)/cases
+	@failed=""; \
+	for case in short diode_metal2; do \
+	  $(PYTHON_EXE) $(CHECKS)/antenna_gds.py --gds $(ANTENNA_GDS)/cases/$$case.gds --top antenna_case \
+	    --out $(ANTENNA_GDS)/cases/$$case --threads 2 || failed="$$failed $$case"; \
+	done; \
+	for case in long diode_metal3; do \
+	  $(PYTHON_EXE) $(CHECKS)/antenna_gds.py --gds $(ANTENNA_GDS)/cases/$$case.gds --top antenna_case \
+	    --out $(ANTENNA_GDS)/cases/$$case --threads 2 --expect-fail || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "antenna-gds-stop: wrong result on:$$failed"; exit 1; fi; \
+	echo "antenna-gds-stop: the check fails on both broken layouts and passes on both sound ones"
+
 # Simultaneous switching of the output group, from the pad list of the routed chip, four ngspice runs at a time
 # SSO_FLAGS can name the pad list's run (--run) and a document whose generated tables are replaced (--document).
 .PHONY: sso bounce-stop
@@ -551,6 +580,8 @@ checks: $(SSO)/sso.json
 	$(PYTHON_EXE) $(CHECKS)/scan_shift.py --runnel $(R)/final.odb --vlane $(V)/final.odb || failed="$$failed scan_shift"; \
 	sta -no_splash -exit $(CHECKS)/flat_timing.tcl || failed="$$failed flat_timing"; \
 	$(MAKE) --no-print-directory antenna-stop || failed="$$failed antenna_stop"; \
+	$(MAKE) --no-print-directory antenna-gds || failed="$$failed antenna_gds"; \
+	$(MAKE) --no-print-directory antenna-gds-stop || failed="$$failed antenna_gds_stop"; \
 	$(PYTHON_EXE) $(CHECKS)/output_bounce.py --pad-list $(PAD_LIST) --results $(SSO)/sso.json || failed="$$failed output_bounce"; \
 	$(MAKE) --no-print-directory bounce-stop || failed="$$failed bounce_stop"; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

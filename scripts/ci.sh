@@ -33,6 +33,7 @@ step row-sched-proof make row-sched-proof
 step vlane-proof make vlane-proof
 step unit-benches make unit-benches
 step back-drop-fault make back-drop-fault
+step antenna-gds-stop make antenna-gds-stop
 step runnel-function signoff run signoff/runnel.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/runnel"
 step vlane-function signoff run signoff/vlane.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/vlane"
 step vlane-flow make ci-flow
