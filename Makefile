@@ -110,7 +110,7 @@ $(V)/7_shift_hold.odb: $(V)/7_shift_hold.stamp
 	  $(OPENROAD) -log $(@D)/7_shift_hold.log $(FLOW)/shift_hold.tcl
 
 # Routing
-$(V)/8_global_route.stamp: $(V)/7_shift_hold.odb $(VLANE_OPEN) $(FLOW)/global_route.tcl $(FLOW)/repair.tcl FORCE
+$(V)/8_global_route.stamp: $(V)/7_shift_hold.odb $(VLANE_OPEN) $(FLOW)/global_route.tcl $(FLOW)/diodes.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/8_global_route.odb: $(V)/8_global_route.stamp
 	$(call stage,vlane,vlane,global_route,INPUT_DB=$(V)/7_shift_hold.odb CORNERS="slow fast",8_global_route)
@@ -126,7 +126,7 @@ $(V)/8_route_spef.stamp: $(V)/8_route.odb $(VLANE_OPEN) $(FLOW)/extract.tcl FORC
 $(V)/8_route.spef: $(V)/8_route_spef.stamp
 	$(call stage,vlane,vlane,extract,INPUT_DB=$(V)/8_route.odb SPEF=$@,8_route_extract)
 $(V)/9_route_repair.stamp: $(V)/8_route.odb $(V)/8_route.spef $(VLANE_OPEN) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/clock_report.tcl \
-  $(FLOW)/routed_edit.tcl $(FLOW)/repair.tcl FORCE
+  $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(V)/9_route_repair.odb: $(V)/9_route_repair.stamp
 	$(call stage,vlane,vlane,route_repair,INPUT_DB=$(V)/8_route.odb SPEF=$(V)/8_route.spef CORNERS="slow fast",9_route_repair)
@@ -227,7 +227,7 @@ $(R)/7_shift_hold.odb: $(R)/7_shift_hold.stamp
 	$(call bus_timing,$@)
 
 # Routing
-$(R)/8_global_route.stamp: $(R)/7_shift_hold.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl $(FLOW)/buffer_chains.tcl \
+$(R)/8_global_route.stamp: $(R)/7_shift_hold.odb $(RUNNEL_CORNERS) $(FLOW)/global_route.tcl $(FLOW)/diodes.tcl $(FLOW)/buffer_chains.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/8_global_route.odb: $(R)/8_global_route.stamp
@@ -245,7 +245,7 @@ $(R)/8_route_spef.stamp: $(R)/8_route.odb $(RUNNEL_CORNERS) $(FLOW)/extract.tcl 
 $(R)/8_route.spef: $(R)/8_route_spef.stamp
 	$(call stage,runnel,runnel_chip,extract,INPUT_DB=$(R)/8_route.odb SPEF=$@,8_route_extract)
 	$(call bus_timing,$(R)/8_route.odb,$@)
-$(R)/9_route_repair.stamp: $(R)/8_route.odb $(R)/8_route.spef $(RUNNEL_CORNERS) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl \
+$(R)/9_route_repair.stamp: $(R)/8_route.odb $(R)/8_route.spef $(RUNNEL_CORNERS) $(FLOW)/route_repair.tcl $(FLOW)/clock_taps.tcl $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
@@ -255,13 +255,13 @@ $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
 # Timing ECO on the routed wires, a round for the functional mode and then one for scan shift hold
 $(R)/9_route_repair.spef: $(R)/9_route_repair.odb
 $(R)/10_eco_func.spef: $(R)/10_eco_func.odb
-$(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNEL_CORNERS) $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl \
+$(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNEL_CORNERS) $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco_func.odb: $(R)/10_eco_func.stamp
 	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/9_route_repair.odb SPEF=$(R)/9_route_repair.spef MODE=func STAGE=10_eco_func CORNERS="slow fast",10_eco_func)
 	$(call bus_timing,$@,$(R)/10_eco_func.spef)
-$(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl \
+$(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco.odb: $(R)/10_eco.stamp

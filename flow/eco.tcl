@@ -40,6 +40,7 @@ report_round "before the ECO"
 
 # Note each cell's place and size and each net's pins
 source $::env(FLOW)/routed_edit.tcl
+source $::env(FLOW)/diodes.tcl
 lassign [note_routed_state] cells_before nets_before
 
 # Open the routes for the nets that change
@@ -185,6 +186,12 @@ unset_dont_use $weak_buffers
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Guard again the block and SRAM pins that the round moved to new nets
+if {[llength $hardened_blocks]} {
+  add_block_diodes $antenna_cell block ${stage}_block_diode 1
+}
+add_block_diodes $antenna_cell memory ${stage}_memory_diode 1
 
 # Move the new cells to their loads, then legalize them and the resized cells, holding every other cell
 # The halfway buffers of the electrical splits stay where they were put.

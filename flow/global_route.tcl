@@ -2,6 +2,7 @@
 set clock_tree_built 1
 source $::env(FLOW)/open.tcl
 set block [ord::get_db_block]
+source $::env(FLOW)/diodes.tcl
 
 # Lay the tracks of Metal1 to Metal5 on the cells' grid
 # The technology's pitch of each layer serves only its preferred direction, while cell pins lie on the
@@ -16,50 +17,15 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # Guard the nets that cross a hardened block's edge
-# A diode is placed beside each input pin of the block, on the chip's side, and beside each gate that the block
-# drives. The block's abstract gives its pins' gate and diffusion areas, so antenna repair below sees these nets
-# as well, but it works on the global routes, and detailed routing moves their wires: with these diodes taken
-# out of the routed release 1.1 database, 24 of the 188 nets that carry them break the ratio, most on the chip's
+# The block's abstract gives its pins' gate and diffusion areas, so antenna repair below sees these nets as
+# well, but it works on the global routes, and detailed routing moves their wires: with these diodes taken out
+# of the routed release 1.1 database, 24 of the 188 nets that carry them break the ratio, most on the chip's
 # Metal4 wire to a gate that a block output drives.
-proc add_block_diodes {diode_master} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $diode_master]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        if {!$found} {
-          lassign [[$target getInst] getLocation] x y
-        }
-        set diode [odb::dbInst_create $block $master "block_diode_$count"]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr count
-      }
-    }
-  }
-  puts "Placed $count diodes at hardened block pins"
-}
-# Leave a site free on each side of every diode
-# Placed against the loads' cells, one diode left the detailed router with a net that it could not join in its
-# first optimization iteration (DRT-0206, checkConnectivity) at 6, 7 and 8 threads and with seeded repairs.
+# Leave a site free on each side of every diode. Placed against the loads' cells, one diode left the detailed
+# router with a net that it could not join in its first optimization iteration (DRT-0206, checkConnectivity) at
+# 6, 7 and 8 threads and with seeded repairs.
 if {[llength $hardened_blocks]} {
-  add_block_diodes $antenna_cell
+  add_block_diodes $antenna_cell block block_diode
   global_connect
   set_placement_padding -masters $antenna_cell -left 1 -right 1
   detailed_placement
@@ -130,7 +96,17 @@ set repair_on_global_routes 1
 repair_paths -setup_margin $route_setup_margin_ns -buffer_chains
 set repair_on_global_routes 0
 global_route -start_incremental
+
+# Guard the SRAM inputs
+# The SRAM's own Metal2 wire to an input gate takes up to 41% of the ratio (B_ADDR[7] of the two-port memory),
+# and the router's checker leaves that wire out, so a route that it passes can break the ratio in the GDS. The
+# diodes go in after the fanout splits and repairs above, which would otherwise leave some of them on the
+# driver's side of a new buffer.
+add_block_diodes $antenna_cell memory memory_diode
+global_connect
+set_placement_padding -masters $antenna_cell -left 1 -right 1
 detailed_placement
+set_placement_padding -masters $antenna_cell -left 0 -right 0
 global_route -end_incremental -congestion_report_file $out/8_global_route_congestion_repair.rpt
 
 # Repair antennas and place fill

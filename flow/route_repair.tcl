@@ -33,6 +33,7 @@ puts [format "Routed worst setup slack %.3f ns, worst hold slack %.3f ns before 
 
 # Note every cell's place and size and every net's pins, to find the nets that repair touches
 source $::env(FLOW)/routed_edit.tcl
+source $::env(FLOW)/diodes.tcl
 lassign [note_routed_state] before pins_before
 
 # Repair slew and capacitance, then setup and hold, on the extracted wires
@@ -136,6 +137,12 @@ foreach net $held {
 if {[info exists routed_weak_buffers]} {
   unset_dont_use $routed_weak_buffers
 }
+
+# Guard again the block and SRAM pins that repair moved to new nets
+if {[llength $hardened_blocks]} {
+  add_block_diodes $antenna_cell block route_repair_block_diode 1
+}
+add_block_diodes $antenna_cell memory route_repair_memory_diode 1
 
 # Legalize, moving only the new and resized cells
 legalize_changed_cells $before

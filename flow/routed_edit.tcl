@@ -191,13 +191,8 @@ proc stop_on_antenna_violations {stage} {
   puts "$stage leaves no net over the antenna ratio"
 }
 
-# Route the touched nets, repair antennas on the new wires, fill the free sites again and join the supplies
-# A diode goes beside each gate that a long wire charges, while the fill cells are out, and the changed nets
-# are routed again after each round. A net that diodes leave over the ratio is routed again off the lowest
-# layer, and the stage stops if any net is still over it.
-proc route_touched_nets {stage} {
-  global_route -end_incremental -congestion_report_file $::out/${stage}_congestion.rpt
-  detailed_route -output_drc $::out/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+# Repair antennas on the routed wires in up to three rounds, routing the changed nets again after each
+proc repair_antenna_rounds {stage} {
   for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas]
     puts "Antenna round $round: $violations nets over the ratio"
@@ -206,11 +201,24 @@ proc route_touched_nets {stage} {
     global_connect
     detailed_route -output_drc $::out/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  set nets [antenna_violating_nets $::out/${stage}_antenna.rpt]
-  if {[llength $nets]} {
-    puts "Routing [llength $nets] nets again off the lowest layer: [join $nets { }]"
+}
+
+# Route the touched nets, repair antennas on the new wires, fill the free sites again and join the supplies
+# A diode goes beside each gate that a long wire charges, while the fill cells are out, and the changed nets
+# are routed again after each round. A net that diodes leave over the ratio is routed again off the lowest
+# layer, followed by more rounds of repair, and the stage stops if any net is still over it after two such
+# passes. Routing the lifted nets again can push a neighbouring net over the ratio, so each pass repairs again.
+proc route_touched_nets {stage} {
+  global_route -end_incremental -congestion_report_file $::out/${stage}_congestion.rpt
+  detailed_route -output_drc $::out/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_antenna_rounds $stage
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set nets [antenna_violating_nets $::out/${stage}_antenna.rpt]
+    if {![llength $nets]} break
+    puts "Routing [llength $nets] nets again off the lowest layer, pass $pass: [join $nets { }]"
     lift_net_guides $nets $::antenna_lift_layer
     detailed_route -output_drc $::out/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_antenna_rounds $stage
   }
   stop_on_antenna_violations $stage
   filler_placement $::fill_cells

@@ -10,7 +10,6 @@ import time
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
-REPO = Path(__file__).resolve().parents[2]
 DECKS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 
 # Edits that make the kit's deck count a diode only from the metal that joins it
@@ -129,15 +128,15 @@ foreach line [split [string trim [read $handle]] "\\n"] {{
       set distance [expr {{hypot($ix - $px, $iy - $py)}}]
       if {{$distance < $best_distance}} {{
         set best_distance $distance
-        set best "[[$iterm getMTerm] getName] [[$iterm getNet] getName]"
+        set best "[[$iterm getMTerm] getName] on net [[$iterm getNet] getName]"
       }}
     }}
-    puts "GATE $x $y [$inst getName] [[$inst getMaster] getName] $best"
+    puts "GATE $x $y in [$inst getName] ([[$inst getMaster] getName]), nearest input pin $best"
     set found 1
     break
   }}
   if {{!$found}} {{
-    puts "GATE $x $y none"
+    puts "GATE $x $y under no instance"
   }}
 }}
 """)
