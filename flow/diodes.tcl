@@ -72,3 +72,42 @@ proc net_has_diode {net diode_master} {
   }
   return 0
 }
+
+# Place a diode beside each gate that an input port of this level drives, but the clock's
+# A port's net has no driver inside the level, and the level that places it adds metal to the net that this
+# level's antenna check cannot see, so the gates behind a hardened block's inputs get their diodes inside it.
+# With MISSING set, only the port nets that carry no diode get them.
+proc add_port_diodes {diode_master prefix {missing 0}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] eq "clk" || ($missing && [net_has_diode $net $diode_master])} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq $diode_master} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      set diode [odb::dbInst_create $block $master "${prefix}_$count"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "Placed $count diodes named ${prefix}_N at the gates of input ports"
+}
+
+# Count the diodes of a level
+proc diode_count {diode_master} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_master} {
+      incr count
+    }
+  }
+  return $count
+}

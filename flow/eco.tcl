@@ -192,6 +192,9 @@ if {[llength $hardened_blocks]} {
   add_block_diodes $antenna_cell block ${stage}_block_diode 1
 }
 add_block_diodes $antenna_cell memory ${stage}_memory_diode 1
+if {$guard_input_ports} {
+  add_port_diodes $antenna_cell ${stage}_port_diode 1
+}
 
 # Move the new cells to their loads, then legalize them and the resized cells, holding every other cell
 # The halfway buffers of the electrical splits stay where they were put.

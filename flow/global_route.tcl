@@ -103,6 +103,12 @@ global_route -start_incremental
 # diodes go in after the fanout splits and repairs above, which would otherwise leave some of them on the
 # driver's side of a new buffer.
 add_block_diodes $antenna_cell memory memory_diode
+
+# Guard the gates behind the input ports of a hardened block
+# The level that places the block routes the ports' nets on, and that metal charges the gates inside.
+if {$guard_input_ports} {
+  add_port_diodes $antenna_cell port_diode
+}
 global_connect
 set_placement_padding -masters $antenna_cell -left 1 -right 1
 detailed_placement

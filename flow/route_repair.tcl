@@ -143,6 +143,9 @@ if {[llength $hardened_blocks]} {
   add_block_diodes $antenna_cell block route_repair_block_diode 1
 }
 add_block_diodes $antenna_cell memory route_repair_memory_diode 1
+if {$guard_input_ports} {
+  add_port_diodes $antenna_cell route_repair_port_diode 1
+}
 
 # Legalize, moving only the new and resized cells
 legalize_changed_cells $before

@@ -192,12 +192,15 @@ proc stop_on_antenna_violations {stage} {
 }
 
 # Repair antennas on the routed wires in up to three rounds, routing the changed nets again after each
+# Each round gives diodes to the nets within 10% of the ratio, not only to those over it, since the GDS reads a
+# net's ratio up to 1% above this checker: a flop's data net that read 199.38 here read 200.33 in the GDS.
 proc repair_antenna_rounds {stage} {
   for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "Antenna round $round: $violations nets over the ratio"
-    if {$violations == 0} break
+    set before [diode_count $::antenna_cell]
     repair_antennas $::antenna_cell -iterations 1 -ratio_margin 10
+    set added [expr {[diode_count $::antenna_cell] - $before}]
+    puts "Antenna round $round: $added diodes on nets within 10% of the ratio"
+    if {$added == 0} break
     global_connect
     detailed_route -output_drc $::out/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
   }

@@ -220,6 +220,8 @@ set via_rc {Via1 15.5e-3 Via2 15.5e-3 Via3 15.5e-3 Via4 15.5e-3 TopVia1 4.0e-3}
 # Capacitance scale of each corner, as sign-off reads the extracted wires
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set antenna_cell sg13g2_antennanp
+# The chip's ports join pad cells only
+set guard_input_ports 0
 # Layer that takes the lowest layer's guides of a net that diodes leave over the antenna ratio, of the same direction
 set antenna_lift_layer Metal4
 # Loads farther than this from their shared tie cell get a tie of their own after routing

@@ -53,6 +53,8 @@ set repair_margin_percent 10
 # Metal2 and Metal3 carry most cell pins, so they keep more spare capacity for the detailed router.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+# Diodes beside the gates that the input ports drive, since the chip's wires to the ports charge them
+set guard_input_ports 1
 # Layer that takes the lowest layer's guides of a net that diodes leave over the antenna ratio, of the same direction
 set antenna_lift_layer Metal4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
