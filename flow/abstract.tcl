@@ -30,33 +30,29 @@ proc cell_antenna_areas {lef_files} {
   return $areas
 }
 
-# Sum the figures of the cell pins on each lane pin's net
-# Inputs carry gate area and diodes and drivers diffusion area, so an input pin gets the gate area of the cells
-# that it reaches and the diffusion area of any diode that the lane placed on it, and an output pin its
-# driver's diffusion area.
+# Sum the gate areas of the cell pins on each lane pin's net
+# A pin gets no diffusion area. The lane's driver or diode on a pin's net joins the pin through the lane's own
+# metal, which can climb above the pin's layer, so a chip checker that counted it at the pin's layer could
+# pass a chip wire that charges the lane's gates or the chip's own below that metal.
 proc lane_pin_antennas {areas} {
   set figures [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
     set gate 0.0
-    set diffusion 0.0
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[dict exists $areas [list $master $pin GATE]]} {
         set gate [expr {$gate + [dict get $areas [list $master $pin GATE]]}]
       }
-      if {[dict exists $areas [list $master $pin DIFF]]} {
-        set diffusion [expr {$diffusion + [dict get $areas [list $master $pin DIFF]]}]
-      }
     }
-    dict set figures [$bterm getName] [list $gate $diffusion]
+    dict set figures [$bterm getName] $gate
   }
   return $figures
 }
 
-# Write the abstract, with the supply straps as pins and the antenna figures of the signal pins
+# Write the abstract, with the supply straps as pins and the gate areas of the signal pins
 # The lane's TopMetal1 holds only its strap pins, so its obstruction on that layer is dropped: the chip's straps
 # then run over the pins, and nothing else of the chip's may use the layer there but between the straps.
 # The abstract writer gives the pins no antenna figures, so without them the chip's antenna check would see no
@@ -73,7 +69,6 @@ if {$::env(VIEW) eq "lef"} {
   set skipping 0
   set pin ""
   set gate_pins 0
-  set diffusion_pins 0
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set in_obstruction 1
@@ -86,13 +81,9 @@ if {$::env(VIEW) eq "lef"} {
       set pin [string map {\\ ""} $name]
     } elseif {$pin ne "" && [regexp {^(\s*)PORT} $line -> indent]} {
 
-      # Put the pin's figures ahead of its first port
+      # Put the pin's gate area ahead of its first port
       if {[dict exists $figures $pin]} {
-        lassign [dict get $figures $pin] gate diffusion
-        if {$diffusion > 0} {
-          lappend kept [format "%sANTENNADIFFAREA %.4f ;" $indent $diffusion]
-          incr diffusion_pins
-        }
+        set gate [dict get $figures $pin]
         if {$gate > 0} {
           lappend kept "${indent}ANTENNAMODEL OXIDE1 ;" [format "%s  ANTENNAGATEAREA %.4f ;" $indent $gate]
           incr gate_pins
@@ -104,7 +95,7 @@ if {$::env(VIEW) eq "lef"} {
       lappend kept $line
     }
   }
-  puts "Gave $gate_pins lane pins a gate area and $diffusion_pins a diffusion area, of [dict size $figures] signal pins"
+  puts "Gave $gate_pins lane pins a gate area, of [dict size $figures] signal pins"
   set handle [open $out/$level.lef w]
   puts -nonewline $handle [join $kept "\n"]
   close $handle
