@@ -820,6 +820,17 @@ its extracted wires with the capacitance scaled to the corner's RC in the same
 way. The chip's abstract gives the pads'
 outer pins as its signal pins.
 
+The lane's abstract gives each signal pin the gate area behind it, but
+neither the lane's own metal nor its drivers and diodes, since these can join
+the pin only above the pin's layer. A router's antenna check at the chip then
+treats each lane net as one that nothing inside the lane protects. The lane
+carries a diode beside each gate that one of its input ports drives, and the
+chip places a diode beside each lane input pin, each gate that a lane output
+drives and each SRAM input that no tie cell holds. If you route to the lane
+yourself, check the merged layout's antenna ratios with
+``scripts/checks/antenna_gds.py``, which reads the drawn metal of the lanes
+and the SRAMs.
+
 ``make handoff`` reads each level's views back once it has collected them. An
 OpenROAD session reads the kit's technology and cell abstracts with the
 level's abstract, then each timing view in turn, and checks that every signal

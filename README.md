@@ -325,6 +325,8 @@ its SIGNOFF PASS counts as signed off.
 | `make random-frames` | Random sequences of three frames on the testbench that sign-off builds, under a slow output clock, a duty-cycled hold and the rated clocks, failing on a lost input row, a wrong chunk or a failed run (`RANDOM_FRAMES_FLAGS` sets `--cases`, `--seed`, `--jobs` and `--variants`; 100 cases took about 70 s with `--jobs 6` in `runs/31_rows_under_hold.rst`). With `--draw short`, sequences of eight frames of 1 to 40 rows at the rated clocks, each with its own gap, which also fail on a stripe dropped before the level count has decreased (`--frames` sets the count) |
 | `make back-drop-fault` | The back end's unit bench on an assembler patched to drop one stripe too many, which its drop bound must fail |
 | `make antenna-stop` | The routed stages' antenna stop, seen to fail on a lane net drawn over the ratio (part of `make checks`) |
+| `make antenna-gds` | Antenna ratios of each level's GDS with the metal and gates inside the SRAMs and the lanes, by a copy of the kit's deck that counts a diode only from the metal that joins it (part of `make checks`, about 20 minutes for the chip) |
+| `make antenna-gds-stop` | The GDS antenna check on four small inverter layouts, which must fail on the two with a long Metal2 wire that no diode protects (part of `make checks` and of `make ci`) |
 | `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the chip's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
