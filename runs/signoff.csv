@@ -1,19 +1,19 @@
 name,figure,value
 runnel,bench_row_cycles,170
-runnel,cell_area_um2,544855
+runnel,cell_area_um2,546726
 runnel,core_area_um2,3.59515e+06
 runnel,die_area_um2,6.7548e+06
 runnel,excepted_endpoints,429
 runnel,exceptions,20
-runnel,hold_slack_ns,0.073358
+runnel,hold_slack_ns,0.07556
 runnel,max_delays_ns,23.518
 runnel,multicycles,-1
 runnel,period_ns,7.407
-runnel,power_mw,228.186
-runnel,setup_slack_ns,0.289947
+runnel,power_mw,228.518
+runnel,setup_slack_ns,0.148731
 runnel,synth_cells,21057
 runnel,timed_endpoints,23260
-runnel,wire_length_um,2.19199e+06
+runnel,wire_length_um,2.19323e+06
 runnel_eco1,bench_row_cycles,176
 runnel_eco1,cell_area_um2,531133
 runnel_eco1,core_area_um2,3.59515e+06
@@ -30,15 +30,15 @@ runnel_eco1,synth_cells,20194
 runnel_eco1,timed_endpoints,23020
 runnel_eco1,wire_length_um,2.14041e+06
 vlane,bench_row_cycles,170
-vlane,cell_area_um2,209879
+vlane,cell_area_um2,211191
 vlane,core_area_um2,534277
 vlane,die_area_um2,534277
 vlane,excepted_endpoints,0
 vlane,exceptions,2
-vlane,hold_slack_ns,0.063905
+vlane,hold_slack_ns,0.080176
 vlane,period_ns,7.407
-vlane,power_mw,37.5035
-vlane,setup_slack_ns,0.32266
+vlane,power_mw,37.5217
+vlane,setup_slack_ns,0.308569
 vlane,synth_cells,7623
 vlane,timed_endpoints,8686
-vlane,wire_length_um,481996
+vlane,wire_length_um,486087
