@@ -71,12 +71,18 @@ if {[info exists ::env(FLAT_MODE)]} {
   # The mode's case analysis holds the scan enable low, so the scan flops behind those pins take their functional
   # data and never sample the pads. The chip's constraints bound these paths at the lanes' pins, where the lanes'
   # timing views keep the scan data checks without that condition. Here the flops are seen, so the cut is proven
-  # instead: every end point behind the pins must be a scan data pin whose flop has its scan enable held low.
+  # instead: every end point behind the pins must be a scan data pin whose flop has its scan enable held low. An
+  # antenna diode's pin also ends a path there, but a diode takes no data and has no timing check.
   if {$mode eq "func"} {
     set scan_pins [get_pins {u_core.u_vlane0/scan_in[*] u_core.u_vlane1/scan_in[*]}]
     set ends [get_fanout -from $scan_pins -endpoints_only -flat]
     set unproven 0
+    set diodes 0
     foreach end $ends {
+      if {[get_property [get_cells -of_objects $end] ref_name] eq "sg13g2_antennanp"} {
+        incr diodes
+        continue
+      }
       set flop [get_full_name [get_cells -of_objects $end]]
       set enable [get_pins -quiet $flop/SCE]
       if {[get_property $end lib_pin_name] ne "SCD" || [llength $enable] == 0
@@ -85,7 +91,7 @@ if {[info exists ::env(FLAT_MODE)]} {
         incr unproven
       }
     }
-    puts "SCAN_CUT [llength $ends] end points behind the lanes' scan inputs, $unproven not proven"
+    puts "SCAN_CUT [llength $ends] end points behind the lanes' scan inputs, $unproven not proven, $diodes antenna diode pins"
     set_false_path -from [get_ports {pix_data[0] pix_data[1] pix_data[2] pix_data[3]}] -through $scan_pins
   }
 
@@ -145,10 +151,10 @@ foreach mode $modes {
     foreach line [lsearch -all -inline [split $text "\n"] {Warning*}] {
       puts "    $line"
     }
-    if {$mode eq "func" && ![regexp {SCAN_CUT (\d+) end points behind the lanes' scan inputs, (\d+) not proven} $text -> \
-        cut_ends unproven]} {
+    if {$mode eq "func" && ![regexp {SCAN_CUT (\d+) end points behind the lanes' scan inputs, (\d+) not proven, (\d+) antenna diode pins} \
+        $text -> cut_ends unproven cut_diodes]} {
       lappend failures "$mode $corner: no proof of the cut into the lanes' scan inputs"
-    } elseif {$mode eq "func" && ($cut_ends == 0 || $unproven > 0)} {
+    } elseif {$mode eq "func" && ($cut_ends - $cut_diodes == 0 || $unproven > 0)} {
       lappend failures "$mode $corner: cut into the lanes' scan inputs not proven ($unproven of $cut_ends end points)"
     }
     if {![regexp {UNANNOTATED lanes (\d+)} $text -> lane_unannotated]} {
