@@ -430,6 +430,33 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no antenna net
      - 544,855 (cells, sign-off)
+   * - ``35_gds_antenna.rst``
+     - ``runnel``
+     - GDS antenna check on the release 1.6 layout and on two builds with the first antenna guards
+     - +0.324 (sign-off, 8764d40)
+     - 0.00 (sign-off)
+     - +0.070 (fast, sign-off, 8764d40)
+     - 0
+     - 0 (sign-off); 1 net over the ratio in the GDS (8764d40)
+     - 546,662 (cells, sign-off, 8764d40)
+   * - ``36_release_1_7.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.309
+     - 0.00
+     - +0.080 (fast)
+     - n/a
+     - 0 (sign-off); no net over the ratio in the GDS
+     - not measured
+   * - ``36_release_1_7.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout at 30f543a, and the release run at c20fbd6
+     - +0.149 (sign-off)
+     - 0.00 (sign-off)
+     - +0.076 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no net over the ratio in the GDS
+     - 546,726 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

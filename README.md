@@ -9,8 +9,8 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.6 build
-(`runs/34_release_1_6.rst`), the whole `signoff run`s and the release runs of
+The lane and the chip are signed off. On the release 1.7 build
+(`runs/36_release_1_7.rst`), the whole `signoff run`s and the release runs of
 the lane and the chip end in SIGNOFF PASS. `signoff/pending` lists the items
 that are still open, each with its figure. The table gives each target of the
 specification against the latest measured figure, with the run and the commit
@@ -18,21 +18,49 @@ that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/34_release_1_6.rst` | 04ef42d |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.323 ns; chip +0.290 ns (sign-off); +0.031 ns in flat timing on the kit's newer cell Liberty, inside a lane | `runs/34_release_1_6.rst` | 04ef42d |
-| Hold at every corner, both modes | lane +0.064 ns; chip +0.073 ns (fast corner, both modes) | `runs/34_release_1_6.rst` | 04ef42d |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/34_release_1_6.rst` | 04ef42d |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.413 ns setup and +0.510 ns hold (slow) | `runs/34_release_1_6.rst` | 04ef42d |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/34_release_1_6.rst` | 04ef42d |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.186 ns, skew 0.404 ns (slow); 1.438 ns, 0.248 ns (fast), own check | `runs/34_release_1_6.rst` | 04ef42d |
-| Hold buffers under 8% of cell area | 2.33% | `runs/34_release_1_6.rst` | 04ef42d |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/34_release_1_6.rst` | 04ef42d |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.585 | `runs/34_release_1_6.rst` | 04ef42d |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/34_release_1_6.rst` | 04ef42d |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.13%, VSS 0.85%; lane 0.07% | `runs/34_release_1_6.rst` | 04ef42d |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels | `runs/34_release_1_6.rst` | 04ef42d |
-| About 31,000 cells | 36,303 synthesized cells (top 21,057, each lane 7,623), 17% over the estimate | `runs/34_release_1_6.rst` | 04ef42d |
-| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/34_release_1_6.rst` | 04ef42d |
+| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/36_release_1_7.rst` | c20fbd6 |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.309 ns; chip +0.149 ns (sign-off); **missed** in flat timing on the kit's newer cell Liberty, -0.023 ns on a chip path (pending) | `runs/36_release_1_7.rst` | c20fbd6 |
+| Hold at every corner, both modes | lane +0.080 ns; chip +0.076 ns (fast corner, both modes) | `runs/36_release_1_7.rst` | c20fbd6 |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/36_release_1_7.rst` | c20fbd6 |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.417 ns setup and +0.500 ns hold (slow) | `runs/36_release_1_7.rst` | c20fbd6 |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/36_release_1_7.rst` | c20fbd6 |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.431 ns, skew 0.605 ns (slow), **skew missed by 0.005 ns** (pending); 1.533 ns, 0.326 ns (fast), own check | `runs/36_release_1_7.rst` | c20fbd6 |
+| Hold buffers under 8% of cell area | 2.17% | `runs/36_release_1_7.rst` | c20fbd6 |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/36_release_1_7.rst` | c20fbd6 |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.586 | `runs/36_release_1_7.rst` | c20fbd6 |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/36_release_1_7.rst` | c20fbd6 |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.17%, VSS 0.85%; lane 0.07% | `runs/36_release_1_7.rst` | c20fbd6 |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels (sign-off); no net over the antenna ratio in either level's GDS with the SRAMs' and lanes' own metal (`make antenna-gds`) | `runs/36_release_1_7.rst` | c20fbd6 |
+| About 31,000 cells | 36,303 synthesized cells (top 21,057, each lane 7,623), 17% over the estimate | `runs/36_release_1_7.rst` | c20fbd6 |
+| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/36_release_1_7.rst` | c20fbd6 |
+
+## Release 1.7
+
+Release 1.7 is commit c20fbd6. It mends the antenna faults in the GDS of
+`runs/35_gds_antenna.rst`, which the router's check and sign-off did not
+see, so the chip was laid out again with the same RTL. A clean clone of
+30f543a, with an empty `build/` and an empty `HOME`, ran `make signoff` at 8
+threads without a stop in 1 hour and 12 minutes, and both levels' whole runs
+end in SIGNOFF PASS. Commit c20fbd6 records their figures and the documents,
+and `make handoff`, `make checks` and both release runs followed at c20fbd6
+in the same checkout (`runs/36_release_1_7.rst`). The new `make antenna-gds`
+finds no net over the antenna ratio in either level's GDS, where it found
+four in the chip of release 1.6. The chip meets setup at +0.149 ns and hold
+at +0.076 ns, but two of the project's own checks now miss, and both
+are on the pending list with the output bounce. The core clock's skew is
+0.605 ns at the slow corner against 0.6 ns (0.404 ns in release 1.6), and flat
+timing on the kit's newer cell Liberty reads -0.023 ns of setup on one chip
+path that sign-off reads at +0.149 ns. No layout attempt was made on either.
+Global route now reads 0.10 ns more setup than the routed database before
+repair, against the 0.1 ns aim.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff` at 30f543a, both levels from an empty `build/` | 1 h 12 min |
+| `make handoff` | 35 s |
+| `make checks`, with `make sso`, beside the release runs | 29 min |
+| `signoff run signoff/vlane.toml --release` | 6.2 min |
+| `signoff run signoff/runnel.toml --release` | 17 min |
 
 ## Release 1.6
 
@@ -331,9 +359,9 @@ its SIGNOFF PASS counts as signed off.
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took about 6 minutes for the lane and 38
-minutes for the chip's layout on 8 threads, and `make signoff` 1 hour 3
-minutes in all (`runs/34_release_1_6.rst`). Keep `THREADS` the same for every target
+A rebuild from a clean checkout took `make signoff` 1 hour 12 minutes on 8
+threads, the lane's layout and sign-off beside the chip's layout
+(`runs/36_release_1_7.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
