@@ -253,19 +253,34 @@ $(R)/9_route_repair.odb: $(R)/9_route_repair.stamp
 	$(call bus_timing,$@,$(R)/9_route_repair.spef)
 
 # Timing ECO on the routed wires, a round for the functional mode and then one for scan shift hold
+# A round that still misses on its extracted wires asks for another pass from its own output, and the stage
+# stops after the last pass. A failing stage's output is renamed, so that the next make runs the stage again.
+# $(call eco_round,MODE,INPUT,SDC)
+ECO_PASSES := 3
+define eco_round
+	rm -f $(basename $@).again
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  input=$$(if [ $$pass = 1 ]; then echo $(2); else echo $(basename $@); fi); \
+	  LEVEL=runnel TOP=runnel_chip OUT=$(@D) SDC=$(3) INPUT_DB=$$input.odb SPEF=$$input.spef MODE=$(1) \
+	    STAGE=$(basename $(@F)) PASS=$$pass PASSES=$(ECO_PASSES) CORNERS="slow fast" \
+	    $(OPENROAD) -log $(basename $@)$$(if [ $$pass != 1 ]; then echo _pass$$pass; fi).log $(FLOW)/eco.tcl \
+	    || { if [ -e $@ ]; then mv $@ $@.failed; fi; exit 1; }; \
+	  if [ ! -e $(basename $@).again ]; then break; fi; \
+	done
+endef
 $(R)/9_route_repair.spef: $(R)/9_route_repair.odb
 $(R)/10_eco_func.spef: $(R)/10_eco_func.odb
 $(R)/10_eco_func.stamp: $(R)/9_route_repair.odb $(R)/9_route_repair.spef $(RUNNEL_CORNERS) $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco_func.odb: $(R)/10_eco_func.stamp
-	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/9_route_repair.odb SPEF=$(R)/9_route_repair.spef MODE=func STAGE=10_eco_func CORNERS="slow fast",10_eco_func)
+	$(call eco_round,func,$(R)/9_route_repair,constraints/runnel_func.sdc)
 	$(call bus_timing,$@,$(R)/10_eco_func.spef)
 $(R)/10_eco.stamp: $(R)/10_eco_func.odb $(R)/10_eco_func.spef $(RUNNEL_CORNERS) constraints/runnel_shift.sdc $(FLOW)/eco.tcl $(FLOW)/routed_edit.tcl $(FLOW)/diodes.tcl \
   $(FLOW)/repair.tcl FORCE
 	$(stamp)
 $(R)/10_eco.odb: $(R)/10_eco.stamp
-	$(call stage,runnel,runnel_chip,eco,INPUT_DB=$(R)/10_eco_func.odb SPEF=$(R)/10_eco_func.spef SDC=constraints/runnel_shift.sdc MODE=shift STAGE=10_eco CORNERS="slow fast",10_eco)
+	$(call eco_round,shift,$(R)/10_eco_func,constraints/runnel_shift.sdc)
 	$(call bus_timing,$@,$(R)/10_eco.spef)
 
 # Final database, DEF, netlist and parasitics

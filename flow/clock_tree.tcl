@@ -40,12 +40,15 @@ if {[info exists clock_trunk] && $clock_trunk} {
   clock_tree_synthesis {*}$tree_options -clk_nets [concat $tap_nets $local_nets]
   unsuppress_message CTS 179
 
-  # Split what drives too many loads, repeat the long feeds, legalize, and delay the early taps
+  # Bring far tree buffers to their loads, split what drives too many loads, repeat the long feeds,
+  # legalize, and delay the early taps
   # The tree builder moves each tap buffer to the middle of its sinks, which can fall on a macro, so the
   # taps are measured only once they stand on legal sites.
+  move_clock_tree_to_loads $clock_buffer_distance_um
   split_clock_nets $clock_cluster_size
   repeat_clock_feeds $clock_trunk_buffer_distance_um
   detailed_placement
+  report_clock_leaf_reach
   set_propagated_clock [all_clocks]
   balance_clock_taps $clock_tap_delay_buffers $clock_tap_rounds
 } else {

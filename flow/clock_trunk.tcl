@@ -193,6 +193,116 @@ proc repeat_clock_feeds {distance_um} {
   puts "Repeated the feeds of $lines clock taps with $count buffers at most $distance_um um apart"
 }
 
+# Return the loads {iterm x y} of a tree buffer and its dummy loads, which drive nothing
+proc tree_buffer_loads {buffer} {
+  set loads {}
+  set dummies {}
+  set net [[$buffer findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return [list $loads $dummies]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set driving 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set driving 1
+      }
+    }
+    if {$driving || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend loads [list $iterm $x $y]
+    } else {
+      lappend dummies [list $iterm $x $y]
+    }
+  }
+  return [list $loads $dummies]
+}
+
+# Return how many levels of tree buffers a tree buffer drives, noting each in a dictionary
+proc tree_height {name heights_name} {
+  upvar $heights_name heights
+  if {[dict exists $heights $name]} {
+    return [dict get $heights $name]
+  }
+  set height 0
+  foreach load [lindex [tree_buffer_loads [[ord::get_db_block] findInst $name]] 0] {
+    set load_name [[[lindex $load 0] getInst] getName]
+    if {[string match clkbuf_* $load_name]} {
+      set height [expr {max($height, [tree_height $load_name heights] + 1)}]
+    }
+  }
+  dict set heights $name $height
+  return $height
+}
+
+# Return the tree builder's buffers, each after every buffer that it drives
+proc tree_buffers_from_leaves {} {
+  set block [ord::get_db_block]
+  set heights [dict create]
+  set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
+  set ordered [lmap name $buffers {list [tree_height $name heights] $name}]
+  return [lmap entry [lsort -integer -index 0 $ordered] {$block findInst [lindex $entry 1]}]
+}
+
+# Move each buffer of the tree builder that stands far from its loads to the middle of them, from the leaves up
+# A tap's registers lie in the channels between the SRAMs and around the lane, and the tree builder's branch
+# points over a macro go to the nearest free rows, so that a leaf buffer could stand in another channel up to
+# 1.2 mm from its registers. Their clock pins then see slews over the limit, and a buffer added for them later
+# delays them by a whole stage. Each level above follows its loads too, so that every stage carries a share
+# of the distance rather than the leaves' feeds alone. A buffer goes to the free point nearest the middle of
+# its loads, with its dummy loads.
+proc move_clock_tree_to_loads {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set obstacles [placement_obstacles [expr {round(5.0 * [$block getDbUnitsPerMicron])}]]
+  set moved 0
+  foreach buffer [tree_buffers_from_leaves] {
+    lassign [tree_buffer_loads $buffer] loads dummies
+    if {![llength $loads]} continue
+
+    # Measure the farthest load from the buffer's output
+    lassign [[$buffer findITerm X] getAvgXY] found driver_x driver_y
+    set distance [tcl::mathfunc::max {*}[lmap load $loads {
+      expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}
+    }]]
+    if {$distance <= $reach} continue
+
+    # Put the buffer and its dummy loads at the free point nearest the middle of the loads
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+    lassign [point_off_obstacles $obstacles $x $y] x y
+    foreach inst [concat [list $buffer] [lmap dummy $dummies {[lindex $dummy 0] getInst}]] {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    incr moved
+  }
+  puts "Moved $moved clock tree buffers to the middle of their loads"
+}
+
+# Report the farthest register from its leaf buffer
+proc report_clock_leaf_reach {} {
+  set block [ord::get_db_block]
+  set farthest 0
+  set farthest_name ""
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    lassign [tree_buffer_loads $buffer] loads
+    if {[lsearch -glob [lmap load $loads {[[lindex $load 0] getInst] getName}] clkbuf_*] >= 0} continue
+    lassign [[$buffer findITerm X] getAvgXY] found driver_x driver_y
+    foreach sink $loads {
+      set distance [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name [$buffer getName]
+      }
+    }
+  }
+  puts [format "Farthest register from its clock leaf: %.0f um (%s)" [ord::dbu_to_microns $farthest] $farthest_name]
+}
+
 # Return the mean clock arrival under each tap, a lane's own latency included
 proc tap_means {} {
   estimate_parasitics -placement

@@ -48,27 +48,38 @@ lassign [note_routed_state] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 
-# Size up weak drivers of long wires on failing setup paths
+# Size up or buffer weak drivers of long wires on setup paths within the round's margin
 # Setup repair leaves a single-strength buffer or gate driving over 200 fF with a slew of 1.7 ns, since its
-# rebuffering fails on those nets (RSZ-0075). A stronger cell of the same function serves them.
-proc size_weak_drivers {slew_ns} {
+# rebuffering fails on those nets (RSZ-0075). A stronger cell of the same function serves them. Where the kit
+# has no stronger cell, as for sg13g2_a22oi_1, a buffer beside the driver takes over the long wire. Paths within
+# the margin count too, since the round's own repair judges the nets it changes by wire load models and can
+# leave such a path failing once it is routed.
+proc size_weak_drivers {slew_ns slack_ns} {
   set sized 0
+  set buffered 0
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> function] || [regexp {df|dl|tie|antenna|fill|decap} $master]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $slew_ns} continue
+      if {[get_property $pin slack_max] >= $slack_ns || [get_property $pin slew_max] < $slew_ns} continue
       set stronger [stronger_master $function]
       if {$stronger ne "NULL"} {
         puts "Sized [$inst getName] from $master to [$stronger getName]"
         $inst swapMaster $stronger
         incr sized
+        continue
       }
+      lassign [$iterm getAvgXY] found x y
+      set net [$iterm getNet]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::drive_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_[incr buffered] -net_name eco_drive_net_$buffered
+      puts "Buffered [$inst getName] ($master) beside its output [$net getName]"
     }
   }
-  puts "Sized up $sized weak drivers of slow long wires"
+  puts "Sized up $sized and buffered $buffered weak drivers of slow long wires"
 }
 proc stronger_master {function} {
   foreach strength {4 2} {
@@ -170,14 +181,16 @@ if {$mode eq "func"} {
     buffer_clock_leaf $net [incr index]
   }
   puts "Buffered $index slow clock leaves"
-  size_weak_drivers 1.0
+  set drive_buffer sg13g2_buf_4
+  set routed_margin [expr {[info exists routed_setup_margin_ns] ? $routed_setup_margin_ns : $setup_margin_ns}]
+  size_weak_drivers 1.0 $routed_margin
   set split_buffer sg13g2_buf_4
   set index 0
   foreach net [electrical_misses $out/${stage}_electrical.rpt] {
     split_net $net [incr index]
   }
   set held [hold_diode_fanout_nets $out/${stage}_fanout.rpt]
-  repair_paths -setup_margin [expr {[info exists routed_setup_margin_ns] ? $routed_setup_margin_ns : $setup_margin_ns}]
+  repair_paths -setup_margin $routed_margin
 } else {
   set held [hold_diode_fanout_nets $out/${stage}_fanout.rpt]
   repair_paths
@@ -197,8 +210,8 @@ if {$guard_input_ports} {
 }
 
 # Move the new cells to their loads, then legalize them and the resized cells, holding every other cell
-# The halfway buffers of the electrical splits stay where they were put.
-place_added_cells_at_loads $cells_before eco_split_*
+# The halfway buffers of the electrical splits and the buffers beside weak drivers stay where they were put.
+place_added_cells_at_loads $cells_before {eco_split_* eco_drive_*}
 legalize_changed_cells $cells_before
 report_added_cell_reach $cells_before
 
@@ -215,4 +228,23 @@ read_corner_wires $out/$stage.spef
 report_round "after the ECO"
 if {[info exists reset_tree_nets]} {
   report_reset_trees $reset_tree_nets
+}
+
+# Ask for another pass on the extracted wires while the mode misses, and stop after the last pass
+# The round judges the nets that it changes by wire load models, so it can end worse than it began. Each pass
+# starts from the previous one's database and extracted wires, in a session of its own, since extraction edits
+# the routed wires that the router reads.
+set pass $::env(PASS)
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+file delete $out/$stage.again
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  if {$pass >= $::env(PASSES)} {
+    error [format "%s misses after pass %d of %d: setup %.3f ns, hold %.3f ns" $stage $pass $::env(PASSES) \
+      $setup_slack $hold_slack]
+  }
+  close [open $out/$stage.again w]
+  puts "ECO $mode mode misses after pass $pass, another pass follows"
+} else {
+  puts "ECO $mode mode meets setup and hold after pass $pass"
 }

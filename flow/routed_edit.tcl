@@ -45,12 +45,19 @@ proc legalize_changed_cells {cells_before} {
 
 # Move each cell that an edit added to the middle of its loads, or beside its one load
 # Repair places a new buffer where its estimate of the net puts it, which on a routed database can be beside
-# the driver, far from the loads that the buffer takes over. Cells named by keep_pattern stay where they are.
-proc place_added_cells_at_loads {cells_before keep_pattern} {
+# the driver, far from the loads that the buffer takes over. Cells whose names match one of keep_patterns stay
+# where they are.
+proc place_added_cells_at_loads {cells_before keep_patterns} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] || [string match $keep_pattern $name]} continue
+    set kept [dict exists $cells_before $name]
+    foreach pattern $keep_patterns {
+      if {[string match $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
     set points {}
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
