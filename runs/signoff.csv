@@ -1,19 +1,19 @@
 name,figure,value
 runnel,bench_row_cycles,170
-runnel,cell_area_um2,546726
+runnel,cell_area_um2,545732
 runnel,core_area_um2,3.59515e+06
 runnel,die_area_um2,6.7548e+06
 runnel,excepted_endpoints,429
 runnel,exceptions,20
-runnel,hold_slack_ns,0.07556
+runnel,hold_slack_ns,0.061332
 runnel,max_delays_ns,23.518
 runnel,multicycles,-1
 runnel,period_ns,7.407
-runnel,power_mw,228.518
-runnel,setup_slack_ns,0.148731
+runnel,power_mw,227.552
+runnel,setup_slack_ns,0.320748
 runnel,synth_cells,21057
 runnel,timed_endpoints,23260
-runnel,wire_length_um,2.19323e+06
+runnel,wire_length_um,2.15259e+06
 runnel_eco1,bench_row_cycles,176
 runnel_eco1,cell_area_um2,531133
 runnel_eco1,core_area_um2,3.59515e+06
