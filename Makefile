@@ -581,6 +581,24 @@ bounce-stop:
 	    echo "bounce-stop: the check did not fail with its budget message on the 30 mA pads"; exit 1; \
 	  fi
 
+# Stop of the routed ECO round, seen on a round that cannot meet its mode
+# The round runs once on the routed chip with one pass allowed and a 0.1 ns limit on the paths from the
+# pix_data[0] pad, whose pad delay alone exceeds it. The target passes only if the round stops with its
+# miss message.
+ECO_STOP := $(BUILD)/checks/eco_stop
+.PHONY: eco-stop
+eco-stop: $(R)/9_route_repair.odb
+	@rm -rf $(ECO_STOP)
+	@mkdir -p $(ECO_STOP)
+	{ cat constraints/runnel_func.sdc; echo 'set_max_delay 0.1 -from [get_ports {pix_data[0]}]'; } > $(ECO_STOP)/unmeetable.sdc
+	@if LEVEL=runnel TOP=runnel_chip OUT=$(ECO_STOP) SDC=$(ECO_STOP)/unmeetable.sdc INPUT_DB=$(R)/9_route_repair.odb \
+	    SPEF=$(R)/9_route_repair.spef MODE=func STAGE=10_eco_func PASS=1 PASSES=1 CORNERS="slow fast" \
+	    $(OPENROAD) -log $(ECO_STOP)/eco.log $(FLOW)/eco.tcl > $(ECO_STOP)/eco.out 2>&1; then \
+	  echo "eco-stop: the round went on with a miss"; exit 1; \
+	fi
+	@grep "misses after pass 1 of 1" $(ECO_STOP)/eco.out || { echo "eco-stop: the round stopped without its miss message"; exit 1; }
+	@echo "eco-stop: the round stops on a miss after its last pass, as it must"
+
 # Targets that sign-off does not measure, on the built databases
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks
