@@ -87,12 +87,12 @@ release 1.1 build.
      - medium
      - SRAM pins at most 0.1 ns early, flops within 0.15 ns of the mean
      - Clock insertion and skew script
-     - open: skew 0.605 ns at the slow corner and 0.326 ns at the fast one
-       in the release 1.7 build, 5 ps over the 0.6 ns limit, with every SRAM
-       pin of both levels within 0.084 ns of its flops' mean at both corners
-       (``runs/36_release_1_7.rst``). Release 1.6 had 0.404 ns, after the
-       long tap feeds were repeated and route repair stopped balancing to the
-       latest tap.
+     - passes: skew 0.464 ns at the slow corner and 0.226 ns at the fast
+       one in the release 1.8 build, with every SRAM pin of both levels
+       within 0.070 ns of its flops' mean at both corners
+       (``runs/38_release_1_8.rst``). The long tap feeds are repeated, route
+       repair balances the taps to a common target, and the clock tree stage
+       brings each far tree buffer to the middle of its loads.
    * - R8
      - The pixel clock tree from a corner pad is too slow for the 1.5 ns hold
        window
@@ -365,8 +365,8 @@ release 1.1 build.
      - open, over the budget at the typical and fast corners with the 16 mA
        pads at 5 nH; met at every corner at 1.5 nH or less a supply pad;
        pad adjacency not analysed. The whole and release sign-off runs of
-       the routed chip with the 16 mA pads pass in the release 1.7 build
-       (``runs/36_release_1_7.rst``).
+       the routed chip with the 16 mA pads pass in the release 1.8 build
+       (``runs/38_release_1_8.rst``).
    * - C12
      - The README's output bus figure and the closure run's record describe
        the database before the ECO stage, and the ECO stage's record gave no

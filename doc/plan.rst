@@ -920,11 +920,14 @@ from their timing views.
 The skew limit is 0.6 ns. SRAM clock pins are tapped at most 0.1 ns ahead of
 the mean flop arrival and the flops lie within 0.15 ns of it, so the design
 target is 0.4 ns including 5% OCV on the separate west and east branches.
-Sign-off holds every clock pin to 150 ps of slew at the typical corner. A
-leaf buffer can stand in the channel beside its sinks' channel and drive them
-across an SRAM, so the routed ECO round gives every leaf whose clock pins
-have more than 170 ps of slew at the slow corner (about 139 ps at the typical
-one) an ``sg13g2_buf_16`` in the middle of its sinks.
+Sign-off holds every clock pin to 150 ps of slew at the typical corner. The
+tree builder puts branch points over the macros, and legalization moves them
+to the nearest free rows, which can leave a leaf buffer in another channel
+than its sinks. The clock tree stage therefore moves each tree buffer whose
+farthest load lies more than 150 um away to the middle of its loads, from the
+leaves up. The routed ECO round gives any leaf whose clock pins still have
+more than 170 ps of slew at the slow corner (about 139 ps at the typical one)
+an ``sg13g2_buf_16`` in the middle of its sinks.
 
 ``pix_clk`` has a local tree at the west pads. The capture flops meet the
 1.5 ns hold window only if ``pix_clk`` reaches them within 1.25 ns of its pad

@@ -457,6 +457,33 @@ design area that the placer reports, macros included.
      - 0
      - 0 (sign-off); no net over the ratio in the GDS
      - 546,726 (cells, sign-off)
+   * - ``37_clock_leaves_and_eco_round.rst``
+     - ``runnel``
+     - Clock tree to GDS and whole sign-off on the release 1.7 build with the clock tree and ECO changes
+     - +0.321 (sign-off)
+     - 0.00 (sign-off)
+     - +0.061 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no net over the ratio in the GDS
+     - 545,732 (cells, sign-off)
+   * - ``38_release_1_8.rst``
+     - ``vlane``
+     - GDS and whole sign-off from a clean checkout, and the release run
+     - +0.309
+     - 0.00
+     - +0.080 (fast)
+     - n/a
+     - 0 (sign-off); no net over the ratio in the GDS
+     - not measured
+   * - ``38_release_1_8.rst``
+     - ``runnel``
+     - GDS and whole sign-off from a clean checkout at a42b869, and the release run at 47c364a
+     - +0.321 (sign-off)
+     - 0.00 (sign-off)
+     - +0.061 (fast, sign-off)
+     - 0
+     - 0 (sign-off); no net over the ratio in the GDS
+     - 545,732 (cells, sign-off)
 
 The testbench runs are recorded in ``02_output_bandwidth.rst``.
 The scan shift check's simulation with routed delays is recorded in

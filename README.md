@@ -9,30 +9,58 @@ vertical lifting lane (`vlane`) that is hardened once and placed twice.
 
 <img src="runs/runnel_routed.png" alt="Routed chip" width="360">
 
-The lane and the chip are signed off. On the release 1.7 build
-(`runs/36_release_1_7.rst`), the whole `signoff run`s and the release runs of
-the lane and the chip end in SIGNOFF PASS. `signoff/pending` lists the items
+The lane and the chip are signed off. On the release 1.8 build
+(`runs/38_release_1_8.rst`), the whole `signoff run`s and the release runs of
+the lane and the chip end in SIGNOFF PASS, and every check of `make checks`
+passes but the output bounce check, which is on the pending list. `signoff/pending` lists the items
 that are still open, each with its figure. The table gives each target of the
 specification against the latest measured figure, with the run and the commit
 that made it.
 
 | Target (specification) | Measured | Run | Commit |
 | --- | --- | --- | --- |
-| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/36_release_1_7.rst` | c20fbd6 |
-| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.309 ns; chip +0.149 ns (sign-off); **missed** in flat timing on the kit's newer cell Liberty, -0.023 ns on a chip path (pending) | `runs/36_release_1_7.rst` | c20fbd6 |
-| Hold at every corner, both modes | lane +0.080 ns; chip +0.076 ns (fast corner, both modes) | `runs/36_release_1_7.rst` | c20fbd6 |
-| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/36_release_1_7.rst` | c20fbd6 |
-| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.417 ns setup and +0.500 ns hold (slow) | `runs/36_release_1_7.rst` | c20fbd6 |
-| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/36_release_1_7.rst` | c20fbd6 |
-| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.431 ns, skew 0.605 ns (slow), **skew missed by 0.005 ns** (pending); 1.533 ns, 0.326 ns (fast), own check | `runs/36_release_1_7.rst` | c20fbd6 |
-| Hold buffers under 8% of cell area | 2.17% | `runs/36_release_1_7.rst` | c20fbd6 |
-| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/36_release_1_7.rst` | c20fbd6 |
-| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.586 | `runs/36_release_1_7.rst` | c20fbd6 |
-| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/36_release_1_7.rst` | c20fbd6 |
-| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.17%, VSS 0.85%; lane 0.07% | `runs/36_release_1_7.rst` | c20fbd6 |
-| DRC and LVS clean | DRC, LVS and antenna clean at both levels (sign-off); no net over the antenna ratio in either level's GDS with the SRAMs' and lanes' own metal (`make antenna-gds`) | `runs/36_release_1_7.rst` | c20fbd6 |
+| Throughput at most 192 core cycles a row | 170 (`FIGURE row_cycles`, the capacity run's lowest step); every bench run passes on the RTL | `runs/38_release_1_8.rst` | 47c364a |
+| Core clock 135 MHz at the slow corner with 5% OCV | lane +0.309 ns; chip +0.321 ns (sign-off); +0.014 ns in flat timing on the kit's newer cell Liberty, on a path inside each lane | `runs/38_release_1_8.rst` | 47c364a |
+| Hold at every corner, both modes | lane +0.080 ns; chip +0.061 ns (fast corner, both modes) | `runs/38_release_1_8.rst` | 47c364a |
+| Pixel bus valid 3.0 ns before to 1.5 ns after `pix_clk` | met at every corner | `runs/38_release_1_8.rst` | 47c364a |
+| Output bus within 1.5 ns of `out_clk_fwd`, 10 pF | met at every corner on the 16 mA pads with at least +0.488 ns setup and +0.416 ns hold (slow) | `runs/38_release_1_8.rst` | 47c364a |
+| Output stops within 5 `out_clk` cycles of `out_hold` | bench assertion holds in run `hold` | `runs/38_release_1_8.rst` | 47c364a |
+| Core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.262 ns, skew 0.464 ns (slow); 1.426 ns, 0.226 ns (fast), own check | `runs/38_release_1_8.rst` | 47c364a |
+| Hold buffers under 8% of cell area | 2.10% | `runs/38_release_1_8.rst` | 47c364a |
+| Scan: 8 chains on the data pads at 25 MHz | 8 chains of 1,021 to 1,022 flops; every chain shifts without a lost bit in the simulation with the routed fast-corner delays | `runs/38_release_1_8.rst` | 47c364a |
+| Die square, larger of the pad ring and a 53% core | 2,599 um die, 1,898 um core, fixed at RTL freeze; utilization 0.586 | `runs/38_release_1_8.rst` | 47c364a |
+| Layers: ring and pad feeds on TopMetal2, grid on Metal5 and TopMetal1 | as planned; the grid's via landings on Metal3 are told from wires by their size | `runs/38_release_1_8.rst` | 47c364a |
+| Static IR drop within 3% (2% top, 1% lane) | chip VDD 1.18%, VSS 0.85%; lane 0.07% | `runs/38_release_1_8.rst` | 47c364a |
+| DRC and LVS clean | DRC, LVS and antenna clean at both levels (sign-off); no net over the antenna ratio in either level's GDS with the SRAMs' and lanes' own metal (`make antenna-gds`) | `runs/38_release_1_8.rst` | 47c364a |
 | About 31,000 cells | 36,303 synthesized cells (top 21,057, each lane 7,623), 17% over the estimate | `runs/36_release_1_7.rst` | c20fbd6 |
-| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/36_release_1_7.rst` | c20fbd6 |
+| Coverage 90% and mutants | chip lines 98.2%, branches 97.6%, mutants 90.0% by its own bench (control 95.0%); lane 100%, 100% and 96.7% (control 70.0%) | `runs/38_release_1_8.rst` | 47c364a |
+
+## Release 1.8
+
+Release 1.8 is commit 47c364a. It mends the clock skew and the flat timing
+miss of release 1.7 in the flow, as `runs/37_clock_leaves_and_eco_round.rst`
+records, so the chip was laid out again with the same RTL. The clock tree
+stage brings each tree buffer that stands far from its loads to their
+middle, and the routed ECO round buffers weak drivers of long wires on paths
+within its margin and repeats itself while it misses. A clean clone of
+a42b869, with an empty `build/` and an empty `HOME`, ran `make signoff` at 8
+threads without a stop in 1 hour and 13 minutes, and both levels' whole runs
+end in SIGNOFF PASS. Commit 47c364a records their figures, and `make
+handoff`, `make checks` and both release runs followed at 47c364a in the
+same checkout (`runs/38_release_1_8.rst`). The chip meets setup at +0.321 ns
+and hold at +0.061 ns. The core clock's skew is 0.464 ns at the slow corner,
+and flat timing on the kit's newer cell Liberty reads +0.014 ns, on a path
+inside each lane. `make antenna-gds` finds no net over the antenna ratio in
+either level's GDS. Global route now reads 0.42 ns more setup than the routed
+database before repair, against the 0.1 ns aim.
+
+| Part of the release build (8 threads, 15 cores) | Elapsed |
+| --- | --- |
+| `make signoff` at a42b869, both levels from an empty `build/` | 1 h 13 min |
+| `make handoff` | 49 s |
+| `make checks`, with `make sso`, beside the release runs | 36 min |
+| `signoff run signoff/vlane.toml --release` | 8.5 min |
+| `signoff run signoff/runnel.toml --release` | 19 min |
 
 ## Release 1.7
 
@@ -356,12 +384,13 @@ its SIGNOFF PASS counts as signed off.
 | `make antenna-gds` | Antenna ratios of each level's GDS with the metal and gates inside the SRAMs and the lanes, by a copy of the kit's deck that counts a diode only from the metal that joins it (part of `make checks`, about 20 minutes for the chip) |
 | `make antenna-gds-stop` | The GDS antenna check on four small inverter layouts, which must fail on the two with a long Metal2 wire that no diode protects (part of `make checks` and of `make ci`) |
 | `make sso` | ngspice simulation of the output group's simultaneous switching with the kit's pad netlist, from the chip's pad list, into `build/sso/` (4 minutes on 4 cores in `runs/28_release_1_3.rst`) |
+| `make eco-stop` | The routed ECO round on the routed chip with a limit that no repair meets, which must stop the stage after its last pass (about 8 minutes) |
 | `make bounce-stop` | The output bounce check, seen to fail on the 30 mA output pads at the fast corner (part of `make checks`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of each mode and the pad list of each level, read back |
 
-A rebuild from a clean checkout took `make signoff` 1 hour 12 minutes on 8
+A rebuild from a clean checkout took `make signoff` 1 hour 13 minutes on 8
 threads, the lane's layout and sign-off beside the chip's layout
-(`runs/36_release_1_7.rst`). Keep `THREADS` the same for every target
+(`runs/38_release_1_8.rst`). Keep `THREADS` the same for every target
 of one build folder: it is part of each stage's stamp, so another value builds
 every stage again.
 Build results go to `build/`, which you can make a link to a cache folder.
