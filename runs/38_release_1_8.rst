@@ -168,6 +168,16 @@ Elapsed times
    * - ``signoff run signoff/runnel.toml --release``
      - 19 min
 
+Continuous integration
+----------------------
+
+The first CI run on a clean clone of ce2aae5 failed one of 14 steps. The
+row scheduler's k-induction in ``make row-sched-proof`` reached its time-out of
+600 s (``induction on outputs and registers, depth 3: TIMEOUT``), where it had
+taken 349 s in the CI of commit f933807. Run again alone in the same
+checkout, it passed after 597 s. The script's time-out is now 1500 s, and the
+proof itself did not change.
+
 Not checked
 -----------
 

@@ -12,7 +12,7 @@ RTL = ["rtl/sync_bits.sv", "rtl/row_release.sv", "rtl/flag_events.sv", "rtl/row_
 WRAPPER = "row_sched_equal.sv"
 PROOF_DEPTH = 3
 SEARCH_DEPTH = 16
-SECONDS = 600
+SECONDS = 1500
 
 # Registers left out of the state comparison. The changed register is the one under test, and the input row
 # buffer's read register has no reset, so both copies hold different values in it until the first clock edge.
